@@ -1,0 +1,109 @@
+module chest_phase_fit
+  import chest_pkg::*;
+(
+  input  logic                       clk,
+  input  logic                       rst_n,
+
+  input  logic                       grant,
+  input  logic [LANE_BITS-1:0]       grant_lane,
+
+  input  logic [LANES*FIT_SUM_W-1:0] fit_sum,
+  input  logic [LANES*3-1:0]         fit_present,
+  input  logic [LANES*12-1:0]        fit_pos,
+
+  output logic [LANES-1:0]           fit_wr,
+  output logic [MODEL_W-1:0]         fit_model,
+  output logic                       busy
+);
+
+  // granted lane's inputs, held for the whole fit
+  logic [LANE_BITS-1:0] lane;
+  logic [FIT_SUM_W-1:0] sums;
+  logic [2:0]           present;
+  logic [11:0]          pos;
+
+  always_ff @(posedge clk) begin
+    if (grant) begin
+      lane <= grant_lane;
+      sums <= fit_sum[grant_lane*FIT_SUM_W +: FIT_SUM_W];
+      present <= fit_present[grant_lane*3 +: 3];
+      pos <= fit_pos[grant_lane*12 +: 12];
+    end
+  end
+
+  // angles of the three symbol sums, one after another
+  logic        kick;
+  logic        angle_start;
+  logic        angle_done;
+  logic [15:0] angle;
+  logic [1:0]  symbol;
+  logic [1:0]  start_symbol;
+  logic [47:0] theta;
+  logic        model_start;
+  logic        model_done;
+  logic [47:0] model;
+
+  assign angle_start = kick || (angle_done && symbol != 2'd2);
+  assign start_symbol = kick ? 2'd0 : symbol + 1'b1;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      busy <= 1'b0;
+      kick <= 1'b0;
+      symbol <= '0;
+      model_start <= 1'b0;
+      fit_wr <= '0;
+    end else begin
+      kick <= grant;
+      model_start <= angle_done && symbol == 2'd2;
+      fit_wr <= '0;
+      if (grant) begin
+        busy <= 1'b1;
+        symbol <= '0;
+      end else if (angle_done && symbol != 2'd2) begin
+        symbol <= symbol + 1'b1;
+      end
+      if (model_done) begin
+        busy <= 1'b0;
+        fit_wr[lane] <= 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (angle_done) begin
+      theta[symbol*16 +: 16] <= angle;
+    end
+  end
+
+  chest_phase_fit_angle u_angle (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .start (angle_start),
+    .sum   (sums[start_symbol*SUM_W +: SUM_W]),
+    .done  (angle_done),
+    .angle (angle)
+  );
+
+  // line or parabola through the held angles
+  chest_phase_fit_model u_model (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .start   (model_start),
+    .theta   (theta),
+    .present (present),
+    .pos     (pos),
+    .done    (model_done),
+    .model   (model)
+  );
+
+  always_ff @(posedge clk) begin
+    if (model_done) begin
+      fit_model <= model;
+    end
+  end
+
+  // one fit at a time
+  assert property (@(posedge clk) disable iff (!rst_n) grant |-> !busy);
+
+endmodule

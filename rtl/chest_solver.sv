@@ -1,0 +1,247 @@
+module chest_solver #(
+  parameter int TAPS = chest_pkg::TAPS,
+  parameter int LANES = chest_pkg::LANES,
+  localparam int RHS = (TAPS - 1) / 2 + 2
+) (
+  input  logic                          clk,
+  input  logic                          rst_n,
+
+  // lanes, through one register stage in the top
+  input  logic [LANES-1:0]              lane_req,
+  input  logic [LANES-1:0][5:0]         lane_nsb,
+  input  logic [LANES-1:0][TAPS*46-1:0] lane_cov,
+
+  // to the lane pins
+  output logic [LANES-1:0]              slv_grant,
+  output logic [LANES-1:0]              slv_rd,
+  output logic [4:0]                    slv_rd_addr,
+  output logic [LANES-1:0]              slv_wr,
+  output logic [6:0]                    slv_wr_addr,
+  output logic [32*TAPS-1:0]            slv_wr_data,
+  output logic [LANES-1:0]              slv_done,
+
+  // configuration and status
+  input  logic [3:0]                    cfg_load_shift,
+  input  logic [3:0]                    cfg_pivot_shift,
+  input  logic                          solve_max_clear,
+  output logic [7:0]                    solve_max,
+  output logic                          busy,
+
+  // phase fit
+  output logic                          grant,
+  output logic [2:0]                    grant_lane
+);
+
+  // a subband owns a slot of SLOT cycles: the bins are read in its cycle 1 and
+  // arrive COV_LATENCY cycles later, after the lane and the top registers
+  localparam int SLOT = (TAPS <= 4) ? 80 : 128;
+  localparam int COV_LATENCY = 4;
+  localparam int CAPTURE = 1 + COV_LATENCY;
+  localparam int INIT = CAPTURE + 2;
+  localparam int U0 = 2 * ((TAPS - 1) / 2);
+  localparam int MAX_WRITES = 2 + ((U0 > 2 * TAPS - 2 - U0) ? U0 : 2 * TAPS - 2 - U0);
+
+  // arbiter
+  logic             head_valid;
+  logic [LANES-1:0] head;
+  logic [LANES-1:0] take;
+
+  chest_solver_arbiter #(
+    .LANES (LANES)
+  ) u_arbiter (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .lane_req   (lane_req),
+    .take       (take),
+    .head_valid (head_valid),
+    .head       (head)
+  );
+
+  // service of one beam-layer: S slots from the grant on
+  logic [LANES-1:0] lane_select;
+  logic [5:0]       subbands;
+  logic [6:0]       slot;
+  logic [4:0]       subband;
+  logic             slot_end;
+  logic             service_end;
+  logic             start;
+  logic [5:0]       head_nsb;
+  logic [2:0]       head_index;
+
+  assign slot_end = slot == 7'(SLOT - 1);
+  assign service_end = busy && slot_end && 6'(subband) == subbands - 6'd1;
+  assign start = head_valid && (!busy || service_end);
+  assign take = start ? head : '0;
+
+  always_comb begin
+    head_nsb = '0;
+    head_index = '0;
+    for (int l = 0; l < LANES; l++) begin
+      if (head[l]) begin
+        head_nsb = lane_nsb[l];
+        head_index = 3'(l);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      busy <= 1'b0;
+      slot <= '0;
+      subband <= '0;
+    end else if (start) begin
+      busy <= 1'b1;
+      slot <= '0;
+      subband <= '0;
+    end else if (service_end) begin
+      busy <= 1'b0;
+    end else if (busy) begin
+      slot <= slot_end ? 7'd0 : slot + 7'd1;
+      if (slot_end) begin
+        subband <= subband + 5'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      lane_select <= '0;
+      grant_lane <= '0;
+      subbands <= 6'd1;
+    end else if (start) begin
+      lane_select <= head;
+      grant_lane <= head_index;
+      subbands <= head_nsb;
+    end
+  end
+
+  // lane strobes
+  logic read;
+  logic done;
+
+  assign read = busy && slot == 7'd0;
+  assign done = busy && slot == 7'(SLOT - 2) && 6'(subband) == subbands - 6'd1;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      slv_grant <= '0;
+      slv_rd <= '0;
+      slv_done <= '0;
+      grant <= 1'b0;
+    end else begin
+      slv_grant <= take;
+      slv_rd <= read ? lane_select : '0;
+      slv_done <= done ? lane_select : '0;
+      grant <= start;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      slv_rd_addr <= '0;
+    end else if (read) begin
+      slv_rd_addr <= subband;
+    end
+  end
+
+  // configuration is taken once per subband, with its read
+  logic [3:0] load_shift;
+  logic [3:0] pivot_shift;
+
+  always_ff @(posedge clk) begin
+    if (read) begin
+      load_shift <= cfg_load_shift;
+      pivot_shift <= cfg_pivot_shift;
+    end
+  end
+
+  // normalization and the solve
+  logic               empty;
+  logic signed [17:0] diagonal;
+  logic signed [17:0] threshold;
+  logic signed [17:0] lag_re [TAPS];
+  logic signed [17:0] lag_im [TAPS];
+  logic signed [17:0] q0;
+  logic signed [17:0] q_end_re;
+  logic signed [17:0] q_end_im;
+
+  chest_solver_front #(
+    .TAPS  (TAPS),
+    .LANES (LANES)
+  ) u_front (
+    .clk         (clk),
+    .capture     (busy && slot == 7'(CAPTURE)),
+    .lane_select (lane_select),
+    .lane_cov    (lane_cov),
+    .load_shift  (load_shift),
+    .pivot_shift (pivot_shift),
+    .empty       (empty),
+    .diagonal    (diagonal),
+    .threshold   (threshold),
+    .lag_re      (lag_re),
+    .lag_im      (lag_im),
+    .q0          (q0),
+    .q_end_re    (q_end_re),
+    .q_end_im    (q_end_im)
+  );
+
+  logic               solved;
+  logic               fallback;
+  logic signed [19:0] x_re [TAPS][RHS];
+  logic signed [19:0] x_im [TAPS][RHS];
+
+  chest_solver_core #(
+    .TAPS (TAPS)
+  ) u_core (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .init      (busy && slot == 7'(INIT)),
+    .empty     (empty),
+    .diagonal  (diagonal),
+    .threshold (threshold),
+    .lag_re    (lag_re),
+    .lag_im    (lag_im),
+    .q0        (q0),
+    .q_end_re  (q_end_re),
+    .q_end_im  (q_end_im),
+    .solved    (solved),
+    .fallback  (fallback),
+    .x_re      (x_re),
+    .x_im      (x_im)
+  );
+
+  logic final_write;
+
+  chest_solver_writer #(
+    .TAPS  (TAPS),
+    .LANES (LANES)
+  ) u_writer (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .start       (solved),
+    .fallback    (fallback),
+    .x_re        (x_re),
+    .x_im        (x_im),
+    .subband     (subband),
+    .first       (subband == 5'd0),
+    .last        (6'(subband) == subbands - 6'd1),
+    .lane_select (lane_select),
+    .slv_wr      (slv_wr),
+    .slv_wr_addr (slv_wr_addr),
+    .slv_wr_data (slv_wr_data),
+    .final_write (final_write)
+  );
+
+  // worst solve time: the slot counter at the last write, since the read is in slot cycle 1
+  always_ff @(posedge clk) begin
+    if (!rst_n || solve_max_clear) begin
+      solve_max <= '0;
+    end else if (final_write && 8'(slot) > solve_max) begin
+      solve_max <= 8'(slot);
+    end
+  end
+
+  // every write of a subband falls into its own slot
+  assert property (@(posedge clk) disable iff (!rst_n) solved |-> busy && 32'(slot) + MAX_WRITES < SLOT);
+
+endmodule

@@ -1,0 +1,130 @@
+module chest_solver_front #(
+  parameter int TAPS = 4,
+  parameter int LANES = 8
+) (
+  input  logic                             clk,
+
+  input  logic                             capture,
+  input  logic [LANES-1:0]                 lane_select,
+  input  logic [LANES-1:0][TAPS*46-1:0]    lane_cov,
+  input  logic [3:0]                       load_shift,
+  input  logic [3:0]                       pivot_shift,
+
+  output logic                             empty,
+  output logic signed [17:0]               diagonal,
+  output logic signed [17:0]               threshold,
+  output logic signed [17:0]               lag_re [TAPS],
+  output logic signed [17:0]               lag_im [TAPS],
+  output logic signed [17:0]               q0,
+  output logic signed [17:0]               q_end_re,
+  output logic signed [17:0]               q_end_im
+);
+
+  // bins of the lane being read
+  logic [TAPS*46-1:0] selected;
+
+  always_comb begin
+    selected = '0;
+    for (int l = 0; l < LANES; l++) begin
+      selected = selected | (lane_cov[l] & {(TAPS*46){lane_select[l]}});
+    end
+  end
+
+  logic [TAPS*46-1:0] cov_bins;
+
+  always_ff @(posedge clk) begin
+    if (capture) begin
+      cov_bins <= selected;
+    end
+  end
+
+  // normalization: r(0) gets its leading one at bit 15
+  logic signed [22:0] r0;
+  logic [4:0]         lead;
+
+  assign r0 = cov_bins[22:0];
+
+  always_comb begin
+    lead = '0;
+    for (int b = 0; b < 22; b++) begin
+      if (r0[b]) begin
+        lead = 5'(b);
+      end
+    end
+    if (r0 <= 23'sd0) begin
+      lead = '0;
+    end
+  end
+
+  function automatic logic signed [17:0] normalize(logic signed [22:0] value, logic [4:0] position);
+    logic signed [37:0] wide;
+    wide = (38'(value) <<< 15) >>> position;
+    if (wide > 38'sd131071) begin
+      return 18'sd131071;
+    end else if (wide < -38'sd131072) begin
+      return -18'sd131072;
+    end else begin
+      return 18'(wide);
+    end
+  endfunction
+
+  logic signed [17:0] norm_re [TAPS];
+  logic signed [17:0] norm_im [TAPS];
+  logic               norm_empty;
+
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < TAPS; k++) begin
+      norm_re[k] <= normalize(cov_bins[46*k +: 23], lead);
+      norm_im[k] <= normalize(cov_bins[46*k + 23 +: 23], lead);
+    end
+    norm_empty <= r0 <= 23'sd0;
+  end
+
+  // loading, threshold and the signal covariance terms
+  logic signed [17:0] r0n;
+  logic [17:0]        abs_re;
+  logic [17:0]        abs_im;
+  logic [17:0]        major;
+  logic [17:0]        minor;
+  logic [19:0]        magnitude;
+  logic signed [19:0] end_re;
+  logic signed [19:0] end_im;
+
+  assign r0n = norm_re[0];
+  assign diagonal = r0n + (r0n >>> load_shift);
+  assign threshold = r0n >>> pivot_shift;
+
+  assign abs_re = norm_re[1][17] ? 18'(-norm_re[1]) : 18'(norm_re[1]);
+  assign abs_im = norm_im[1][17] ? 18'(-norm_im[1]) : 18'(norm_im[1]);
+  assign major = (abs_re > abs_im) ? abs_re : abs_im;
+  assign minor = (abs_re > abs_im) ? abs_im : abs_re;
+  assign magnitude = 20'(major) + ((20'(minor) * 20'd3) >> 3);
+
+  always_comb begin
+    if ($signed({2'b0, magnitude}) < 22'(r0n)) begin
+      q0 = 18'(magnitude);
+    end else begin
+      q0 = r0n;
+    end
+  end
+
+  assign end_re = 20'(norm_re[TAPS-1]) * 20'sd2 - 20'(norm_re[TAPS-2]);
+  assign end_im = 20'(norm_im[TAPS-1]) * 20'sd2 - 20'(norm_im[TAPS-2]);
+
+  function automatic logic signed [17:0] clip(logic signed [19:0] value);
+    if (value > 20'sd131071) begin
+      return 18'sd131071;
+    end else if (value < -20'sd131072) begin
+      return -18'sd131072;
+    end else begin
+      return 18'(value);
+    end
+  endfunction
+
+  assign q_end_re = clip(end_re);
+  assign q_end_im = clip(end_im);
+  assign lag_re = norm_re;
+  assign lag_im = norm_im;
+  assign empty = norm_empty;
+
+endmodule
