@@ -1,0 +1,367 @@
+from dataclasses import dataclass
+
+import numpy as np
+
+# word formats, every value in units of 2^-15 of the normalized r(0)
+FRACTION = 15
+MATRIX_BITS = 18
+VECTOR_BITS = 20
+TAP_BITS = 16
+BIN_BITS = 23
+
+# 1 in units of 2^-14
+TAP_ONE = 1 << 14
+
+# reciprocal seed, entry i = round(2^26 / (2^16 + 2^9 i + 2^8))
+SEED_BITS = 7
+RECIPROCAL_SEED = tuple(
+    ((1 << 27) // ((1 << 16) + (i << 9) + (1 << 8)) + 1) >> 1 for i in range(1 << SEED_BITS)
+)
+
+# cycle timing in core clock cycles. The solver's strobes reach the lane pins
+# unregistered, the lane outputs reach the solver through one top register.
+GRANT_LATENCY = 3
+GRANT_GAP = 1
+READ_OFFSET = 1
+COV_LATENCY = 4
+FMA_LATENCY = 4
+RECIPROCAL_LATENCY = 3
+INIT_OFFSET = READ_OFFSET + COV_LATENCY + 2
+
+
+@dataclass
+class SolverConfig:
+    load_shift: int = 6
+    pivot_shift: int = 8
+
+
+def saturate(value, bits):
+    top = (1 << (bits - 1)) - 1
+    return max(-top - 1, min(top, value))
+
+
+def round_shift(value, shift):
+    if shift == 0:
+        return value
+    return (value + (1 << (shift - 1))) >> shift
+
+
+def centre(taps):
+    """u0, the window position of a subcarrier on a pilot"""
+    return 2 * ((taps - 1) // 2)
+
+
+def solved_positions(taps):
+    """integer target positions t that the solver solves, in right-hand-side order"""
+    top = (taps - 1) // 2
+    return [top - r for r in range(top + 2)]
+
+
+def subband_writes(s, S, taps=4):
+    """(set, u) of each tap set written for subband s, in write order"""
+    u0 = centre(taps)
+    writes = [(2 * s, u0), (2 * s + 1, u0 + 1)]
+    if s == 0:
+        writes += [(64 + u, u) for u in range(u0)]
+    if s == S - 1:
+        writes += [(62 + u, u) for u in range(u0 + 2, 2 * taps)]
+    return writes
+
+
+def fallback_taps(u, taps=4):
+    c = np.zeros((taps, 2), dtype=np.int64)
+    if u % 2 == 0:
+        c[u // 2, 0] = TAP_ONE
+    elif u < 2 * taps - 1:
+        c[u // 2, 0] = TAP_ONE // 2
+        c[u // 2 + 1, 0] = TAP_ONE // 2
+    else:
+        c[taps - 2, 0] = -TAP_ONE // 2
+        c[taps - 1, 0] = 3 * TAP_ONE // 2
+    return c
+
+
+def reciprocal(d):
+    """1 / d for a pivot d in units of 2^-15: mantissa y and exponent p, 1/d = y 2^(-2-p)"""
+    if d <= 0:
+        p = 0
+        m = 1 << 16
+    else:
+        p = d.bit_length() - 1
+        m = d << (16 - p)
+    y0 = RECIPROCAL_SEED[(m >> 9) & ((1 << SEED_BITS) - 1)]
+    delta = (1 << 26) - m * y0
+    y = (y0 << 7) + ((y0 * delta) >> 19)
+    y = max(1 << 16, min((1 << 17) - 1, y))
+    return y, p
+
+
+def magnitude(re, im):
+    big = max(abs(re), abs(im))
+    small = min(abs(re), abs(im))
+    return big + ((3 * small) >> 3)
+
+
+def fms(c, a, b, shift, bits, conj_a=False, conj_b=False, real=False):
+    """round((c << shift) - a b, shift), saturated, for complex (re, im) integers"""
+    ar, ai = a
+    br, bi = b
+    if conj_a:
+        re = ar * br + ai * bi
+        im = ar * bi - ai * br
+    elif conj_b:
+        re = ar * br + ai * bi
+        im = ai * br - ar * bi
+    else:
+        re = ar * br - ai * bi
+        im = ar * bi + ai * br
+    out_re = saturate(round_shift((c[0] << shift) - re, shift), bits)
+    out_im = 0 if real else saturate(round_shift((c[1] << shift) - im, shift), bits)
+    return out_re, out_im
+
+
+class SubbandSolve:
+    """fixed-point solve of one subband, kept whole for inspection"""
+
+    def __init__(self, bins, cfg=None, taps=4):
+        cfg = cfg or SolverConfig()
+        self.taps = taps
+        T = taps
+        bins = [(int(bins[k][0]), int(bins[k][1])) for k in range(T)]
+        r0 = bins[0][0]
+        self.empty = r0 <= 0
+
+        # normalization
+        lead = r0.bit_length() - 1 if r0 > 0 else 0
+        self.lead = lead
+
+        def normalize(v):
+            v = v << (FRACTION - lead) if lead <= FRACTION else v >> (lead - FRACTION)
+            return saturate(v, MATRIX_BITS)
+
+        n = [(normalize(re), normalize(im)) for re, im in bins]
+        self.n = n
+        r0n = n[0][0]
+        self.diagonal = r0n + (r0n >> cfg.load_shift)
+        self.threshold = r0n >> cfg.pivot_shift
+
+        # signal covariance q
+        q0 = min(r0n, magnitude(*n[1]))
+        qT = (saturate(2 * n[T - 1][0] - n[T - 2][0], MATRIX_BITS),
+              saturate(2 * n[T - 1][1] - n[T - 2][1], MATRIX_BITS))
+
+        def q(k):
+            if k == 0:
+                return (q0, 0)
+            v = qT if abs(k) == T else n[abs(k)]
+            if k < 0:
+                return (v[0], saturate(-v[1], MATRIX_BITS))
+            return v
+
+        self.q0 = q0
+        self.qT = qT
+        positions = solved_positions(T)
+        R = len(positions)
+        self.positions = positions
+
+        M = {}
+        for i in range(T):
+            M[i, i] = (self.diagonal, 0)
+            for k in range(i):
+                M[i, k] = n[i - k]
+        B = {(i, r): q(i - positions[r]) for i in range(T) for r in range(R)}
+
+        # factorization A = L D L^H, right-looking
+        L = {}
+        inverse = {}
+        self.pivots = []
+        fail = False
+        for j in range(T):
+            d = M[j, j][0]
+            self.pivots.append(d)
+            if d < self.threshold:
+                fail = True
+            y, p = reciprocal(d)
+            inverse[j] = (y, p)
+            for i in range(j + 1, T):
+                L[i, j] = fms((0, 0), M[i, j], (-y, 0), 2 + p, MATRIX_BITS)
+            for k in range(j + 1, T):
+                for i in range(k, T):
+                    M[i, k] = fms(M[i, k], L[i, j], M[k, j], FRACTION, MATRIX_BITS,
+                                  conj_b=True, real=(i == k))
+        self.fallback = self.empty or fail
+        self.L = L
+        self.inverse = inverse
+
+        # forward substitution and scaling by 1 / d
+        for j in range(T):
+            for i in range(j + 1, T):
+                for r in range(R):
+                    B[i, r] = fms(B[i, r], L[i, j], B[j, r], FRACTION, VECTOR_BITS)
+            y, p = inverse[j]
+            for r in range(R):
+                B[j, r] = fms((0, 0), (-y, 0), B[j, r], 2 + p, VECTOR_BITS)
+
+        # backward substitution
+        for k in range(T - 1, 0, -1):
+            for i in range(k - 1, -1, -1):
+                for r in range(R):
+                    B[i, r] = fms(B[i, r], L[k, i], B[k, r], FRACTION, VECTOR_BITS, conj_a=True)
+        self.x = {positions[r]: [B[i, r] for i in range(T)] for r in range(R)}
+
+    def source(self, t):
+        """c(t) for an integer t as a list of (re, im), before the final rounding"""
+        T = self.taps
+        if t in self.x:
+            return [(re, -im) for re, im in self.x[t]]
+        mirror = self.x[T - 1 - t]
+        return [mirror[T - 1 - i] for i in range(T)]
+
+    def taps_for(self, u):
+        T = self.taps
+        if self.fallback:
+            return fallback_taps(u, T)
+        low = self.source(u // 2)
+        high = self.source((u + 1) // 2)
+        c = np.zeros((T, 2), dtype=np.int64)
+        for i in range(T):
+            for part in range(2):
+                c[i, part] = saturate((low[i][part] + high[i][part] + 2) >> 2, TAP_BITS)
+        return c
+
+
+def solve_subband(bins, cfg=None, taps=4):
+    return SubbandSolve(bins, cfg, taps)
+
+
+def solve_beam_layer(desc, bins, cfg=None, taps=4):
+    """{set: int64 (taps, 2)} for every tap set that the solver writes for the beam-layer"""
+    cfg = cfg or SolverConfig()
+    bins = np.asarray(bins, dtype=np.int64)
+    S = int(desc.S)
+    sets = {}
+    for s in range(S):
+        solve = SubbandSolve(bins[:, s, :], cfg, taps)
+        for index, u in subband_writes(s, S, taps):
+            sets[index] = solve.taps_for(u)
+    return sets
+
+
+def slot_cycles(taps=4):
+    """cycles per subband, from one read to the next"""
+    return 80 if taps <= 4 else 128
+
+
+def _programs(taps):
+    T = taps
+    R = len(solved_positions(T))
+    # an update below the diagonal takes two passes of the factor unit, and
+    # the second follows the first without a check
+    factor = []
+    for j in range(T):
+        for i in range(j + 1, T):
+            factor.append((("L", i, j), [("M", i, j), ("I", j)], None))
+        for k in range(j + 1, T):
+            for i in range(k, T):
+                sources = [("L", i, j), ("M", k, j), ("M", i, k)]
+                if i == k:
+                    factor.append((("M", i, k), sources, k if j == k - 1 else None))
+                else:
+                    factor.append((("real", i, k), sources, None))
+                    factor.append((("M", i, k), [("real", i, k)], None))
+    substitute = []
+    for j in range(T):
+        for i in range(j + 1, T):
+            for r in range(R):
+                substitute.append((("B", i, r), [("L", i, j), ("B", j, r), ("B", i, r)], None))
+        for r in range(R):
+            substitute.append((("B", j, r), [("B", j, r), ("I", j)], None))
+    for k in range(T - 1, 0, -1):
+        for i in range(k - 1, -1, -1):
+            for r in range(R):
+                substitute.append((("B", i, r), [("L", k, i), ("B", k, r), ("B", i, r)], None))
+    return factor, substitute
+
+
+def compute_cycles(taps=4):
+    """cycles from the first solve cycle until the last result can be read
+
+    Both multiply units and the reciprocal issue in order, each operation as
+    soon as its operands are written (the scoreboard of the hardware).
+    """
+    T = taps
+    R = len(solved_positions(T))
+    factor, substitute = _programs(T)
+    ready = {}
+    for i in range(T):
+        for k in range(i + 1):
+            ready["M", i, k] = 0
+        for r in range(R):
+            ready["B", i, r] = 0
+    final = {0: 0}
+    pc = {"factor": 0, "substitute": 0}
+    pivot = 0
+    cycle = 0
+    last = 0
+    while pc["factor"] < len(factor) or pc["substitute"] < len(substitute) or pivot < T:
+        if pivot < T and final.get(pivot, 1 << 30) <= cycle:
+            ready["I", pivot] = cycle + RECIPROCAL_LATENCY
+            pivot += 1
+        for name, program in (("factor", factor), ("substitute", substitute)):
+            if pc[name] < len(program):
+                target, sources, diagonal = program[pc[name]]
+                if all(ready.get(x, 1 << 30) <= cycle for x in sources):
+                    ready[target] = cycle + (1 if target[0] == "real" else FMA_LATENCY)
+                    last = max(last, cycle + FMA_LATENCY)
+                    if diagonal is not None:
+                        final[diagonal] = cycle + FMA_LATENCY
+                    pc[name] += 1
+        cycle += 1
+    return last
+
+
+def first_write_offset(taps=4):
+    """slot cycle of the first tap write of a subband (the read is in slot cycle 1)"""
+    return INIT_OFFSET + 1 + compute_cycles(taps) + 1
+
+
+def subband_cycles(s, S, taps=4):
+    """cycles of subband s, from its read to its last tap write, both counted"""
+    return first_write_offset(taps) + len(subband_writes(s, S, taps)) - READ_OFFSET
+
+
+def solve_max(S, taps=4):
+    return max(subband_cycles(s, S, taps) for s in range(S))
+
+
+def service_cycles(S, taps=4):
+    """cycles from slv_grant to slv_done; the next grant can follow GRANT_GAP later"""
+    return slot_cycles(taps) * S - 1
+
+
+def read_offset(s, taps=4):
+    """cycle of slv_rd for subband s, relative to slv_grant"""
+    return slot_cycles(taps) * s + READ_OFFSET
+
+
+def last_read_offset(S, taps=4):
+    return read_offset(S - 1, taps)
+
+
+def write_offsets(s, S, taps=4):
+    """cycles of the slv_wr strobes of subband s, relative to slv_grant"""
+    first = slot_cycles(taps) * s + first_write_offset(taps)
+    return [first + n for n in range(len(subband_writes(s, S, taps)))]
+
+
+def grant_schedule(requests, nsb, taps=4, free_from=0):
+    """slv_grant cycles for requests given as (cycle at which lane_req rises at
+    the lane pin, lane), with nsb[index] subbands each; lanes are served in the
+    order of their requests, lowest lane first among requests of one cycle"""
+    order = sorted(range(len(requests)), key=lambda n: (requests[n][0], requests[n][1]))
+    grants = [None] * len(requests)
+    free = free_from
+    for n in order:
+        grants[n] = max(requests[n][0] + GRANT_LATENCY, free)
+        free = grants[n] + service_cycles(nsb[n], taps) + GRANT_GAP
+    return grants

@@ -1,0 +1,170 @@
+#!/usr/bin/env python3
+"""Writes the solver unit vectors into tests/cases/unit/chest_solver/tapsN."""
+
+import pathlib
+import sys
+
+import numpy as np
+
+sys.path.insert(0, str(pathlib.Path(__file__).resolve().parent))
+
+from chest_model import channel, covariance, intake, solver  # noqa: E402
+from chest_model.covariance import pack_bin  # noqa: E402
+from chest_model.descriptor import Descriptor  # noqa: E402
+
+ROOT = pathlib.Path(__file__).resolve().parents[1]
+OUT = ROOT / "tests" / "cases" / "unit" / "chest_solver"
+BIN_MAX = (1 << 22) - 1
+BIN_MIN = -(1 << 22)
+
+# lane, pin cycle of the request (None: right after the lane's last done),
+# bins kind, nprb, load_shift, pivot_shift
+JOBS = [
+    (0, 0, "channel", 106, 6, 8),
+    (3, 0, "mixed", 50, 6, 8),
+    (1, 0, "mixed", 1, 6, 8),
+    (7, 40, "empty", 17, 6, 8),
+    (2, 41, "rank", 33, 6, 8),
+    (5, 100, "saturated", 8, 6, 8),
+    (4, 100, "noise", 106, 4, 10),
+    (6, 2000, "random", 64, 6, 8),
+    (0, None, "small", 25, 6, 8),
+    (1, None, "channel", 106, 15, 15),
+    (3, None, "mixed", 90, 0, 0),
+    (2, None, "channel", 12, 6, 8),
+]
+
+
+def bins_channel(rng, desc, taps):
+    snr = float(rng.choice([5.0, 15.0, 30.0]))
+    level = float(rng.choice([0.05, 0.25, 0.6]))
+    ch = channel.generate(desc.prbs, desc.symbols, desc.pos, desc.occ, seed=int(rng.integers(1 << 30)),
+                          snr_db=snr, level=level)
+    h = intake.ls_estimates(desc, ch.pilots)
+    bins, _ = covariance.covariance_bins(desc, h, taps)
+    return bins
+
+
+def subband_kind(rng, kind, taps):
+    if kind == "empty":
+        return np.zeros((taps, 2), dtype=np.int64)
+    if kind == "saturated":
+        b = np.zeros((taps, 2), dtype=np.int64)
+        b[0, 0] = BIN_MAX
+        for k in range(1, taps):
+            b[k] = rng.choice([BIN_MIN, BIN_MAX, 0], size=2)
+        return b
+    if kind == "rank":
+        power = int(rng.integers(1000, BIN_MAX))
+        omega = rng.uniform(-np.pi, np.pi)
+        b = np.zeros((taps, 2), dtype=np.int64)
+        for k in range(taps):
+            b[k] = [int(power * np.cos(omega * k)), int(power * np.sin(omega * k))]
+        return b
+    if kind == "noise":
+        power = int(rng.integers(100, BIN_MAX // 2))
+        b = np.zeros((taps, 2), dtype=np.int64)
+        b[0, 0] = power
+        for k in range(1, taps):
+            b[k] = rng.normal(0.0, 0.2 * power, size=2).astype(np.int64)
+        return np.clip(b, BIN_MIN, BIN_MAX)
+    if kind == "small":
+        b = np.zeros((taps, 2), dtype=np.int64)
+        b[0, 0] = int(rng.integers(1, 40))
+        b[1:] = rng.integers(-1, 2, size=(taps - 1, 2)) * (rng.random((taps - 1, 2)) < 0.3)
+        return b
+    b = rng.integers(BIN_MIN, BIN_MAX + 1, size=(taps, 2))
+    return b
+
+
+def job_bins(rng, kind, desc, taps):
+    if kind == "channel":
+        return bins_channel(rng, desc, taps)
+    bins = np.zeros((taps, 32, 2), dtype=np.int64)
+    kinds = ["empty", "saturated", "rank", "noise", "small", "random"]
+    for s in range(desc.S):
+        pick = kind if kind != "mixed" else kinds[int(rng.integers(len(kinds)))]
+        if kind == "mixed" and rng.random() < 0.4:
+            bins[:, s, :] = bins_channel(rng, desc, taps)[:, s, :]
+        else:
+            bins[:, s, :] = subband_kind(rng, pick, taps)
+    return bins
+
+
+def generate(taps):
+    rng = np.random.default_rng(1100 + taps)
+    out = OUT / f"taps{taps}"
+    out.mkdir(parents=True, exist_ok=True)
+
+    descs = [Descriptor(nprb=nprb) for _, _, _, nprb, _, _ in JOBS]
+    lanes = [lane for lane, *_ in JOBS]
+    nsb = [d.S for d in descs]
+
+    # a lane asks again a little after the done of its previous job
+    requests = []
+    previous = {}
+    for n, (lane, at, *_) in enumerate(JOBS):
+        if at is None:
+            grants = solver.grant_schedule(requests, nsb[:n], taps)
+            m = previous[lane]
+            at = grants[m] + solver.service_cycles(nsb[m], taps) + 5 + int(rng.integers(0, 40))
+        requests.append((at, lane))
+        previous[lane] = n
+    grants = solver.grant_schedule(requests, nsb, taps)
+    for n, (lane, *_) in enumerate(JOBS):
+        later = [m for m in range(n + 1, len(JOBS)) if JOBS[m][0] == lane]
+        if later:
+            assert requests[later[0]][0] > grants[n] + solver.service_cycles(nsb[n], taps)
+
+    job_lines = []
+    bin_lines = []
+    write_lines = []
+    worst = 0
+    end = 0
+    for n, (lane, _, kind, nprb, load_shift, pivot_shift) in enumerate(JOBS):
+        desc = descs[n]
+        cfg = solver.SolverConfig(load_shift, pivot_shift)
+        bins = job_bins(rng, kind, desc, taps)
+        sets = {}
+        fallbacks = 0
+        for s in range(desc.S):
+            solve = solver.SubbandSolve(bins[:, s, :], cfg, taps)
+            fallbacks += solve.fallback
+            word = 0
+            for k in range(taps):
+                word |= pack_bin(bins[k, s, 0], bins[k, s, 1]) << (46 * k)
+            bin_lines.append(word)
+            offsets = solver.write_offsets(s, desc.S, taps)
+            for (index, u), offset in zip(solver.subband_writes(s, desc.S, taps), offsets):
+                c = solve.taps_for(u)
+                sets[index] = c
+                data = 0
+                for i in range(taps):
+                    data |= ((int(c[i, 0]) & 0xFFFF) | ((int(c[i, 1]) & 0xFFFF) << 16)) << (32 * i)
+                write_lines.append((grants[n] + offset, lane, index, data))
+            worst = max(worst, solver.subband_cycles(s, desc.S, taps))
+        assert sets.keys() == solver.solve_beam_layer(desc, bins, cfg, taps).keys()
+        job_lines += [lane, desc.S, load_shift | (pivot_shift << 4), requests[n][0], grants[n],
+                      len(bin_lines) - desc.S]
+        end = max(end, grants[n] + solver.service_cycles(desc.S, taps))
+        print(f"taps {taps} job {n} lane {lane} {kind:9s} S {desc.S:2d} grant {grants[n]:6d} "
+              f"fallback subbands {fallbacks}")
+
+    write_lines.sort()
+    data_digits = (32 * taps + 3) // 4
+    meta = [len(JOBS), len(bin_lines), len(write_lines), worst, end + 20, taps,
+            solver.slot_cycles(taps)]
+    (out / "meta.hex").write_text("".join(f"{v:08x}\n" for v in meta))
+    (out / "jobs.hex").write_text("".join(f"{v:08x}\n" for v in job_lines))
+    (out / "bins.hex").write_text("".join(f"{v:0{(46 * taps + 3) // 4}x}\n" for v in bin_lines))
+    (out / "writes.hex").write_text("".join(
+        f"{cycle:08x}{lane:02x}{index:02x}{data:0{data_digits}x}\n" for cycle, lane, index, data in write_lines))
+
+
+def main():
+    for taps in (3, 4, 5):
+        generate(taps)
+
+
+if __name__ == "__main__":
+    main()

@@ -1,0 +1,250 @@
+import numpy as np
+import pytest
+
+from chest_model import channel, covariance, intake, output, phase, solver
+from chest_model.descriptor import Descriptor
+
+TAPS = 4
+SEEDS = range(4)
+FLAT = ((0.0, 0.0),)
+
+
+def db(ratio):
+    return 10.0 * np.log10(ratio)
+
+
+def float_tapsets(desc, bins, cfg, taps):
+    """Wiener taps of every set in floating point, straight from the plan's formulas"""
+    sets = {}
+    S = desc.S
+    for s in range(S):
+        r = [complex(bins[k, s, 0], bins[k, s, 1]) for k in range(taps)]
+        r0 = r[0].real
+        A = np.array([[r[i - j] if i >= j else np.conj(r[j - i]) for j in range(taps)]
+                      for i in range(taps)])
+        A += np.eye(taps) * r0 * 2.0 ** -cfg.load_shift
+        major = max(abs(r[1].real), abs(r[1].imag))
+        minor = min(abs(r[1].real), abs(r[1].imag))
+        q = {0.0: min(r0, major + 0.375 * minor)}
+        for k in range(1, taps):
+            q[float(k)] = r[k]
+        for k in range(taps - 1):
+            q[k + 0.5] = (q[float(k)] + q[float(k + 1)]) / 2
+        q[taps - 0.5] = q[taps - 1.0] + (q[taps - 1.0] - q[taps - 2.0]) / 2
+
+        def lag(tau):
+            return q[tau] if tau >= 0 else np.conj(q[-tau])
+
+        pivots = []
+        if r0 > 0:
+            M = A.copy()
+            for j in range(taps):
+                pivots.append(M[j, j].real)
+                M[j + 1:, :] -= np.outer(M[j + 1:, j] / M[j, j], M[j, :])
+        bad = r0 <= 0 or min(pivots) < r0 * 2.0 ** -cfg.pivot_shift
+        for index, u in solver.subband_writes(s, S, taps):
+            if bad:
+                sets[index] = solver.fallback_taps(u, taps).astype(float)
+                continue
+            b = np.array([lag(i - u / 2) for i in range(taps)])
+            c = np.conj(np.linalg.solve(A, b)) * 2.0 ** 14
+            sets[index] = np.clip(np.stack([c.real, c.imag], axis=-1), -32768, 32767)
+    return sets
+
+
+def ideal_tapsets(desc, paths, noise_power, level, taps):
+    """Wiener taps from the true delay profile and noise power, the same for every subband"""
+    delays = np.array([p[0] for p in paths]) * 1e-9
+    powers = 10.0 ** (np.array([p[1] for p in paths]) / 10.0)
+    powers = powers / powers.sum()
+    signal = (level * channel.FULL_SCALE) ** 2
+
+    def correlation(subcarriers):
+        return signal * np.sum(powers * np.exp(-2j * np.pi * delays * subcarriers * channel.SUBCARRIER_HZ))
+
+    A = np.array([[correlation(2 * (i - j)) for j in range(taps)] for i in range(taps)])
+    A += np.eye(taps) * noise_power
+    sets = {}
+    for s in range(desc.S):
+        for index, u in solver.subband_writes(s, desc.S, taps):
+            b = np.array([correlation(2 * i - u) for i in range(taps)])
+            c = np.conj(np.linalg.solve(A, b)) * 2.0 ** 14
+            sets[index] = np.stack([c.real, c.imag], axis=-1)
+    return sets
+
+
+def fir(desc, h, tapsets, taps):
+    """FIR of the pilots of every DMRS symbol with any tap sets, in floating point"""
+    hc = h[..., 0] + 1j * h[..., 1]
+    out = np.zeros((h.shape[0], desc.K), dtype=complex)
+    for k in range(desc.K):
+        start = output.window_start(k, desc.P, taps)
+        c = tapsets[output.tap_set(k, desc.P, desc.w, taps)]
+        out[:, k] = hc[:, start:start + taps] @ (c[:, 0] + 1j * c[:, 1]) / 2.0 ** 14
+    return out
+
+
+def run(nprb, paths, snr_db, seed, cfg=None, level=0.25, count=3, pos=(2, 7, 11)):
+    cfg = cfg or solver.SolverConfig()
+    desc = Descriptor(nprb=nprb, dmrs_count=count, pos=list(pos))
+    ch = channel.generate(nprb, count, pos, 0, seed=seed, paths=paths, snr_db=snr_db, level=level)
+    h = intake.ls_estimates(desc, ch.pilots)
+    bins, _ = covariance.covariance_bins(desc, h, TAPS)
+    true = ch.h[list(ch.dmrs_positions)]
+    ls = h[..., 0] + 1j * h[..., 1]
+
+    fixed = solver.solve_beam_layer(desc, bins, cfg, TAPS)
+    filters = {
+        "fixed": fixed,
+        "float": float_tapsets(desc, bins, cfg, TAPS),
+        "ideal": ideal_tapsets(desc, paths, ch.noise_power, level, TAPS),
+    }
+    errors = {"ls": np.mean(np.abs(ls - true[:, 0::2]) ** 2)}
+    for name, sets in filters.items():
+        f = fir(desc, h, sets, TAPS)
+        errors[name, "even"] = np.mean(np.abs(f[:, 0::2] - true[:, 0::2]) ** 2)
+        errors[name, "odd"] = np.mean(np.abs(f[:, 1::2] - true[:, 1::2]) ** 2)
+
+    # the whole estimate path, against the channel of every data symbol
+    model = phase.phase_fit(phase.symbol_sums(desc, h), desc.present, desc.pos)
+    words = output.estimates(desc, h, fixed, model, TAPS)
+    estimate = channel.unpack(words).reshape(desc.K, -1)
+    data = ch.h[desc.data_symbols].T
+    errors["estimate", "even"] = np.mean(np.abs(estimate[0::2] - data[0::2]) ** 2)
+    errors["estimate", "odd"] = np.mean(np.abs(estimate[1::2] - data[1::2]) ** 2)
+    fallbacks = sum(solver.SubbandSolve(bins[:, s, :], cfg, TAPS).fallback for s in range(desc.S))
+    return errors, fallbacks
+
+
+def averaged(nprb, paths, snr_db, **kwargs):
+    runs = [run(nprb, paths, snr_db, seed, **kwargs) for seed in SEEDS]
+    keys = runs[0][0].keys()
+    errors = {key: np.mean([r[0][key] for r in runs]) for key in keys}
+    return errors, sum(r[1] for r in runs)
+
+
+def report(title, errors, fallbacks):
+    ls = errors["ls"]
+    print(f"\n{title}: raw LS error {db(ls):.1f} dB re LSB^2, {fallbacks} fallback subbands")
+    print("  error relative to the LS error on pilots, dB    even    odd")
+    for name in ("fixed", "float", "ideal", "estimate"):
+        print(f"  {name:46s} {db(errors[name, 'even'] / ls):6.2f} {db(errors[name, 'odd'] / ls):6.2f}")
+
+
+@pytest.mark.parametrize("snr_db", [10.0, 20.0, 30.0])
+def test_delay_spread(snr_db):
+    errors, fallbacks = averaged(106, channel.DEFAULT_PATHS, snr_db)
+    report(f"delay spread, {snr_db:.0f} dB SNR", errors, fallbacks)
+
+    # the fixed-point taps filter as well as the same solve in floating point
+    for parity in ("even", "odd"):
+        assert abs(db(errors["fixed", parity] / errors["float", parity])) < 0.3
+
+    # and never much worse than the ideal Wiener filter plus the raw LS error
+    assert errors["fixed", "odd"] < 2.0 * errors["ls"]
+    if snr_db <= 10.0:
+        assert errors["fixed", "even"] < errors["ls"]
+
+
+def test_flat_channel_noise_reduction():
+    errors, fallbacks = averaged(106, FLAT, 10.0)
+    report("flat channel, 10 dB SNR", errors, fallbacks)
+    reduction = -db(errors["fixed", "even"] / errors["ls"])
+    assert fallbacks == 0
+    assert 5.0 < reduction < 7.0
+    assert -db(errors["fixed", "odd"] / errors["ls"]) > 5.0
+    assert abs(db(errors["fixed", "even"] / errors["float", "even"])) < 0.1
+
+
+def tone_response(c, omega, t):
+    taps = np.asarray(c, dtype=float)
+    c = (taps[:, 0] + 1j * taps[:, 1]) / 2.0 ** 14
+    return np.sum(c * np.exp(1j * omega * (np.arange(len(c)) - t)))
+
+
+def rank_one_solves(trials=200):
+    rng = np.random.default_rng(7)
+    for _ in range(trials):
+        power = int(rng.integers(200, (1 << 22) - 1))
+        omega = rng.uniform(-0.6, 0.6)
+        bins = [(int(power * np.cos(omega * k)), int(power * np.sin(omega * k))) for k in range(TAPS)]
+        yield omega, solver.SubbandSolve(bins, None, TAPS)
+
+
+def test_rank_one_bins():
+    """a single tone passes every set up to the last edge set"""
+    worst = np.zeros(2 * TAPS)
+    for omega, solve in rank_one_solves():
+        assert not solve.fallback
+        for u in range(2 * TAPS):
+            worst[u] = max(worst[u], abs(tone_response(solve.taps_for(u), omega, u / 2) - 1.0))
+    print(f"\nrank-one bins: worst tone response error by position u {np.round(worst, 3)}")
+    # half positions lose cos(omega / 2) through the interpolated lags
+    assert worst[:-1].max() < 0.06
+
+
+@pytest.mark.xfail(strict=True, reason="q(TAPS - 1/2) is extrapolated from the lags, so b lies partly "
+                                       "outside the range of a near-singular A and the last edge set "
+                                       "runs to the rails")
+def test_rank_one_last_edge():
+    worst = max(abs(tone_response(solve.taps_for(2 * TAPS - 1), omega, TAPS - 0.5) - 1.0)
+                for omega, solve in rank_one_solves())
+    assert worst < 0.2
+
+
+def test_saturated_bins():
+    """bins at the rails give fallback taps or taps that pass the tone they describe"""
+    top = (1 << 22) - 1
+    cases = {
+        "all lags at the rail": ([(top, 0)] * TAPS, 0.0),
+        "rail with alternating lags": ([(top, 0), (-top - 1, 0), (top, 0), (-top - 1, 0)], np.pi),
+        "rail in every part": ([(top, 0), (top, top), (top, -top - 1), (-top - 1, top)], None),
+        "rail at r(0) only": ([(top, 0)] + [(0, 0)] * (TAPS - 1), None),
+    }
+    for name, (bins, omega) in cases.items():
+        solve = solver.SubbandSolve(bins, None, TAPS)
+        taps = [np.asarray(solve.taps_for(u)) for u in range(2 * TAPS)]
+        print(f"\n{name}: fallback {solve.fallback}, largest tap {max(np.abs(c).max() for c in taps)}")
+        if solve.fallback or omega is None:
+            continue
+        for u in range(2 * TAPS - 1):
+            expected = 1.0 if u % 2 == 0 else np.cos(omega / 2)
+            assert abs(tone_response(taps[u], omega, u / 2) - expected) < 0.06
+    uncorrelated = solver.SubbandSolve(cases["rail at r(0) only"][0], None, TAPS)
+    assert all(not np.asarray(uncorrelated.taps_for(u)).any() for u in range(2 * TAPS))
+
+
+def test_empty_subband_gives_interpolation():
+    solve = solver.SubbandSolve([(0, 0)] * TAPS, None, TAPS)
+    assert solve.fallback
+    for u in range(2 * TAPS):
+        assert abs(tone_response(solve.taps_for(u), 0.0, u / 2) - 1.0) < 1e-9
+
+
+def edge_levels(nprb):
+    """mean |estimate| / |channel| of every subcarrier on a flat channel at 40 dB SNR"""
+    desc = Descriptor(nprb=nprb)
+    ratios = []
+    for seed in SEEDS:
+        ch = channel.generate(nprb, 3, (2, 7, 11), 0, seed=seed, paths=FLAT, snr_db=40.0, level=0.5)
+        h = intake.ls_estimates(desc, ch.pilots)
+        bins, _ = covariance.covariance_bins(desc, h, TAPS)
+        tapsets = solver.solve_beam_layer(desc, bins, None, TAPS)
+        model = phase.phase_fit(phase.symbol_sums(desc, h), desc.present, desc.pos)
+        estimate = channel.unpack(output.estimates(desc, h, tapsets, model, TAPS)).reshape(desc.K, -1)
+        ratios.append(np.mean(np.abs(estimate) / np.abs(ch.h[desc.data_symbols].T), axis=1))
+    return np.mean(ratios, axis=0)
+
+
+def test_wide_allocation_edges_keep_level():
+    level = edge_levels(106)
+    print(f"\n106 PRB, flat channel: level at subcarriers 0, 1, K-2, K-1 {np.round(level[[0, 1, -2, -1]], 3)}")
+    assert np.all(np.abs(level - 1.0) < 0.05)
+
+
+@pytest.mark.xfail(strict=True, reason="subband 0 has no lag products that reach below pilot 0, so with "
+                                       "w = 1 its lags and q(0) are zero and the lower edge taps vanish")
+def test_one_prb_edges_not_halved():
+    level = edge_levels(1)
+    print(f"\n1 PRB, flat channel: level by subcarrier {np.round(level, 3)}")
+    assert np.all(np.abs(level - 1.0) < 0.1)
