@@ -159,8 +159,8 @@ module chest_solver #(
   logic               empty;
   logic signed [17:0] diagonal;
   logic signed [17:0] threshold;
-  logic signed [17:0] lag_re [TAPS];
-  logic signed [17:0] lag_im [TAPS];
+  logic signed [17:0] lag_re [1:TAPS-1];
+  logic signed [17:0] lag_im [1:TAPS-1];
   logic signed [17:0] q0;
   logic signed [17:0] q_end_re;
   logic signed [17:0] q_end_im;

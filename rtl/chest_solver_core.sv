@@ -9,8 +9,8 @@ module chest_solver_core #(
   input  logic               empty,
   input  logic signed [17:0] diagonal,
   input  logic signed [17:0] threshold,
-  input  logic signed [17:0] lag_re [TAPS],
-  input  logic signed [17:0] lag_im [TAPS],
+  input  logic signed [17:0] lag_re [1:TAPS-1],
+  input  logic signed [17:0] lag_im [1:TAPS-1],
   input  logic signed [17:0] q0,
   input  logic signed [17:0] q_end_re,
   input  logic signed [17:0] q_end_im,
@@ -62,8 +62,8 @@ module chest_solver_core #(
     return (value == -18'sd131072) ? 18'sd131071 : -value;
   endfunction
 
-  logic signed [17:0] q_re [-TAPS:TAPS];
-  logic signed [17:0] q_im [-TAPS:TAPS];
+  logic signed [17:0] q_re [-T0:TAPS];
+  logic signed [17:0] q_im [-T0:TAPS];
 
   always_comb begin
     q_re[0] = q0;
@@ -71,13 +71,13 @@ module chest_solver_core #(
     for (int k = 1; k < TAPS; k++) begin
       q_re[k] = lag_re[k];
       q_im[k] = lag_im[k];
+    end
+    for (int k = 1; k <= T0; k++) begin
       q_re[-k] = lag_re[k];
       q_im[-k] = negate(lag_im[k]);
     end
     q_re[TAPS] = q_end_re;
     q_im[TAPS] = q_end_im;
-    q_re[-TAPS] = q_end_re;
-    q_im[-TAPS] = negate(q_end_im);
   end
 
   // factor sequencer: scale column j by 1/d_j, then update the columns right

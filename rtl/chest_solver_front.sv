@@ -13,8 +13,8 @@ module chest_solver_front #(
   output logic                             empty,
   output logic signed [17:0]               diagonal,
   output logic signed [17:0]               threshold,
-  output logic signed [17:0]               lag_re [TAPS],
-  output logic signed [17:0]               lag_im [TAPS],
+  output logic signed [17:0]               lag_re [1:TAPS-1],
+  output logic signed [17:0]               lag_im [1:TAPS-1],
   output logic signed [17:0]               q0,
   output logic signed [17:0]               q_end_re,
   output logic signed [17:0]               q_end_im
@@ -68,12 +68,14 @@ module chest_solver_front #(
     end
   endfunction
 
-  logic signed [17:0] norm_re [TAPS];
-  logic signed [17:0] norm_im [TAPS];
+  logic signed [17:0] r0n;
+  logic signed [17:0] norm_re [1:TAPS-1];
+  logic signed [17:0] norm_im [1:TAPS-1];
   logic               norm_empty;
 
   always_ff @(posedge clk) begin
-    for (int k = 0; k < TAPS; k++) begin
+    r0n <= normalize(r0, lead);
+    for (int k = 1; k < TAPS; k++) begin
       norm_re[k] <= normalize(cov_bins[46*k +: 23], lead);
       norm_im[k] <= normalize(cov_bins[46*k + 23 +: 23], lead);
     end
@@ -81,7 +83,6 @@ module chest_solver_front #(
   end
 
   // loading, threshold and the signal covariance terms
-  logic signed [17:0] r0n;
   logic [17:0]        abs_re;
   logic [17:0]        abs_im;
   logic [17:0]        major;
@@ -90,7 +91,6 @@ module chest_solver_front #(
   logic signed [19:0] end_re;
   logic signed [19:0] end_im;
 
-  assign r0n = norm_re[0];
   assign diagonal = r0n + (r0n >>> load_shift);
   assign threshold = r0n >>> pivot_shift;
 

@@ -56,6 +56,15 @@ module chest_solver_tb;
   int                     lane_job [LANES];
   int                     granted_at [MAX_JOBS];
 
+  // the top's register stage on the lane outputs
+  logic [LANES-1:0]      req_pin_q = '0;
+  logic [LANES-1:0][5:0] nsb_pin_q = '0;
+
+  always @(posedge clk) begin
+    req_pin_q <= req_pin;
+    nsb_pin_q <= nsb_pin;
+  end
+
   // bins come back at the solver four cycles after the read
   logic [LANES-1:0] read_pipe [4];
   logic [4:0]       addr_pipe [4];
@@ -213,7 +222,7 @@ module chest_solver_tb;
         end
       end
 
-      // top register stage, bins after the lane's three cycles and the top's one
+      // bins after the lane's three cycles and the top's one
       lane_req = req_pin_q;
       lane_nsb = nsb_pin_q;
       for (int l = 0; l < LANES; l++) begin
@@ -261,14 +270,6 @@ module chest_solver_tb;
         $finish;
       end
     end
-  end
-
-  logic [LANES-1:0]      req_pin_q = '0;
-  logic [LANES-1:0][5:0] nsb_pin_q = '0;
-
-  always @(posedge clk) begin
-    req_pin_q <= req_pin;
-    nsb_pin_q <= nsb_pin;
   end
 
 endmodule
