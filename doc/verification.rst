@@ -80,3 +80,266 @@ Cases
      - mixed allocations from 1 to 106 PRBs, one to three DMRS symbols, a one-symbol beam-layer after a three-symbol one on the same lane, the cover code, pilots near full scale that saturate the covariance sums, gaps between pilots and between descriptors
    * - ``small``
      - a few short beam-layers on every lane, for the reset and register runs
+
+Testbench
+---------
+
+The testbench ``chest_tb`` (``tb/chest_tb.sv``) instantiates ``chest`` as
+``dut`` and checks it at its ports alone, against the files of one case.
+It takes the ``clk`` period from ``+period_ns`` and drives ``axil_clk`` at
+twice that period, rising with every second rising edge of ``clk``.
+The first rising edge of ``clk`` comes one period after time 0.
+At every rising edge of ``clk`` the testbench first reads the outputs, which
+still hold their values of the cycle that ends there, and then sets the
+inputs for the next cycle with nonblocking assignments, so they change just
+after the edge.
+Every input is driven from time 0, and the scan inputs are held at 0.
+
+Each run begins with both resets asserted from time 0 for exactly 8 ``clk``
+cycles, released so that cycle 0 starts an ``axil_clk`` cycle.
+Descriptors and pilots are then offered by the offering rules, and an
+AXI4-Lite write and read are offered in cycle 0.
+A run ends with ``BENCH PASS``, or with ``BENCH FAIL`` and its first error.
+It stops after ten errors.
+Its watchdog ends it when the case has not left 6,000 cycles after its last
+expected estimate, or after twice the case length plus 6,000 cycles in the
+runs that replay the case.
+
+Checks
+~~~~~~
+
+These checks apply in every run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - check
+   * - estimates
+     - ``est_valid`` of every lane against ``sched.hex`` in every cycle, and
+       ``est_data`` against ``est0.hex`` to ``est7.hex`` in order
+   * - estimates
+     - ``est_valid`` stays high for the whole estimate count of a beam-layer,
+       and ``est_data`` of a lane is unchanged while its ``est_valid`` is low
+   * - descriptors and pilots
+     - a descriptor is taken only when every pilot of the previous one has
+       been taken, and ``pil_ready`` is low whenever no pilot is owed
+   * - AXI4-Lite handshakes
+     - address and data are taken in the same cycle, ``awready`` equals
+       ``wready``, no write is taken while a write response waits for
+       ``bready`` and no read while read data waits for ``rready``
+   * - AXI4-Lite responses
+     - ``bvalid``, ``rvalid`` and ``rdata`` hold until taken, every response
+       is OKAY, and none comes without an access
+   * - read data
+     - ``ID``, ``SOLVER_CFG`` and ``SCRATCH`` against a model of the slave
+       that applies byte strobes and orders a read ahead of a write taken in
+       the same cycle, 0 at unmapped addresses, and ``DSC_COUNT`` equal to a
+       count that the core held between the read's acceptance and its data
+   * - status after the case
+     - ``STATUS`` bits 16:0 read 0x0FF00, ``DSC_COUNT`` and every
+       ``DONE_COUNT[l]`` match the descriptors, and ``SOLVE_MAX`` matches
+       line 12 of ``meta.hex``
+   * - case files
+     - pilot and estimate counts derived from the descriptors agree with
+       ``meta.hex`` and ``sched.hex``
+
+Runs
+~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - plusargs
+     - case
+     - adds
+   * - ``+test=workload3``
+     - ``workload3``
+     - prints ``FIGURE beam_layer_cycles`` and ``FIGURE solve_cycles``
+   * - ``+test=workload1``
+     - ``workload1``
+     - the same
+   * - ``+test=mixed``
+     - ``mixed``
+     - ``SAT_FLAGS`` is not 0 after the case
+   * - ``+test=reset_core +verilator+rand+reset+2 +verilator+seed+11``
+     - ``small``
+     - two ``rst_n`` pulses in mid-traffic
+   * - ``+test=reset_axil +verilator+rand+reset+2 +verilator+seed+12``
+     - ``small``
+     - three ``axil_rst_n`` pulses, two of them in mid-traffic
+   * - ``+test=reset_both +verilator+rand+reset+2 +verilator+seed+13``
+     - ``small``
+     - two pulses of both resets in mid-traffic
+   * - ``+test=axil``
+     - ``small``
+     - register accesses
+
+``beam_layer_cycles`` is measured on ``est_valid``.
+The first estimate of each beam-layer is found by counting each lane's
+estimates against the estimate counts of its descriptors in strict rotation.
+The figure is the longest interval between the first estimates of
+consecutive beam-layers of one lane, from the second beam-layer on.
+``solve_cycles`` is ``SOLVE_MAX`` read at the end.
+A workload run fails when a figure differs from lines 11 and 12 of
+``meta.hex``, when ``beam_layer_cycles`` exceeds 22,916 or is 0, or when
+``solve_cycles`` exceeds 80.
+
+Reset runs
+~~~~~~~~~~
+
+The reset runs start from a random state.
+A run fails if every output is 0 before the first reset, which shows that
+the random start took effect.
+Every pulse lasts exactly the minimum length of 8 ``clk`` cycles, which is
+also 4 ``axil_clk`` cycles.
+
+Background AXI4-Lite traffic runs through each reset run.
+It repeats writes of ``SOLVER_CFG`` (at its reset value) and ``SCRATCH``
+together with reads of ``DSC_COUNT``, ``SOLVER_CFG``, ``SCRATCH`` and
+``STATUS``.
+A pulse in mid-traffic is armed at a point of the case, and is asserted
+after the next ``SOLVER_CFG`` write that is taken while a read of
+``DSC_COUNT`` is in flight.
+It is asserted either in the ``clk`` cycle in which the written value leaves
+the register (the first of its ``axil_clk`` cycle) or in the next one (the
+second).
+Each of the three runs asserts its reset in both cycles.
+
+With a pulse asserted in cycle a and released after cycle a + 7, the
+following must hold.
+The three cycles before the readies must fall cover the two synchronizer
+stages and the ready register.
+
+.. list-table::
+   :header-rows: 1
+
+   * - from
+     - until
+     - must hold
+   * - cycle a + 3
+     - cycle a + 8
+     - ``pil_ready`` and ``dsc_ready`` low
+   * - cycle a + 5
+     - cycle a + 8
+     - ``est_valid`` low
+   * - cycle 0 after the reset
+     - cycle 31
+     - ``dsc_ready`` low
+   * - cycle a + 3
+     - the next descriptor
+     - ``pil_ready`` low
+   * - the second ``axil_clk`` cycle after the first edge that samples ``axil_rst_n`` low
+     - the first ``axil_clk`` cycle that samples it high
+     - ``awready``, ``wready`` and ``arready`` low
+   * - the third such cycle
+     - the same
+     - ``bvalid`` and ``rvalid`` low
+
+While a reset is asserted the testbench keeps ``dsc_valid``, ``pil_valid``,
+``awvalid``, ``wvalid`` and ``arvalid`` of its domain high.
+The descriptor offer runs on into the first cycle after the reset, and the
+register model is reset with the slave.
+
+``reset_core`` and ``reset_both`` arm each pulse when the first estimate of
+the case leaves, and replay case ``small`` from its start after each pulse.
+The first pulse is asserted in the first ``clk`` cycle of an ``axil_clk``
+cycle and so ends in a cycle that cannot be cycle 0.
+The replay after it is compared in data and order, not by cycle.
+The second is asserted in the second ``clk`` cycle, and the replay after it
+is compared cycle by cycle from the new cycle 0 to the end of the case.
+After ``rst_n`` alone the background traffic pauses until a write of
+``SCRATCH`` and a read of ``DSC_COUNT`` (expected 0) are offered in the first
+``axil_clk`` cycle after the reset.
+
+``reset_axil`` compares the whole case cycle by cycle, so the core must not
+notice the pulses.
+Its first pulse comes before the first solve, while ``SOLVER_CFG`` holds
+0x75 instead of the model's 0x86, so the cycle-exact compare also shows that
+the core solves with the reset value.
+The next two pulses are armed after a quarter and half of the estimates, and
+are asserted in the first and second ``clk`` cycle.
+After every ``axil_rst_n`` pulse a read of ``SOLVER_CFG`` and a write of
+``SCRATCH`` with only byte 0 strobed are offered in the first ``axil_clk``
+cycle after the reset, and a later read of ``SCRATCH`` shows the other
+bytes at their reset value.
+
+Register run
+~~~~~~~~~~~~
+
+``axil`` runs case ``small`` cycle by cycle while it accesses the
+registers, and touches ``SOLVER_CFG`` and ``CLEAR`` only after the case has
+left.
+It reads the reset values, reads ``ID`` and ``SCRATCH`` at byte addresses
+with the two low bits set, reads unmapped addresses, writes every read-only
+register and unmapped addresses and reads the registers back, and writes
+``SCRATCH`` with several strobe patterns.
+A write and a read of ``SCRATCH`` are offered at several offsets until the
+slave takes them in the same cycle, and the run fails if it never does.
+The address and data channels are also offered two and three cycles apart.
+``bready`` and ``rready`` are held low for up to four cycles while the next
+access is already offered.
+After the case, ``CLEAR`` is written with 0 and 0xFFFFFFFE, which must
+change nothing, and then with 1 under a byte strobe of byte 1 alone, which
+must zero ``SOLVE_MAX``, ``SAT_FLAGS``, ``DSC_COUNT`` and ``DONE_COUNT``.
+``SOLVER_CFG`` is finally written with all strobes, with bytes 1 to 3 alone
+and with byte 0 alone, and restored to 0x86.
+
+Lane level
+~~~~~~~~~~
+
+The lane is signed off with this testbench where it stands, in the top
+(``"instance": "dut.u_lane0"`` in its design file), and all eight copies
+are tested by the same runs.
+No separate lane testbench or lane vectors are kept.
+The cost is in the gate-level runs at the lane level, which replace every
+copy by the lane netlist and so simulate all eight lane netlists inside the
+top RTL.
+
+Run time
+~~~~~~~~
+
+The runs were measured on the RTL with the simulator options of sign-off.
+Together they take about 46 s of processor time, more than the 40 s that
+sign-off aims at, and the two workload runs take two thirds of it.
+The testbench itself takes under 2% of each run.
+In the reset runs, assertions in the RTL stop the simulation in the first
+``clk`` cycles from a random start, before the reset can reach them.
+The times of these three runs were taken with the error limit raised, and
+the runs then end with ``BENCH PASS``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - simulated cycles
+     - processor time
+     - figures
+   * - ``workload3``
+     - 77,567
+     - 16.0 s
+     - ``beam_layer_cycles`` 20480, ``solve_cycles`` 78
+   * - ``workload1``
+     - 78,839
+     - 15.9 s
+     - ``beam_layer_cycles`` 20480, ``solve_cycles`` 78
+   * - ``mixed``
+     - 44,225
+     - 8.2 s
+     -
+   * - ``reset_core``
+     - 8,751
+     - 1.4 s
+     -
+   * - ``reset_axil``
+     - 7,577
+     - 1.2 s
+     -
+   * - ``reset_both``
+     - 8,743
+     - 1.4 s
+     -
+   * - ``axil``
+     - 7,793
+     - 1.3 s
+     -

@@ -1,0 +1,27 @@
+include = "signoff/chest.limits.toml"
+design = "designs/chest.json"
+
+[files]
+synth = "build/chest/results/asap7/chest/base/1_2_yosys.v"
+def = "build/chest/results/asap7/chest/base/3_place.def"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/chest.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/chest.sdc"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["models/fakeram_256x128.v"]
+
+[[macro]]
+name = "fakeregfile_32x46"
+model = ["models/fakeregfile_32x46.v"]
+
+[[macro]]
+name = "chest_lane"
+lef = "build/chest_lane/abstract/chest_lane.lef"
+lib = { slow = "build/chest_lane/abstract/chest_lane_slow.lib", fast = "build/chest_lane/abstract/chest_lane_fast.lib" }
