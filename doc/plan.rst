@@ -72,7 +72,8 @@ Covariance
 ----------
 
 Bank k (k = 0 to ``TAPS`` - 1) holds 32 complex bins of 23 + 23 bits.
-For every pilot j of every DMRS symbol, and every lag k with j - k >= 0,
+The offset of pilot j within its subband is o(j) = j - w s(j).
+For every pilot j of every DMRS symbol, and every lag k with o(j) >= k,
 the product
 
   p = h[j] x conj(h[j-k])
@@ -88,6 +89,16 @@ Pilots are accumulated in arrival order.
 The banks start every beam-layer at zero: the solver clears each bin when it
 reads it, and after reset the lane clears every bin before it takes its
 first descriptor.
+
+The rule o(j) >= k keeps both pilots of a product in one subband.
+The lags of a subband are then a biased autocorrelation of its own pilots,
+so the Toeplitz matrix of `Solve`_ is positive semidefinite before it is
+loaded, apart from the rounding of the products.
+A subband of n pilots adds n - k products per symbol to lag k, and a
+subband of one pilot adds none to any lag above 0.
+The intake sends o(j) with each LS estimate, and the lane turns it into the
+enables of the lags two cycles before the accumulation, so the rule adds
+nothing to the loop below.
 
 The write of one pilot's sum and the read for the next pilot of the same bin
 meet in one cycle, so the lane forwards its last sum.
@@ -177,21 +188,30 @@ For each subband the solver builds the Hermitian Toeplitz matrix
 from the subband's bins r(k), with diagonal loading r(0) >> ``load_shift``
 added to the diagonal (``load_shift`` from the register ``SOLVER_CFG``,
 default 6).
-It factors A once and solves A x = b once for each target position t = u/2
-that the subband needs (both centred positions always, and the edge
-positions in subbands 0 and S - 1), with
+It factors A once, and for each target position t = u/2 below
+``TAPS`` - 1/2 that the subband needs (both centred positions always, and the
+edge positions in subbands 0 and S - 1) it solves A x = b with
 
   b_i = q(i - t),
 
 where q is the covariance of the signal without noise:
 
-- q(0) = min(r(0), |r(1)|), with |z| taken as max(|re|, |im|) + 3/8 min(|re|, |im|),
+- q(0) = min(r(0), m(r(1))), with m(z) = max(abs(re), abs(im)) + 3/8 min(abs(re), abs(im)),
   because the measured r(0) holds the noise power and r(1) does not;
+- q(0) = r(0) instead where both parts of r(1) are zero, which is the case
+  in a subband of one pilot (every subband of an allocation of 1 to 5
+  PRBs);
 - q(k) = r(k) for k = 1 to ``TAPS`` - 1, and q(-tau) = conj(q(tau));
-- q(k + 1/2) = (q(k) + q(k + 1)) / 2 for k = 0 to ``TAPS`` - 2;
-- q(``TAPS`` - 1/2) = q(``TAPS`` - 1) + (q(``TAPS`` - 1) - q(``TAPS`` - 2)) / 2.
+- q(k + 1/2) = (q(k) + q(k + 1)) / 2 for k = 0 to ``TAPS`` - 2.
 
-The taps are c = conj(x).
+The taps are c(t) = conj(x).
+The last edge position t = ``TAPS`` - 1/2 is not solved.
+Its taps are extended from the two last integer positions of the same
+subband,
+
+  c(``TAPS`` - 1/2) = c(``TAPS`` - 1) + (c(``TAPS`` - 1) - c(``TAPS`` - 2)) / 2,
+
+tap by tap, which stays bounded where A is close to rank one.
 When r(0) is zero (an empty subband), or when a pivot of the factorization
 is below r(0) >> ``pivot_shift`` (default 8), the solver writes the
 interpolation taps instead: for an integer t, 1 on pilot t; for a half t
@@ -212,22 +232,668 @@ The estimate is the weighted value re-rotated to the data symbol's phase,
 exp(j phi(l)), rounded and saturated to 16 + 16 bits.
 The fixed-point rules follow in `Output arithmetic`_.
 
+Throughput
+----------
+
+A 1 ms slot has 1,100,000 cycles, and every lane serves 48 beam-layers in
+it, so a lane may take at most 22,916 cycles per beam-layer.
+
+.. list-table::
+   :header-rows: 1
+
+   * - resource
+     - demand per slot
+     - load
+   * - pilot port
+     - 8 x 48 x 1,908 = 732,672 pilots
+     - 67%
+   * - solver
+     - 8 x 48 x 32 x 80 = 983,040 cycles
+     - 89%
+   * - estimate port of one lane
+     - 48 x 13,992 = 671,616 estimates
+     - 61%
+
+The solver binds.
+It is granted to one lane for all subbands of a beam-layer, lanes in the
+order of their requests, and a subband takes at most 80 cycles.
+A lane holds one set of taps, so it requests the solve of beam-layer n+1
+only after the output of n has read its taps.
+Every lane then repeats at 8 x 32 x 80 = 20,480 cycles in steady state, at
+one DMRS symbol (2,560 solver cycles and 16,536 estimates) as well as at
+three.
+
+Latency
+-------
+
+The time weighting needs all DMRS values of a subcarrier, which the FIR
+delivers in consecutive cycles, so latency counts from the first
+pilot-buffer read of a subcarrier.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - cycles
+   * - pilot-buffer read
+     - 1
+   * - read data capture
+     - 1
+   * - window
+     - 1
+   * - FIR
+     - 2
+   * - later DMRS values
+     - 2
+   * - time weighting
+     - 2
+   * - rotation
+     - 3
+   * - lane output register
+     - 1
+   * - top output register
+     - 1
+   * - total
+     - 14
+
+The limit is 16 cycles.
+An assertion in the output path holds the figure, and a later stage must
+come out of the two spare cycles.
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - port
+     - mode
+     - period
+   * - ``clk``
+     - ``clk``
+     - ``func``
+     - 909 ps
+   * - ``axil_clk``
+     - ``axil_clk``
+     - ``func``
+     - 1,818 ps
+   * - ``scan_clk``
+     - ``clk`` and ``axil_clk``
+     - ``shift``
+     - 10 ns
+
+``axil_clk`` is divided from the core clock outside the block and arrives
+with each rising edge aligned to every second rising edge of ``clk``.
+The two clocks are timed together, so a transfer between them is an
+ordinary path with one ``clk`` period for setup and needs no synchronizer.
+The lanes have ``clk`` only.
+Uncertainty is 27 ps for setup and 8 ps for hold on every clock.
+Timing holds at SS, 0.63 V, 100 C with 5% OCV, and hold also at FF.
+Typical-only views (the SRAMs) carry a 10% derate.
+
+In ``func`` mode ``scan_en`` and ``test_mode`` are 0.
+In ``shift`` mode both are 1, one tester clock drives both clock ports, and
+``test_mode`` holds the synchronized resets inactive and enables every clock
+gate.
+
+Every flip-flop is a scan flip-flop except the synchronizer stages.
+A lane has four chains stitched by location.
+Top chain k runs through the top's own segment k and then lane k's four
+chains.
+A lockup latch stands where a chain passes from ``axil_clk`` registers to
+``clk`` registers.
+
+Covariance loop budget
+----------------------
+
+The loop runs from the bank's read data, or the forward register, through
+the operand select, the add and the saturation, to the bank's write data
+and the forward register.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - ps
+   * - period
+     - 909
+   * - setup uncertainty
+     - -27
+   * - regfile read data after the clock, 218 ps typical with the 10% derate
+     - -240
+   * - regfile write data setup, 50 ps with the derate
+     - -55
+   * - reserve for the dwell ECO's skip term
+     - -40
+   * - left for select, add and saturation
+     - 547
+
+Placed timing of the loop must show at least 40 ps of slack with the
+derate.
+
+Floorplan
+---------
+
+The sizes below start from 0.3645 um2 per scan flip-flop and 0.08 um2 per
+other cell, with 10% more for the clock tree, buffers and hold repair, and
+are replaced by the areas of synthesis.
+Lane utilization is the standard-cell area (logic, buffers, clock cells and
+taps, no fill) over the core area less the macros, with a target of 52% on
+the final layout.
+
+The lane is about 138 x 127 um.
+Its four pilot-buffer macros (16.72 x 84 um each) fill the northern 84 um
+as two facing pairs: side A has macro 0 mirrored with its pins to the east
+and macro 1 unmirrored with its pins to the west, around a logic column
+that holds that side's write and read registers, and side B repeats the
+pattern to the east.
+The southern band holds the covariance banks beside the accumulator, the
+tap store beside the FIR, then the time weighting and rotation, with the
+output registers and every lane pin on the south edge.
+
+The top is about 596 x 298 um, a rectangle of 2:1 with its long edge to
+the south.
+Lanes 0 to 3 form the south row from west to east and lanes 4 to 7 the
+north row, all unrotated.
+Plain channels of at most 12 um separate the columns and the rows and hold
+only buffers and top wires.
+A strip about 20 um tall along the south edge holds the top logic: the
+estimate register row under its pins, the dispatcher, solver and phase fit
+in the middle, and the AXI4-Lite block at the west end next to its pins.
+The north lanes reach the strip through the vertical channels and over the
+south lanes on M7.
+
+Lanes route on M1 to M6 and the top on M1 to M7, with M8 and M9 for power.
+The lane grid has M1 and M2 rails with M5 and M6 straps, reaches the
+macros' M4 supply pins and brings the lane's supply pins out on M6.
+The top grid adds an M8 and M9 mesh with via stacks through M7 to the
+lanes' M6 straps.
+The static drop limit of 3% per rail is shared as 1.0% in the lane and
+2.0% at the top, since the drops of the two levels add.
+It is computed with 3.5 mW per 256x128 macro and 1.0 mW per 32x46 macro,
+and the top takes each lane's power from the lane's own analysis.
+
+Clock structure
+---------------
+
+The top's clock tree drives the eight lane clock pins with arrivals matched
+to 10 ps, and clocks the top's own registers at the lanes' internal
+insertion delay, so paths between the levels see little skew.
+The SRAM clock pins join the register tree.
+Port budgets count from the mean clock arrival at the port registers.
+
 Phase fit arithmetic
 --------------------
 
-(to be completed with the unit)
+The fit first finds the phase of each symbol sum C = x + jy as a 16-bit
+fraction of a turn, by CORDIC vectoring:
+
+1. A sum with x < 0 is negated and its angle starts at half a turn,
+   otherwise at zero.
+2. Both parts are shifted left until the leading one of \|x\| OR \|y\| is
+   at bit 25. A sum of zero has phase 0.
+3. Eighteen iterations i = 0 to 17 follow on 29-bit signed parts.
+   When y >= 0, x becomes x + (y >>> i), y becomes y - (x >>> i) and A_i is
+   added to the angle, otherwise all three signs are reversed. Each
+   iteration uses the values before it.
+4. The angle is held modulo one turn in units of 2^-22 turn, and the phase
+   is (angle + 32) >> 6, modulo 65536.
+
+Because of the shift in step 2 the phase is accurate to about 0.6 units
+of 2^-16 turn at every magnitude of the sum.
+
+.. list-table:: A_i = round(atan(2^-i) x 2^22 / 2 pi)
+   :header-rows: 1
+
+   * - i
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+     - 7
+     - 8
+   * - A_i
+     - 524288
+     - 309505
+     - 163534
+     - 83012
+     - 41667
+     - 20854
+     - 10430
+     - 5215
+     - 2608
+   * - i
+     - 9
+     - 10
+     - 11
+     - 12
+     - 13
+     - 14
+     - 15
+     - 16
+     - 17
+   * - A_i
+     - 1304
+     - 652
+     - 326
+     - 163
+     - 81
+     - 41
+     - 20
+     - 10
+     - 5
+
+The present symbols, taken in the order m = 0 to 2, give the phases
+t1, t2, t3 at slot positions l1, l2, l3.
+The phase steps t2 - t1 and t3 - t2 are taken modulo 65536 and read as
+signed 16-bit values, which wraps each step to half a turn.
+A difference of two positions is taken modulo 16, and its reciprocal comes
+from the table R(d) = round(65536 / d) for d = 1 to 15, with R(0) = 0.
+The model then follows from these rules, in which ``>>>`` rounds towards
+minus infinity:
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - rule
+     - unit
+   * - slopes
+     - s1 = ((t2 - t1) R(l2 - l1) + 2^11) >>> 12,
+       s2 = ((t3 - t2) R(l3 - l2) + 2^11) >>> 12
+     - 2^-20 turn per symbol
+   * - curvature
+     - q = ((s2 - s1) R(l3 - l1) + 2^15) >>> 16
+     - 2^-20 turn per symbol squared
+   * - c
+     - q saturated to -32768 to 32767
+     - 2^-20 turn
+   * - b
+     - (s1 - c (l1 + l2) + 8) >>> 4, modulo 65536
+     - 2^-16 turn
+   * - a
+     - t1 - b l1 - ((c l1 l1) >>> 4), modulo 65536
+     - 2^-16 turn
+
+With fewer than three present symbols c is 0, and with fewer than two s1
+is 0 as well, so b is 0.
+With no present symbol a is 0 too.
+The model passes exactly through t1 at l1, and equal phases give
+b = c = 0 exactly.
+Positions that do not increase, which only an invalid descriptor gives,
+still yield a defined model.
 
 Solver arithmetic
 -----------------
 
-(to be completed with the unit)
+The solver normalizes the bins of a subband, factors the loaded matrix as
+A = L D L^H, solves for the integer target positions t0 down to 0 and builds
+every tap set from those solutions.
+Words are two's complement in units of 2^-15 of the normalized r(0), except
+where the table says otherwise.
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - bits
+     - unit
+   * - normalized lags n(k), q, matrix entries M, pivots d_j, factor L
+     - 18
+     - 2^-15
+   * - right-hand sides and solutions B
+     - 20
+     - 2^-15
+   * - reciprocal mantissa y_j and exponent p_j
+     - 17 unsigned, 5
+     - the reciprocal of d_j 2^-15 is y_j 2^(-2-p_j)
+   * - taps
+     - 16
+     - 2^-14
+
+**Normalization.** With e the position of the leading one of r(0) (the real
+part of bin 0), every part of every bin is shifted left by 15 - e, or right
+by e - 15 rounding towards minus infinity, and saturated to 18 bits.
+This gives n(k), with n(0) in [2^15, 2^16).
+A subband with r(0) <= 0 is empty.
+The loaded diagonal is n(0) + (n(0) >>> ``load_shift``) and the pivot
+threshold is n(0) >>> ``pivot_shift``.
+
+**Signal covariance.** q(0) = min(n(0), X + ((3 Y) >> 3)), where X and Y are
+the larger and the smaller of abs(Re n(1)) and abs(Im n(1)).
+When both parts of the bin r(1), before normalization, are zero, q(0) is
+n(0).
+q(k) = n(k) for k = 1 to ``TAPS`` - 1, and q(-k) = conj(q(k)), where negating
+-2^17 gives 2^17 - 1.
+
+**Products.** Every step forms round((c 2^s - a b) / 2^s) from the exact
+product, rounding half up, and saturates it to the width of its result.
+An update has s = 15.
+A multiplication by a reciprocal has c = 0, takes -y_j for a and has
+s = 2 + p_j.
+
+**Factorization.** M starts with the loaded diagonal and M_ik = n(i - k)
+below it.
+For j = 0 to ``TAPS`` - 1 in turn:
+
+1. d_j = M_jj. The subband fails when d_j is below the threshold.
+2. The reciprocal (y_j, p_j) of d_j is formed.
+3. L_ij = M_ij / d_j for i > j.
+4. M_ik = M_ik - L_ij conj(M_kj) for j < k <= i, real on the diagonal.
+
+**Reciprocal.** For d > 0, p is the position of its leading one and
+m = d 2^(16-p), so 2^16 <= m < 2^17.
+Bits 15 to 9 of m select the seed y0 = round(2^26 / (2^16 + 2^9 i + 2^8))
+of a 128-entry table, and one Newton step gives
+
+  y = y0 2^7 + floor(y0 (2^26 - m y0) / 2^19),
+
+clamped to [2^16, 2^17 - 1].
+Its relative error is below 2^-15.
+A pivot d <= 0 is taken as m = 2^16, p = 0, and fails the threshold.
+
+**Solutions.** The solver solves the positions t_r = t0 - r for
+r = 0 to t0, with t0 = floor((``TAPS`` - 1) / 2), so 1 and 0 at
+``TAPS`` = 4.
+Vector r starts as B_ir = q(i - t_r) and is solved in place:
+
+1. For j = 0 to ``TAPS`` - 1: B_ir = B_ir - L_ij B_jr for i > j, then
+   B_jr = B_jr / d_j.
+2. For k = ``TAPS`` - 1 down to 1: B_ir = B_ir - conj(L_ki) B_kr for i < k.
+
+The result is x(t_r)_i = B_ir.
+
+**Tap sets.** For an integer position t <= t0 the taps are
+c(t) = conj(x(t)).
+For t > t0 they are the solution of position ``TAPS`` - 1 - t read
+backwards, c(t)_i = x(``TAPS`` - 1 - t)_(``TAPS`` - 1 - i), because a Hermitian
+Toeplitz matrix is persymmetric.
+A half position below ``TAPS`` - 1 is the mean of its neighbours,
+c(n + 1/2) = (c(n) + c(n + 1)) / 2.
+This is exact, because b is linear in q and each half lag of `Solve`_ is the
+mean of its neighbours.
+Each part of tap i of window position u is then
+
+  floor((c(floor(u / 2))_i + c(ceil(u / 2))_i + 2) / 4)  for u < 2 ``TAPS`` - 1,
+
+  floor((3 c(``TAPS`` - 1)_i - c(``TAPS`` - 2)_i + 2) / 4)  for u = 2 ``TAPS`` - 1,
+
+saturated to 16 bits.
+Both forms take the solutions in units of 2^-15 and round the same way.
+An empty subband, or one whose pivot fell below the threshold, writes the
+interpolation taps instead.
+
+**Multiply unit.** The factorization and the substitution run as two
+sequences, each in the order given above, that share one complex multiply
+unit and one reciprocal unit.
+An operation issues as soon as its operands have been written, and the
+factorization issues first when both sequences are ready.
+A product can be read 4 cycles after it issues and a reciprocal 3 cycles
+after its pivot is final.
+Every product of the factorization saturates to 18 bits and every product
+of the substitution to 20 bits.
+At ``TAPS`` = 4 the solve takes 59 cycles.
+
+**Schedule.** The solver serves one subband per slot of 80 cycles.
+Slot cycle 0 of subband 0 is the cycle of ``slv_grant``, and the cycles
+below are the same at the solver and at the lane pins.
+The lane's outputs reach the solver through one register in the top.
+
+.. list-table::
+   :header-rows: 1
+
+   * - event
+     - cycle
+   * - ``slv_grant``, when the solver is free
+     - 3 after ``slv_req`` rises at the lane pin
+   * - ``slv_rd`` of subband s
+     - slot cycle 1
+   * - bins at the solver
+     - slot cycle 5
+   * - solve
+     - slot cycles 8 to 66
+   * - tap writes, one set per cycle
+     - from slot cycle 73
+   * - ``slv_done``
+     - 80 S - 1 after ``slv_grant``
+   * - next ``slv_grant``
+     - from 80 S after ``slv_grant``
+
+A subband writes sets 2s and 2s + 1, then the lower edge sets in subband 0
+or the upper edge sets in subband S - 1, in increasing order.
+The writes start in a fixed slot cycle, chosen so that the subband with the
+most edge sets writes its last set in the last cycle but one of the slot
+(slot cycle 78), or in the cycle after the solve ends if that is later.
+The write cycles therefore do not move when the solve time changes.
+The solve time that ``SOLVE_MAX`` holds is the slot cycle of a subband's
+last tap write, which counts its read cycle as 1: 74 for a subband without
+edge sets, 76 for subband 0 and 78 for subband S - 1.
+Requests are queued in the order in which they rise, and requests that rise
+in the same cycle lowest lane first.
+At ``TAPS`` = 3 the solve takes 40 cycles and the writes start at slot
+cycle 75.
+At ``TAPS`` = 5 the slot grows to 128 cycles, beyond the 80-cycle budget,
+and the solve of 113 cycles sets the first write to slot cycle 122.
 
 Output arithmetic
 -----------------
 
-(to be completed with the unit)
+The output path reads each DMRS symbol's pilots through a window of two
+pilot-buffer words (eight pilots) per symbol, held in flip-flops.
+Words hold four pilots, pilot 4q + i in bits 32i + 31 to 32i, and symbol m
+starts at word 160 m of its side.
+Before the first subcarrier the path reads word 0 of every present symbol.
+When ws(k) enters a new word, the lower held word is dropped and word
+floor(ws / 4) + 1 is read, one read per present symbol, so a beam-layer of
+P pilots costs about P / 4 + 1 reads per symbol.
+The FIR takes pilots ws to ws + ``TAPS`` - 1 from the held words, and the tap
+set of the subcarrier is read once and held for its N FIR values.
+
+Phases index a quarter-wave table of 257 entries,
+
+  T[i] = round(2^14 sin(2 pi i / 1024)),  i = 0 to 256,
+
+which therefore resolves 1024 steps per turn.
+A 16-bit phase phi is rounded to p = ((phi + 32) >> 6) mod 1024, and with
+quadrant q = p >> 8 and offset o = p mod 256 the phasor is
+
+.. list-table::
+   :header-rows: 1
+
+   * - q
+     - cos
+     - sin
+   * - 0
+     - T[256 - o]
+     - T[o]
+   * - 1
+     - -T[o]
+     - T[256 - o]
+   * - 2
+     - -T[256 - o]
+     - -T[o]
+   * - 3
+     - T[o]
+     - -T[256 - o]
+
+Both parts are signed 16-bit values in units of 2^-14, so a phase of zero
+and every quarter turn give an exact unit phasor.
+The derotation phasor of DMRS symbol m is D_m = cos(phi(l_m)) - j sin(phi(l_m))
+in this form, and the rotation phasor of data symbol l is
+R(l) = cos(phi(l)) + j sin(phi(l)).
+
+The data symbols of a subcarrier are the first 14 - N values of 0 to 15
+that are not the position of a present DMRS symbol, in increasing order.
+For a valid descriptor these are the slot's data symbols.
+For data symbol l, let e be the number of present DMRS symbols with
+l_m < l.
+When 0 < e < N the symbol lies between a = e - 1 and b = e, and its weights
+in units of 2^-14 are
+
+  w_b = min((l - l_a) x Rcp[l_b - l_a], 2^14),  w_a = 2^14 - w_b,
+
+with both differences taken modulo 16 and the reciprocal table
+Rcp[d] = round(2^14 / d) for d = 2 to 15, Rcp[1] = 2^14 and Rcp[0] = 0.
+Otherwise the nearest DMRS symbol a = b (0 when e = 0, N - 1 when e = N)
+takes w_a = 2^14 and w_b = 0.
+
+Weights and derotation combine into one complex coefficient per DMRS symbol,
+so that no extra pipeline stage is needed between the FIR and the time
+weighting:
+
+  alpha_m = (w_m x D_m + 2^13) >> 14,
+
+rounded separately in each part to signed 16 bits.
+The weighted value is
+
+  v = (alpha_a x f_a + alpha_b x f_b + 2^13) >> 14,
+
+with full-precision complex products and sums, again per part.
+v is 19 + 19 bits and needs no saturation, because the weights add up to one
+and the FIR values are 18 + 18 bits.
+The estimate is
+
+  e = sat16((v x R(l) + 2^13) >> 14),
+
+per part, where sat16 clips to -32768 to 32767.
+All shifts are arithmetic, so each rounding adds 2^13 and rounds towards
+minus infinity.
+The tables T and Rcp are the same in the reference model and the RTL, and a
+model test compares them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - format
+   * - FIR value f_m
+     - 18 + 18 bits, units of the pilots
+   * - phasors D_m, R(l)
+     - 16 + 16 bits, 2^-14
+   * - weights w_a, w_b
+     - 15 bits unsigned, 2^-14, 0 to 2^14
+   * - coefficients alpha_a, alpha_b
+     - 16 + 16 bits, 2^-14
+   * - weighted value v
+     - 19 + 19 bits, units of the pilots
+   * - estimate
+     - 16 + 16 bits, I in bits 15:0
 
 Cycle timing
 ------------
 
-(to be completed with the control units)
+The control path is fixed to the cycle, so the reference model predicts every
+lane's estimate port exactly.
+Cycles are numbered as in Verification, Cycle numbering.
+Every lane port is registered inside the lane.
+The dispatcher's lane buses and the solver's strobes reach the lane pins
+straight from registers, and the lane outputs reach the solver and the phase
+fit through one register of the top.
+The estimates pass the lane's output register and the top's estimate row.
+
+After reset the blocks leave reset in this order:
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycle
+     - event
+   * - 1
+     - the synchronized ``rst_n`` reads high
+   * - 2
+     - the top's registered reset copy reads high
+   * - 3
+     - the lanes' retimed copy reads high, and the banks start to clear
+   * - 36
+     - ``cov_clearing`` reads low
+   * - 40
+     - first cycle in which ``dsc_ready`` can be high
+
+When ``rst_n`` asserts in cycle c, ``pil_ready`` and ``dsc_ready`` are low
+from cycle c + 1 and ``est_valid`` from cycle c + 2.
+
+The fixed latencies of one beam-layer, with S subbands, K subcarriers and
+N DMRS symbols, are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - from
+     - to
+     - cycles
+   * - descriptor taken at the port
+     - the lane starts its intake (``in_start``)
+     - 2
+   * - pilot taken at the port
+     - its LS estimate (``ls_valid``)
+     - 3
+   * - last LS estimate (``ls_last``)
+     - beam-layer drained, banks and symbol sums final
+     - 5
+   * - ``slv_req`` rising at the lane pin
+     - ``slv_grant`` at the lane pin, solver idle
+     - 3
+   * - ``slv_grant``
+     - ``slv_rd`` of subband s
+     - 80 s + 1
+   * - ``slv_rd`` at the lane pin
+     - ``slv_cov`` at the lane pin
+     - 3
+   * - ``slv_grant``
+     - ``slv_done``
+     - 80 S - 1
+   * - ``slv_done`` at the lane pin
+     - ``out_start``
+     - 2
+   * - ``out_start``
+     - first estimate at the port
+     - 19
+   * - ``out_start``
+     - ``out_taps_done``
+     - 8 + (K - 1)(14 - N)
+   * - last ``slv_rd`` of a beam-layer at the lane pin
+     - ``dsc_ready`` for that lane's next beam-layer
+     - 5
+
+The lane control holds one beam-layer in each of three slots: intake, solve
+and output.
+The cycle model steps the registers of the dispatcher, the lane control and
+the solver's arbiter by these rules:
+
+- Descriptor i goes to lane i mod 8.
+  ``dsc_ready`` is high in cycle c when no descriptor was taken in c - 1,
+  every pilot of the previous descriptor was taken by cycle c - 1, and the
+  lane's ready condition held in cycle c - 3.
+  The three cycles are the lane's status register, the dispatcher's copy of
+  it and ``dsc_ready`` itself.
+- ``pil_ready`` is high from the cycle after a descriptor is taken until the
+  cycle in which its last pilot is taken.
+- The ready condition of a lane holds when its banks are clean, its intake
+  slot is empty and the pilot-buffer side for the next beam-layer is free.
+  The banks are clean from the cycle after ``cov_clearing`` falls, and from
+  two cycles after the last ``slv_rd`` of the previous beam-layer reaches the
+  lane pin, until the next intake starts.
+  A side is free from the cycle after the ``out_taps_done`` of the beam-layer
+  that last used it.
+- A drained beam-layer moves into the solve slot in the first cycle in which
+  that slot is empty, which is two cycles after ``slv_done`` of the previous
+  beam-layer reaches the lane pin.
+- The lane's request register sets one cycle after both the solve slot is
+  full and the previous beam-layer's ``out_taps_done`` has been seen, and
+  ``slv_req`` follows at the lane pin one cycle later.
+  At the lane pin it falls three cycles after ``slv_grant``.
+- The solver queues requests in the order in which ``slv_req`` rises, lanes
+  of one cycle lowest first, and serves one lane for all S subbands.
+  A request that rises in cycle r is granted in
+  max(r + 3, g + 80 S'), where g and S' are the grant and subband count of
+  the beam-layer served before.
+- The output starts two cycles after ``slv_done`` and sends its estimates on
+  consecutive cycles, so ``est_valid`` of the lane is high for
+  K (14 - N) cycles from 19 cycles after ``out_start``.
+
+In the sustained workload the solver is never idle and every lane repeats
+after 8 x 80 x 32 = 20,480 cycles, at one DMRS symbol as well as at three.

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Writes the covariance unit vectors into tests/cases/unit/chest_lane_covariance."""
+"""Writes the covariance unit vectors into tests/cases/unit/chest_lane_covariance/tapsN."""
 
 import argparse
 import pathlib
@@ -11,6 +11,7 @@ sys.path.insert(0, str(pathlib.Path(__file__).resolve().parent))
 
 from chest_model.covariance import COV_CLEAR_CYCLES, COV_DRAIN, covariance_bins, pack_bin  # noqa: E402
 from chest_model.descriptor import Descriptor  # noqa: E402
+from chest_model.intake import subband_of, subband_offset  # noqa: E402
 
 ROOT = pathlib.Path(__file__).resolve().parents[1]
 OUT = ROOT / "tests" / "cases" / "unit" / "chest_lane_covariance"
@@ -42,14 +43,7 @@ def pilots_of(rng, desc, scale):
     return h.astype(np.int64)
 
 
-def main():
-    parser = argparse.ArgumentParser()
-    parser.add_argument("--taps", type=int, default=4)
-    parser.add_argument("--out", type=pathlib.Path, default=OUT)
-    args = parser.parse_args()
-    taps = args.taps
-    out = args.out
-
+def generate(taps, out):
     rng = np.random.default_rng(20240611)
     out.mkdir(parents=True, exist_ok=True)
     stream = []
@@ -64,7 +58,8 @@ def main():
             for j in range(desc.P):
                 gap = int(rng.choice([0, 1, 2, 5], p=weights))
                 word = (int(h[symbol, j, 0]) & 0xFFFF) | ((int(h[symbol, j, 1]) & 0xFFFF) << 16)
-                stream.append(word | (j << 32) | ((j // desc.w) << 42) | (gap << 48))
+                fields = (subband_offset(desc, j) << 32) | (subband_of(desc, j) << 40) | (gap << 48)
+                stream.append(word | fields)
 
         for subband in range(32):
             word = 0
@@ -80,13 +75,21 @@ def main():
         gaps = rng.integers(0, 3, size=32)
         for subband, gap in zip(order, gaps):
             layer_lines.append(f"{(int(gap) << 8) | int(subband):08x}")
-        print(f"layer nprb={nprb} symbols={count} saturated={saturated}")
+        print(f"taps {taps} layer nprb={nprb} symbols={count} saturated={saturated}")
 
     meta = [len(LAYERS), len(stream), COV_DRAIN, COV_CLEAR_CYCLES]
     (out / "meta.hex").write_text("".join(f"{v:08x}\n" for v in meta))
     (out / "stream.hex").write_text("".join(f"{v:016x}\n" for v in stream))
     (out / "bins.hex").write_text("".join(line + "\n" for line in bins_lines))
     (out / "layers.hex").write_text("".join(line + "\n" for line in layer_lines))
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--out", type=pathlib.Path, default=OUT)
+    out = parser.parse_args().out
+    for taps in (3, 4):
+        generate(taps, out / f"taps{taps}")
 
 
 if __name__ == "__main__":

@@ -10,7 +10,7 @@ import numpy as np
 sys.path.insert(0, str(pathlib.Path(__file__).resolve().parent))
 
 from chest_model.descriptor import Descriptor  # noqa: E402
-from chest_model.intake import LS_LATENCY, ls_estimates, pack  # noqa: E402
+from chest_model.intake import LS_LATENCY, ls_estimates, pack, subband_offset  # noqa: E402
 from chest_model.phase import symbol_sums  # noqa: E402
 
 ROOT = pathlib.Path(__file__).resolve().parents[1]
@@ -64,8 +64,9 @@ def main():
             pilot_lines.append(f"{int(words[n]) | (int(gaps[n]) << 32):010x}")
             fields = (int(estimates[n]) | (symbol << 32) | (j << 34) | ((j // desc.w) << 44)
                       | (int(j == 0) << 49) | (int(j == desc.P - 1) << 50)
-                      | (int(n == desc.pilot_count - 1) << 51))
-            expect_lines.append(f"{fields:013x}")
+                      | (int(n == desc.pilot_count - 1) << 51)
+                      | (int(subband_offset(desc, j)) << 52))
+            expect_lines.append(f"{fields:015x}")
 
     meta = [len(LAYERS), len(pilot_lines), LS_LATENCY]
     (out / "meta.hex").write_text("".join(f"{v:08x}\n" for v in meta))

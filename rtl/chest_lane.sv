@@ -131,6 +131,7 @@ module chest_lane
   logic [1:0]              ls_sym;
   logic [INDEX_BITS-1:0]   ls_index;
   logic [SUBBAND_BITS-1:0] ls_subband;
+  logic [4:0]              ls_offset;
   logic                    ls_first;
   logic                    ls_last_sym;
   logic                    ls_last;
@@ -188,6 +189,7 @@ module chest_lane
     .ls_sym        (ls_sym),
     .ls_index      (ls_index),
     .ls_subband    (ls_subband),
+    .ls_offset     (ls_offset),
     .ls_first      (ls_first),
     .ls_last_sym   (ls_last_sym),
     .ls_last       (ls_last),
@@ -199,8 +201,8 @@ module chest_lane
     .rst_n        (lane_rst_n),
     .ls_valid     (ls_valid),
     .ls_data      (ls_data),
-    .ls_index     (ls_index),
     .ls_subband   (ls_subband),
+    .ls_offset    (ls_offset),
     .cov_rd       (slv_rd_q),
     .cov_rd_addr  (slv_rd_addr_q),
     .cov_rd_data  (slv_cov),

@@ -1,17 +1,21 @@
-module chest_lane_covariance
-  import chest_pkg::*;
-(
+module chest_lane_covariance #(
+  parameter int TAPS = chest_pkg::TAPS,
+  localparam int PILOT_W = chest_pkg::PILOT_W,
+  localparam int SUBBAND_BITS = chest_pkg::SUBBAND_BITS,
+  localparam int BIN_PART = chest_pkg::BIN_PART,
+  localparam int BIN_W = chest_pkg::BIN_W
+) (
   input  logic                    clk,
   input  logic                    rst_n,
 
   input  logic                    ls_valid,
   input  logic [PILOT_W-1:0]      ls_data,
-  input  logic [INDEX_BITS-1:0]   ls_index,
   input  logic [SUBBAND_BITS-1:0] ls_subband,
+  input  logic [4:0]              ls_offset,
 
   input  logic                    cov_rd,
   input  logic [SUBBAND_BITS-1:0] cov_rd_addr,
-  output logic [COV_W-1:0]        cov_rd_data,
+  output logic [TAPS*BIN_W-1:0]   cov_rd_data,
   output logic                    cov_clearing,
   output logic                    cov_sat
 );
@@ -41,8 +45,9 @@ module chest_lane_covariance
         hist[k] <= hist[k-1];
       end
       hist_subband <= ls_subband;
+      // a product is kept only when both pilots lie in one subband
       for (int k = 0; k < TAPS; k++) begin
-        hist_lag_ok[k] <= (ls_index >= INDEX_BITS'(k));
+        hist_lag_ok[k] <= (ls_offset >= 5'(k));
       end
     end
   end

@@ -18,6 +18,7 @@ module chest_lane_intake
   output logic [1:0]              ls_sym,
   output logic [INDEX_BITS-1:0]   ls_index,
   output logic [SUBBAND_BITS-1:0] ls_subband,
+  output logic [4:0]              ls_offset,
   output logic                    ls_first,
   output logic                    ls_last_sym,
   output logic                    ls_last
@@ -136,6 +137,7 @@ module chest_lane_intake
       ls_sym <= sym;
       ls_index <= index;
       ls_subband <= subband;
+      ls_offset <= fill;
       ls_first <= (index == '0);
       ls_last_sym <= symbol_end;
       ls_last <= layer_end;

@@ -1,7 +1,7 @@
 module chest_solver #(
   parameter int TAPS = chest_pkg::TAPS,
   parameter int LANES = chest_pkg::LANES,
-  localparam int RHS = (TAPS - 1) / 2 + 2
+  localparam int RHS = (TAPS - 1) / 2 + 1
 ) (
   input  logic                          clk,
   input  logic                          rst_n,
@@ -40,6 +40,7 @@ module chest_solver #(
   localparam int INIT = CAPTURE + 2;
   localparam int U0 = 2 * ((TAPS - 1) / 2);
   localparam int MAX_WRITES = 2 + ((U0 > 2 * TAPS - 2 - U0) ? U0 : 2 * TAPS - 2 - U0);
+  localparam int WRITE = SLOT - 1 - MAX_WRITES;
 
   // arbiter
   logic             head_valid;
@@ -162,8 +163,6 @@ module chest_solver #(
   logic signed [17:0] lag_re [1:TAPS-1];
   logic signed [17:0] lag_im [1:TAPS-1];
   logic signed [17:0] q0;
-  logic signed [17:0] q_end_re;
-  logic signed [17:0] q_end_im;
 
   chest_solver_front #(
     .TAPS  (TAPS),
@@ -180,9 +179,7 @@ module chest_solver #(
     .threshold   (threshold),
     .lag_re      (lag_re),
     .lag_im      (lag_im),
-    .q0          (q0),
-    .q_end_re    (q_end_re),
-    .q_end_im    (q_end_im)
+    .q0          (q0)
   );
 
   logic               solved;
@@ -202,13 +199,26 @@ module chest_solver #(
     .lag_re    (lag_re),
     .lag_im    (lag_im),
     .q0        (q0),
-    .q_end_re  (q_end_re),
-    .q_end_im  (q_end_im),
     .solved    (solved),
     .fallback  (fallback),
     .x_re      (x_re),
     .x_im      (x_im)
   );
+
+  // the writes of a subband start in slot cycle WRITE, or right after a
+  // later solve, so the write offsets do not follow the solve time
+  logic solved_held;
+  logic write_start;
+
+  assign write_start = (solved || solved_held) && slot >= 7'(WRITE - 1);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || write_start) begin
+      solved_held <= 1'b0;
+    end else if (solved) begin
+      solved_held <= 1'b1;
+    end
+  end
 
   logic final_write;
 
@@ -218,7 +228,7 @@ module chest_solver #(
   ) u_writer (
     .clk         (clk),
     .rst_n       (rst_n),
-    .start       (solved),
+    .start       (write_start),
     .fallback    (fallback),
     .x_re        (x_re),
     .x_im        (x_im),
@@ -242,6 +252,6 @@ module chest_solver #(
   end
 
   // every write of a subband falls into its own slot
-  assert property (@(posedge clk) disable iff (!rst_n) solved |-> busy && 32'(slot) + MAX_WRITES < SLOT);
+  assert property (@(posedge clk) disable iff (!rst_n) write_start |-> busy && 32'(slot) + MAX_WRITES < SLOT);
 
 endmodule

@@ -1,6 +1,6 @@
 module chest_solver_core #(
   parameter int TAPS = 4,
-  localparam int RHS = (TAPS - 1) / 2 + 2
+  localparam int RHS = (TAPS - 1) / 2 + 1
 ) (
   input  logic               clk,
   input  logic               rst_n,
@@ -12,8 +12,6 @@ module chest_solver_core #(
   input  logic signed [17:0] lag_re [1:TAPS-1],
   input  logic signed [17:0] lag_im [1:TAPS-1],
   input  logic signed [17:0] q0,
-  input  logic signed [17:0] q_end_re,
-  input  logic signed [17:0] q_end_im,
 
   output logic               solved,
   output logic               fallback,
@@ -27,6 +25,7 @@ module chest_solver_core #(
   localparam int RB = $clog2(RHS);
   localparam int F_TAG = 3 + 2 * IB;
   localparam int S_TAG = 1 + IB + RB;
+  localparam int TAG = 1 + ((F_TAG > S_TAG) ? F_TAG : S_TAG);
   localparam int PAIRS = TAPS * (TAPS - 1) / 2;
 
   // entry (i, k) of a strictly lower triangle, i > k
@@ -57,13 +56,13 @@ module chest_solver_core #(
   logic               empty_q;
   logic               pivot_low;
 
-  // right-hand sides: b_i = q(i - t) for t = T0 down to -1
+  // right-hand sides: b_i = q(i - t) for t = T0 down to 0
   function automatic logic signed [17:0] negate(logic signed [17:0] value);
     return (value == -18'sd131072) ? 18'sd131071 : -value;
   endfunction
 
-  logic signed [17:0] q_re [-T0:TAPS];
-  logic signed [17:0] q_im [-T0:TAPS];
+  logic signed [17:0] q_re [-T0:TAPS-1];
+  logic signed [17:0] q_im [-T0:TAPS-1];
 
   always_comb begin
     q_re[0] = q0;
@@ -76,34 +75,26 @@ module chest_solver_core #(
       q_re[-k] = lag_re[k];
       q_im[-k] = negate(lag_im[k]);
     end
-    q_re[TAPS] = q_end_re;
-    q_im[TAPS] = q_end_im;
   end
 
-  // factor sequencer: scale column j by 1/d_j, then update the columns right
-  // of it. an update below the diagonal takes two passes, real part first.
+  // factor sequencer: scale column j by 1/d_j, then update the columns right of it
   localparam logic [1:0] TO_L = 2'd0;
   localparam logic [1:0] TO_D = 2'd1;
-  localparam logic [1:0] TO_E_RE = 2'd2;
-  localparam logic [1:0] TO_E_IM = 2'd3;
+  localparam logic [1:0] TO_E = 2'd2;
 
   logic          f_run;
   logic          f_update;
-  logic          f_second;
   logic [IB-1:0] f_j;
   logic [IB-1:0] f_i;
   logic [IB-1:0] f_k;
   logic          f_diag;
   logic          f_ready;
   logic          f_issue;
-  logic          f_first_pass;
 
   assign f_diag = f_i == f_k;
 
   always_comb begin
-    if (f_second) begin
-      f_ready = 1'b1;
-    end else if (f_update) begin
+    if (f_update) begin
       f_ready = l_ok[pair(f_i, f_j)] && e_ok[pair(f_k, f_j)] && (f_diag ? d_ok[f_k] : e_ok[pair(f_i, f_k)]);
     end else begin
       f_ready = inv_ok[f_j] && e_ok[pair(f_i, f_j)];
@@ -111,15 +102,6 @@ module chest_solver_core #(
   end
 
   assign f_issue = f_run && f_ready;
-  assign f_first_pass = f_update && !f_diag && !f_second;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n || init) begin
-      f_second <= 1'b0;
-    end else if (f_issue) begin
-      f_second <= f_first_pass;
-    end
-  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -130,7 +112,7 @@ module chest_solver_core #(
       f_j <= '0;
       f_i <= IB'(1);
       f_k <= '0;
-    end else if (f_issue && !f_first_pass) begin
+    end else if (f_issue) begin
       if (!f_update) begin
         if (f_i == IB'(LAST)) begin
           f_update <= 1'b1;
@@ -154,75 +136,38 @@ module chest_solver_core #(
     end
   end
 
-  // factor operands
-  logic signed [17:0] f_a0;
-  logic signed [17:0] f_b0;
-  logic signed [17:0] f_a1;
-  logic signed [17:0] f_b1;
-  logic signed [17:0] f_c0;
+  // factor operands: L_ij = M_ij / d_j, and M_ik - L_ij conj(M_kj) formed
+  // as conj(M_kj) L_ij
+  logic signed [17:0] f_a_re;
+  logic signed [17:0] f_a_im;
+  logic signed [17:0] f_b_re;
+  logic signed [17:0] f_b_im;
+  logic signed [17:0] f_c_re;
+  logic signed [17:0] f_c_im;
   logic [4:0]         f_shift;
   logic [F_TAG-1:0]   f_tag;
 
   always_comb begin
     if (!f_update) begin
-      f_a0 = -$signed({1'b0, inv_y[f_j]});
-      f_b0 = e_re[pair(f_i, f_j)];
-      f_a1 = -$signed({1'b0, inv_y[f_j]});
-      f_b1 = e_im[pair(f_i, f_j)];
-      f_c0 = '0;
+      f_a_re = -$signed({1'b0, inv_y[f_j]});
+      f_a_im = '0;
+      f_b_re = e_re[pair(f_i, f_j)];
+      f_b_im = e_im[pair(f_i, f_j)];
+      f_c_re = '0;
+      f_c_im = '0;
       f_shift = 5'd2 + inv_p[f_j];
       f_tag = {TO_L, 1'b0, f_i, f_j};
-    end else if (!f_second) begin
-      f_a0 = l_re[pair(f_i, f_j)];
-      f_b0 = e_re[pair(f_k, f_j)];
-      f_a1 = l_im[pair(f_i, f_j)];
-      f_b1 = e_im[pair(f_k, f_j)];
-      f_c0 = f_diag ? d_re[f_k] : e_re[pair(f_i, f_k)];
-      f_shift = 5'd15;
-      f_tag = {f_diag ? TO_D : TO_E_RE, f_diag && f_j + IB'(1) == f_k, f_i, f_k};
     end else begin
-      f_a0 = l_im[pair(f_i, f_j)];
-      f_b0 = e_re[pair(f_k, f_j)];
-      f_a1 = l_re[pair(f_i, f_j)];
-      f_b1 = e_im[pair(f_k, f_j)];
-      f_c0 = e_im[pair(f_i, f_k)];
+      f_a_re = e_re[pair(f_k, f_j)];
+      f_a_im = e_im[pair(f_k, f_j)];
+      f_b_re = l_re[pair(f_i, f_j)];
+      f_b_im = l_im[pair(f_i, f_j)];
+      f_c_re = f_diag ? d_re[f_k] : e_re[pair(f_i, f_k)];
+      f_c_im = f_diag ? 18'sd0 : e_im[pair(f_i, f_k)];
       f_shift = 5'd15;
-      f_tag = {TO_E_IM, 1'b0, f_i, f_k};
+      f_tag = {f_diag ? TO_D : TO_E, f_diag && f_j + IB'(1) == f_k, f_i, f_k};
     end
   end
-
-  logic               f_result_valid;
-  logic signed [17:0] f_result0;
-  logic signed [17:0] f_result1;
-  logic [F_TAG-1:0]   f_result_tag;
-
-  chest_solver_fma_real #(
-    .TAG_BITS (F_TAG)
-  ) u_factor (
-    .clk          (clk),
-    .rst_n        (rst_n),
-    .issue        (f_issue),
-    .a0           (f_a0),
-    .b0           (f_b0),
-    .a1           (f_a1),
-    .b1           (f_b1),
-    .c0           (f_c0),
-    .pair         (!f_update),
-    .negate       (f_second),
-    .shift        (f_shift),
-    .tag          (f_tag),
-    .result_valid (f_result_valid),
-    .result0      (f_result0),
-    .result1      (f_result1),
-    .result_tag   (f_result_tag)
-  );
-
-  logic [1:0]    f_wb_to;
-  logic          f_wb_final;
-  logic [IB-1:0] f_wb_i;
-  logic [IB-1:0] f_wb_k;
-
-  assign {f_wb_to, f_wb_final, f_wb_i, f_wb_k} = f_result_tag;
 
   // reciprocal sequencer: pivot j as soon as its last update is written
   logic       r_run;
@@ -290,7 +235,8 @@ module chest_solver_core #(
     endcase
   end
 
-  assign s_issue = s_run && s_ready;
+  // the factorization has the multiply unit first
+  assign s_issue = s_run && s_ready && !f_issue;
   assign s_last = s_phase == BACKWARD && s_r == RB'(RHS - 1) && s_i == '0 && s_j == IB'(1);
 
   always_ff @(posedge clk) begin
@@ -382,33 +328,58 @@ module chest_solver_core #(
     s_tag = {s_last, s_dest, s_r};
   end
 
-  logic               s_result_valid;
-  logic signed [19:0] s_result_re;
-  logic signed [19:0] s_result_im;
-  logic [S_TAG-1:0]  s_result_tag;
+  // one multiply unit for both sequencers
+  logic               m_valid;
+  logic signed [19:0] m_re;
+  logic signed [19:0] m_im;
+  logic [TAG-1:0]     m_tag;
 
   chest_solver_fma #(
     .B_BITS   (20),
     .OUT_BITS (20),
-    .TAG_BITS (S_TAG)
-  ) u_substitute (
+    .TAG_BITS (TAG)
+  ) u_multiply (
     .clk          (clk),
     .rst_n        (rst_n),
-    .issue        (s_issue),
-    .a_re         (s_a_re),
-    .a_im         (s_a_im),
-    .b_re         (b_re[s_j][s_r]),
-    .b_im         (b_im[s_j][s_r]),
-    .c_re         (s_c_re),
-    .c_im         (s_c_im),
-    .conj_a       (s_phase == BACKWARD),
-    .shift        (s_shift),
-    .tag          (s_tag),
-    .result_valid (s_result_valid),
-    .result_re    (s_result_re),
-    .result_im    (s_result_im),
-    .result_tag   (s_result_tag)
+    .issue        (f_issue || s_issue),
+    .a_re         (f_issue ? f_a_re : s_a_re),
+    .a_im         (f_issue ? f_a_im : s_a_im),
+    .b_re         (f_issue ? 20'(f_b_re) : b_re[s_j][s_r]),
+    .b_im         (f_issue ? 20'(f_b_im) : b_im[s_j][s_r]),
+    .c_re         (f_issue ? 20'(f_c_re) : s_c_re),
+    .c_im         (f_issue ? 20'(f_c_im) : s_c_im),
+    .conj_a       (f_issue ? f_update : s_phase == BACKWARD),
+    .narrow       (f_issue),
+    .shift        (f_issue ? f_shift : s_shift),
+    .tag          (f_issue ? {1'b1, (TAG - 1)'(f_tag)} : {1'b0, (TAG - 1)'(s_tag)}),
+    .result_valid (m_valid),
+    .result_re    (m_re),
+    .result_im    (m_im),
+    .result_tag   (m_tag)
   );
+
+  logic               f_result_valid;
+  logic signed [17:0] f_result_re;
+  logic signed [17:0] f_result_im;
+  logic [1:0]         f_wb_to;
+  logic               f_wb_final;
+  logic [IB-1:0]      f_wb_i;
+  logic [IB-1:0]      f_wb_k;
+
+  assign f_result_valid = m_valid && m_tag[TAG-1];
+  assign f_result_re = 18'(m_re);
+  assign f_result_im = 18'(m_im);
+  assign {f_wb_to, f_wb_final, f_wb_i, f_wb_k} = m_tag[F_TAG-1:0];
+
+  logic               s_result_valid;
+  logic signed [19:0] s_result_re;
+  logic signed [19:0] s_result_im;
+  logic [S_TAG-1:0]   s_result_tag;
+
+  assign s_result_valid = m_valid && !m_tag[TAG-1];
+  assign s_result_re = m_re;
+  assign s_result_im = m_im;
+  assign s_result_tag = m_tag[S_TAG-1:0];
 
   logic       s_wb_last;
   logic [IB-1:0] s_wb_i;
@@ -434,17 +405,15 @@ module chest_solver_core #(
       empty_q <= empty;
     end else begin
       if (f_result_valid && f_wb_to == TO_D) begin
-        d_re[f_wb_k] <= f_result0;
+        d_re[f_wb_k] <= f_result_re;
       end
-      if (f_result_valid && f_wb_to == TO_E_RE) begin
-        e_re[pair(f_wb_i, f_wb_k)] <= f_result0;
-      end
-      if (f_result_valid && f_wb_to == TO_E_IM) begin
-        e_im[pair(f_wb_i, f_wb_k)] <= f_result0;
+      if (f_result_valid && f_wb_to == TO_E) begin
+        e_re[pair(f_wb_i, f_wb_k)] <= f_result_re;
+        e_im[pair(f_wb_i, f_wb_k)] <= f_result_im;
       end
       if (f_result_valid && f_wb_to == TO_L) begin
-        l_re[pair(f_wb_i, f_wb_k)] <= f_result0;
-        l_im[pair(f_wb_i, f_wb_k)] <= f_result1;
+        l_re[pair(f_wb_i, f_wb_k)] <= f_result_re;
+        l_im[pair(f_wb_i, f_wb_k)] <= f_result_im;
       end
       if (r_done) begin
         inv_y[r_done_j] <= r_mantissa;
@@ -477,7 +446,7 @@ module chest_solver_core #(
       if (f_issue && f_update && f_diag) begin
         d_ok[f_k] <= 1'b0;
       end
-      if (f_issue && f_first_pass) begin
+      if (f_issue && f_update && !f_diag) begin
         e_ok[pair(f_i, f_k)] <= 1'b0;
       end
       if (s_issue) begin
@@ -486,7 +455,7 @@ module chest_solver_core #(
       if (f_result_valid && f_wb_to == TO_D) begin
         d_ok[f_wb_k] <= 1'b1;
       end
-      if (f_result_valid && f_wb_to == TO_E_IM) begin
+      if (f_result_valid && f_wb_to == TO_E) begin
         e_ok[pair(f_wb_i, f_wb_k)] <= 1'b1;
       end
       if (f_result_valid && f_wb_to == TO_L) begin

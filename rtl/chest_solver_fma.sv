@@ -14,6 +14,7 @@ module chest_solver_fma #(
   input  logic signed [B_BITS-1:0]   c_re,
   input  logic signed [B_BITS-1:0]   c_im,
   input  logic                       conj_a,
+  input  logic                       narrow,
   input  logic [4:0]                 shift,
   input  logic [TAG_BITS-1:0]        tag,
 
@@ -37,6 +38,7 @@ module chest_solver_fma #(
   logic signed [B_BITS-1:0]  op_c_re;
   logic signed [B_BITS-1:0]  op_c_im;
   logic                      op_conj_a;
+  logic                      op_narrow;
   logic [4:0]                op_shift;
   logic [TAG_BITS-1:0]       op_tag;
 
@@ -56,6 +58,7 @@ module chest_solver_fma #(
     op_c_re <= c_re;
     op_c_im <= c_im;
     op_conj_a <= conj_a;
+    op_narrow <= narrow;
     op_shift <= shift;
     op_tag <= tag;
   end
@@ -83,6 +86,7 @@ module chest_solver_fma #(
   logic signed [B_BITS-1:0]  mul_c_re;
   logic signed [B_BITS-1:0]  mul_c_im;
   logic                      mul_conj_a;
+  logic                      mul_narrow;
   logic [4:0]                mul_shift;
   logic [TAG_BITS-1:0]       mul_tag;
 
@@ -106,6 +110,7 @@ module chest_solver_fma #(
     mul_c_re <= op_c_re;
     mul_c_im <= op_c_im;
     mul_conj_a <= op_conj_a;
+    mul_narrow <= op_narrow;
     mul_shift <= op_shift;
     mul_tag <= op_tag;
   end
@@ -142,6 +147,7 @@ module chest_solver_fma #(
   logic                       sum_valid;
   logic signed [SUM_BITS-1:0] sum_re;
   logic signed [SUM_BITS-1:0] sum_im;
+  logic                       sum_narrow;
   logic [4:0]                 sum_shift;
   logic [TAG_BITS-1:0]        sum_tag;
 
@@ -156,6 +162,7 @@ module chest_solver_fma #(
   always_ff @(posedge clk) begin
     sum_re <= sum_re_next;
     sum_im <= sum_im_next;
+    sum_narrow <= mul_narrow;
     sum_shift <= mul_shift;
     sum_tag <= mul_tag;
   end
@@ -171,21 +178,28 @@ module chest_solver_fma #(
   assign rounded_re = (half_re + SUM_BITS'(1)) >>> 1;
   assign rounded_im = (half_im + SUM_BITS'(1)) >>> 1;
 
-  localparam logic signed [SUM_BITS-1:0] TOP = SUM_BITS'((1 << (OUT_BITS - 1)) - 1);
-  localparam logic signed [SUM_BITS-1:0] BOTTOM = -SUM_BITS'(1 << (OUT_BITS - 1));
+  // narrow results saturate to the 18 bits of the matrix words
+  localparam logic signed [SUM_BITS-1:0] WIDE_LIMIT = SUM_BITS'((1 << (OUT_BITS - 1)) - 1);
+  localparam logic signed [SUM_BITS-1:0] NARROW_LIMIT = SUM_BITS'((1 << 17) - 1);
+
+  logic signed [SUM_BITS-1:0] upper;
+  logic signed [SUM_BITS-1:0] lower;
+
+  assign upper = sum_narrow ? NARROW_LIMIT : WIDE_LIMIT;
+  assign lower = ~upper;
 
   always_comb begin
-    if (rounded_re > TOP) begin
-      result_re = OUT_BITS'(TOP);
-    end else if (rounded_re < BOTTOM) begin
-      result_re = OUT_BITS'(BOTTOM);
+    if (rounded_re > upper) begin
+      result_re = OUT_BITS'(upper);
+    end else if (rounded_re < lower) begin
+      result_re = OUT_BITS'(lower);
     end else begin
       result_re = OUT_BITS'(rounded_re);
     end
-    if (rounded_im > TOP) begin
-      result_im = OUT_BITS'(TOP);
-    end else if (rounded_im < BOTTOM) begin
-      result_im = OUT_BITS'(BOTTOM);
+    if (rounded_im > upper) begin
+      result_im = OUT_BITS'(upper);
+    end else if (rounded_im < lower) begin
+      result_im = OUT_BITS'(lower);
     end else begin
       result_im = OUT_BITS'(rounded_im);
     end

@@ -15,9 +15,7 @@ module chest_solver_front #(
   output logic signed [17:0]               threshold,
   output logic signed [17:0]               lag_re [1:TAPS-1],
   output logic signed [17:0]               lag_im [1:TAPS-1],
-  output logic signed [17:0]               q0,
-  output logic signed [17:0]               q_end_re,
-  output logic signed [17:0]               q_end_im
+  output logic signed [17:0]               q0
 );
 
   // bins of the lane being read
@@ -72,6 +70,7 @@ module chest_solver_front #(
   logic signed [17:0] norm_re [1:TAPS-1];
   logic signed [17:0] norm_im [1:TAPS-1];
   logic               norm_empty;
+  logic               lag1_zero;
 
   always_ff @(posedge clk) begin
     r0n <= normalize(r0, lead);
@@ -80,6 +79,7 @@ module chest_solver_front #(
       norm_im[k] <= normalize(cov_bins[46*k + 23 +: 23], lead);
     end
     norm_empty <= r0 <= 23'sd0;
+    lag1_zero <= cov_bins[46 +: 46] == '0;
   end
 
   // loading, threshold and the signal covariance terms
@@ -88,8 +88,6 @@ module chest_solver_front #(
   logic [17:0]        major;
   logic [17:0]        minor;
   logic [19:0]        magnitude;
-  logic signed [19:0] end_re;
-  logic signed [19:0] end_im;
 
   assign diagonal = r0n + (r0n >>> load_shift);
   assign threshold = r0n >>> pivot_shift;
@@ -100,29 +98,15 @@ module chest_solver_front #(
   assign minor = (abs_re > abs_im) ? abs_im : abs_re;
   assign magnitude = 20'(major) + ((20'(minor) * 20'd3) >> 3);
 
+  // a subband of one pilot has no lag-1 product, and keeps r(0) as q(0)
   always_comb begin
-    if ($signed({2'b0, magnitude}) < 22'(r0n)) begin
+    if (!lag1_zero && $signed({2'b0, magnitude}) < 22'(r0n)) begin
       q0 = 18'(magnitude);
     end else begin
       q0 = r0n;
     end
   end
 
-  assign end_re = 20'(norm_re[TAPS-1]) * 20'sd2 - 20'(norm_re[TAPS-2]);
-  assign end_im = 20'(norm_im[TAPS-1]) * 20'sd2 - 20'(norm_im[TAPS-2]);
-
-  function automatic logic signed [17:0] clip(logic signed [19:0] value);
-    if (value > 20'sd131071) begin
-      return 18'sd131071;
-    end else if (value < -20'sd131072) begin
-      return -18'sd131072;
-    end else begin
-      return 18'(value);
-    end
-  endfunction
-
-  assign q_end_re = clip(end_re);
-  assign q_end_im = clip(end_im);
   assign lag_re = norm_re;
   assign lag_im = norm_im;
   assign empty = norm_empty;

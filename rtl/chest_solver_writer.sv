@@ -1,7 +1,7 @@
 module chest_solver_writer #(
   parameter int TAPS = 4,
   parameter int LANES = 8,
-  localparam int RHS = (TAPS - 1) / 2 + 2
+  localparam int RHS = (TAPS - 1) / 2 + 1
 ) (
   input  logic                   clk,
   input  logic                   rst_n,
@@ -76,17 +76,25 @@ module chest_solver_writer #(
     return (t <= T0) ? T0 - t : T0 - TAPS + 1 + t;
   endfunction
 
-  function automatic logic signed [15:0] tap(logic signed [21:0] sum);
-    logic signed [21:0] rounded;
-    rounded = (sum + 22'sd2) >>> 2;
-    if (rounded > 22'sd32767) begin
+  function automatic logic signed [15:0] tap(logic signed [23:0] sum);
+    logic signed [23:0] rounded;
+    rounded = (sum + 24'sd2) >>> 2;
+    if (rounded > 24'sd32767) begin
       return 16'sd32767;
-    end else if (rounded < -22'sd32768) begin
+    end else if (rounded < -24'sd32768) begin
       return -16'sd32768;
     end else begin
       return 16'(rounded);
     end
   endfunction
+
+  // a half position is the mean of its two neighbours, the last edge
+  // extends the two last integer positions: (3 c(TAPS - 1) - c(TAPS - 2)) / 2
+  logic       extend;
+  logic [3:0] second;
+
+  assign extend = u == 4'(U_LAST);
+  assign second = extend ? 4'(TAPS - 2) : (u + 4'd1) >> 1;
 
   logic signed [20:0] low_re [TAPS];
   logic signed [20:0] low_im [TAPS];
@@ -99,15 +107,15 @@ module chest_solver_writer #(
       low_im[i] = '0;
       high_re[i] = '0;
       high_im[i] = '0;
-      for (int t = 0; t <= TAPS; t++) begin
-        if (t < TAPS && u[3:1] == 3'(t)) begin
+      for (int t = 0; t < TAPS; t++) begin
+        if (u[3:1] == 3'(t)) begin
           low_re[i] = 21'(x_re[source_row(t, i)][source_column(t)]);
           low_im[i] = 21'(x_im[source_row(t, i)][source_column(t)]);
           if (t <= T0) begin
             low_im[i] = -low_im[i];
           end
         end
-        if ((u + 4'd1) >> 1 == 4'(t)) begin
+        if (second == 4'(t)) begin
           high_re[i] = 21'(x_re[source_row(t, i)][source_column(t)]);
           high_im[i] = 21'(x_im[source_row(t, i)][source_column(t)]);
           if (t <= T0) begin
@@ -140,9 +148,12 @@ module chest_solver_writer #(
       if (fallback) begin
         data_next[32*i +: 16] = fallback_tap(u, i);
         data_next[32*i + 16 +: 16] = '0;
+      end else if (extend) begin
+        data_next[32*i +: 16] = tap(24'(low_re[i]) * 24'sd3 - 24'(high_re[i]));
+        data_next[32*i + 16 +: 16] = tap(24'(low_im[i]) * 24'sd3 - 24'(high_im[i]));
       end else begin
-        data_next[32*i +: 16] = tap(22'(low_re[i]) + 22'(high_re[i]));
-        data_next[32*i + 16 +: 16] = tap(22'(low_im[i]) + 22'(high_im[i]));
+        data_next[32*i +: 16] = tap(24'(low_re[i]) + 24'(high_re[i]));
+        data_next[32*i + 16 +: 16] = tap(24'(low_im[i]) + 24'(high_im[i]));
       end
     end
     if (u < 4'(U0)) begin

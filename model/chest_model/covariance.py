@@ -1,5 +1,7 @@
 import numpy as np
 
+from .intake import subband_of, subband_offset
+
 BIN_BITS = 23
 BIN_MAX = (1 << (BIN_BITS - 1)) - 1
 BIN_MIN = -(1 << (BIN_BITS - 1))
@@ -48,15 +50,18 @@ def covariance_bins(desc, h, taps=4):
     bins = np.zeros((taps, SUBBANDS, 2), dtype=np.int64)
     saturated = False
 
-    # every add of one bin and component, in arrival order
+    # every add of one bin and component, in arrival order. A product is
+    # only taken when both pilots lie in the same subband.
+    index = np.arange(h.shape[1])
     for lag in range(taps):
         parts = []
         for symbol in range(h.shape[0]):
             if h.shape[1] <= lag:
                 continue
             products = lag_products(h[symbol], lag)
-            index = np.arange(lag, h.shape[1])
-            parts.append((index // desc.w, products))
+            later = index[lag:]
+            inside = subband_offset(desc, later) >= lag
+            parts.append((subband_of(desc, later[inside]), products[inside]))
         if not parts:
             continue
         subband = np.concatenate([p[0] for p in parts])

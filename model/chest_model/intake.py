@@ -35,6 +35,11 @@ def subband_of(desc, index):
     return index // desc.w
 
 
+def subband_offset(desc, index):
+    """position of pilot index within its subband, ls_offset on the LS stream"""
+    return index % desc.w
+
+
 def pack(h):
     # estimate pair back to a 32-bit word, I in the low half
     h = np.asarray(h, dtype=np.int64)

@@ -54,7 +54,7 @@ def centre(taps):
 def solved_positions(taps):
     """integer target positions t that the solver solves, in right-hand-side order"""
     top = (taps - 1) // 2
-    return [top - r for r in range(top + 2)]
+    return [top - r for r in range(top + 1)]
 
 
 def subband_writes(s, S, taps=4):
@@ -145,21 +145,22 @@ class SubbandSolve:
         self.diagonal = r0n + (r0n >> cfg.load_shift)
         self.threshold = r0n >> cfg.pivot_shift
 
-        # signal covariance q
-        q0 = min(r0n, magnitude(*n[1]))
-        qT = (saturate(2 * n[T - 1][0] - n[T - 2][0], MATRIX_BITS),
-              saturate(2 * n[T - 1][1] - n[T - 2][1], MATRIX_BITS))
+        # signal covariance q. A subband without lag-1 products keeps r(0),
+        # since min() would otherwise zero every tap.
+        if bins[1] == (0, 0):
+            q0 = r0n
+        else:
+            q0 = min(r0n, magnitude(*n[1]))
 
         def q(k):
             if k == 0:
                 return (q0, 0)
-            v = qT if abs(k) == T else n[abs(k)]
+            v = n[abs(k)]
             if k < 0:
                 return (v[0], saturate(-v[1], MATRIX_BITS))
             return v
 
         self.q0 = q0
-        self.qT = qT
         positions = solved_positions(T)
         R = len(positions)
         self.positions = positions
@@ -222,8 +223,15 @@ class SubbandSolve:
         if self.fallback:
             return fallback_taps(u, T)
         low = self.source(u // 2)
-        high = self.source((u + 1) // 2)
         c = np.zeros((T, 2), dtype=np.int64)
+        if u == 2 * T - 1:
+            # last edge: c(T - 1) + (c(T - 1) - c(T - 2)) / 2
+            before = self.source(T - 2)
+            for i in range(T):
+                for part in range(2):
+                    c[i, part] = saturate((3 * low[i][part] - before[i][part] + 2) >> 2, TAP_BITS)
+            return c
+        high = self.source((u + 1) // 2)
         for i in range(T):
             for part in range(2):
                 c[i, part] = saturate((low[i][part] + high[i][part] + 2) >> 2, TAP_BITS)
@@ -255,8 +263,6 @@ def slot_cycles(taps=4):
 def _programs(taps):
     T = taps
     R = len(solved_positions(T))
-    # an update below the diagonal takes two passes of the factor unit, and
-    # the second follows the first without a check
     factor = []
     for j in range(T):
         for i in range(j + 1, T):
@@ -264,11 +270,8 @@ def _programs(taps):
         for k in range(j + 1, T):
             for i in range(k, T):
                 sources = [("L", i, j), ("M", k, j), ("M", i, k)]
-                if i == k:
-                    factor.append((("M", i, k), sources, k if j == k - 1 else None))
-                else:
-                    factor.append((("real", i, k), sources, None))
-                    factor.append((("M", i, k), [("real", i, k)], None))
+                final = k if i == k and j == k - 1 else None
+                factor.append((("M", i, k), sources, final))
     substitute = []
     for j in range(T):
         for i in range(j + 1, T):
@@ -286,8 +289,9 @@ def _programs(taps):
 def compute_cycles(taps=4):
     """cycles from the first solve cycle until the last result can be read
 
-    Both multiply units and the reciprocal issue in order, each operation as
-    soon as its operands are written (the scoreboard of the hardware).
+    The factorization and the substitution each issue in order to one shared
+    multiply unit, an operation as soon as its operands are written (the
+    scoreboard of the hardware), and the factorization first when both can.
     """
     T = taps
     R = len(solved_positions(T))
@@ -311,18 +315,30 @@ def compute_cycles(taps=4):
             if pc[name] < len(program):
                 target, sources, diagonal = program[pc[name]]
                 if all(ready.get(x, 1 << 30) <= cycle for x in sources):
-                    ready[target] = cycle + (1 if target[0] == "real" else FMA_LATENCY)
+                    ready[target] = cycle + FMA_LATENCY
                     last = max(last, cycle + FMA_LATENCY)
                     if diagonal is not None:
                         final[diagonal] = cycle + FMA_LATENCY
                     pc[name] += 1
+                    break
         cycle += 1
     return last
 
 
+def max_writes(taps=4):
+    """tap sets written by the subband with the most edge sets"""
+    u0 = centre(taps)
+    return 2 + max(u0, 2 * taps - 2 - u0)
+
+
 def first_write_offset(taps=4):
-    """slot cycle of the first tap write of a subband (the read is in slot cycle 1)"""
-    return INIT_OFFSET + 1 + compute_cycles(taps) + 1
+    """slot cycle of the first tap write of a subband (the read is in slot cycle 1)
+
+    The writes end in slot cycle SLOT - 2 for the subband with the most edge
+    sets, or start right after the solve if that is later.
+    """
+    solved = INIT_OFFSET + 1 + compute_cycles(taps) + 1
+    return max(slot_cycles(taps) - 1 - max_writes(taps), solved)
 
 
 def subband_cycles(s, S, taps=4):

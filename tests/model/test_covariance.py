@@ -10,7 +10,7 @@ def reference(desc, h, taps):
     for symbol in range(h.shape[0]):
         for j in range(h.shape[1]):
             for k in range(taps):
-                if j - k < 0:
+                if j % desc.w < k:
                     continue
                 a = h[symbol, j]
                 b = h[symbol, j - k]

@@ -60,12 +60,13 @@ def float_taps(bins, u, cfg, taps):
     A += np.eye(taps) * r[0].real * 2.0 ** -cfg.load_shift
     major = max(abs(r[1].real), abs(r[1].imag))
     minor = min(abs(r[1].real), abs(r[1].imag))
-    q = {0.0: min(r[0].real, major + 0.375 * minor)}
+    q = {0.0: r[0].real if r[1] == 0 else min(r[0].real, major + 0.375 * minor)}
     for k in range(1, taps):
         q[float(k)] = r[k]
     for k in range(taps - 1):
         q[k + 0.5] = (q[float(k)] + q[float(k + 1)]) / 2
-    q[taps - 0.5] = q[taps - 1.0] + (q[taps - 1.0] - q[taps - 2.0]) / 2
+    if u == 2 * taps - 1:
+        return 1.5 * float_taps(bins, u - 1, cfg, taps) - 0.5 * float_taps(bins, u - 3, cfg, taps)
     b = np.array([q[i - u / 2] if i >= u / 2 else np.conj(q[u / 2 - i]) for i in range(taps)])
     return np.conj(np.linalg.solve(A, b))
 
@@ -119,11 +120,12 @@ def test_solve_fits_its_slot(taps):
             offsets = solver.write_offsets(s, S, taps)
             assert offsets[0] > solver.read_offset(s, taps)
             assert offsets[-1] < solver.read_offset(s, taps) - 1 + solver.slot_cycles(taps)
+            assert offsets[-1] - solver.slot_cycles(taps) * s <= solver.slot_cycles(taps) - 2
         assert solver.service_cycles(S, taps) == 80 * S - 1
 
 
 def test_timing_constants():
-    assert solver.compute_cycles(4) == 64
+    assert solver.compute_cycles(4) == 59
     assert solver.first_write_offset(4) == 73
     assert solver.solve_max(32, 4) == 78
     assert solver.last_read_offset(32) == 80 * 31 + 1

@@ -18,7 +18,8 @@ def test_vectors_match_the_model(unit, tmp_path):
     subprocess.run([sys.executable, str(script), "--out", str(tmp_path)], check=True,
                    capture_output=True)
     committed = ROOT / "tests" / "cases" / "unit" / unit
-    names = sorted(p.name for p in tmp_path.iterdir())
-    assert names == sorted(p.name for p in committed.iterdir())
+    names = sorted(str(p.relative_to(tmp_path)) for p in tmp_path.rglob("*") if p.is_file())
+    assert names
+    assert names == sorted(str(p.relative_to(committed)) for p in committed.rglob("*") if p.is_file())
     for name in names:
         assert (tmp_path / name).read_text() == (committed / name).read_text(), name

@@ -1,9 +1,9 @@
 `timescale 1ns / 1ps
 
 module chest_lane_covariance_tb;
-  import chest_pkg::*;
 
-  string case_dir = "tests/cases/unit/chest_lane_covariance/";
+  parameter int TAPS = chest_pkg::TAPS;
+  localparam int COV_W = TAPS * chest_pkg::BIN_W;
   localparam int MAX_STREAM = 8192;
   localparam int MAX_LAYERS = 16;
 
@@ -11,8 +11,8 @@ module chest_lane_covariance_tb;
   logic rst_n = 1'b0;
   logic ls_valid = 1'b0;
   logic [31:0] ls_data = '0;
-  logic [9:0] ls_index = '0;
   logic [4:0] ls_subband = '0;
+  logic [4:0] ls_offset = '0;
   logic cov_rd = 1'b0;
   logic [4:0] cov_rd_addr = '0;
   logic [COV_W-1:0] cov_rd_data;
@@ -21,7 +21,9 @@ module chest_lane_covariance_tb;
 
   always #0.5 clk = ~clk;
 
-  chest_lane_covariance dut (.*);
+  chest_lane_covariance #(
+    .TAPS (TAPS)
+  ) dut (.*);
 
   logic [31:0] meta [4];
   logic [63:0] stream [MAX_STREAM];
@@ -97,9 +99,12 @@ module chest_lane_covariance_tb;
     repeat (4) step();
   endtask
 
+  string case_dir;
+
   initial begin
     int position;
 
+    case_dir = $sformatf("tests/cases/unit/chest_lane_covariance/taps%0d/", TAPS);
     if ($value$plusargs("case_dir=%s", case_dir)) begin
       $display("vectors from %s", case_dir);
     end
@@ -138,8 +143,8 @@ module chest_lane_covariance_tb;
         step();
         ls_valid <= 1'b1;
         ls_data <= entry[31:0];
-        ls_index <= entry[41:32];
-        ls_subband <= entry[46:42];
+        ls_offset <= entry[36:32];
+        ls_subband <= entry[44:40];
       end
       step();
       ls_valid <= 1'b0;

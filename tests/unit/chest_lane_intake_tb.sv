@@ -20,6 +20,7 @@ module chest_lane_intake_tb;
   logic [1:0] ls_sym;
   logic [9:0] ls_index;
   logic [4:0] ls_subband;
+  logic [4:0] ls_offset;
   logic ls_first;
   logic ls_last_sym;
   logic ls_last;
@@ -42,7 +43,7 @@ module chest_lane_intake_tb;
   logic [31:0] layers [16];
   logic [FIT_SUM_W-1:0] expected_sums [16];
   logic [39:0] pilots [MAX_PILOTS];
-  logic [51:0] expected [MAX_PILOTS];
+  logic [56:0] expected [MAX_PILOTS];
   int issued_at [MAX_PILOTS];
 
   int errors = 0;
@@ -57,10 +58,10 @@ module chest_lane_intake_tb;
       issued <= issued + 1;
     end
     if (rst_n && ls_valid) begin
-      if ({ls_last, ls_last_sym, ls_first, ls_subband, ls_index, ls_sym, ls_data} != expected[checked]) begin
+      if ({ls_offset, ls_last, ls_last_sym, ls_first, ls_subband, ls_index, ls_sym, ls_data} != expected[checked]) begin
         errors <= errors + 1;
         $display("pilot %0d: got %h expected %h", checked,
-                 {ls_last, ls_last_sym, ls_first, ls_subband, ls_index, ls_sym, ls_data}, expected[checked]);
+                 {ls_offset, ls_last, ls_last_sym, ls_first, ls_subband, ls_index, ls_sym, ls_data}, expected[checked]);
       end
       if (cycle - issued_at[checked] != int'(meta[2])) begin
         errors <= errors + 1;

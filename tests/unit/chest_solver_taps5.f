@@ -1,6 +1,5 @@
 rtl/chest_pkg.sv
 rtl/chest_solver_fma.sv
-rtl/chest_solver_fma_real.sv
 rtl/chest_solver_recip.sv
 rtl/chest_solver_front.sv
 rtl/chest_solver_core.sv

@@ -46,6 +46,8 @@ module chest_solver_tb;
   int job_count;
   int write_count;
   int slot_cycles;
+  int solved_slot;
+  int solves = 0;
   int errors = 0;
   int write_index = 0;
   int cycle = 0;
@@ -89,6 +91,7 @@ module chest_solver_tb;
     job_count = int'(meta[0]);
     write_count = int'(meta[2]);
     slot_cycles = int'(meta[6]);
+    solved_slot = int'(meta[7]);
     if (int'(meta[5]) != TAPS) begin
       $display("case written for %0d taps", meta[5]);
       $display("BENCH FAIL");
@@ -183,6 +186,18 @@ module chest_solver_tb;
         fail($sformatf("slv_done %b, expected %b", slv_done, expect_done));
       end
 
+      // the solve ends in the slot cycle that the model's schedule gives
+      if (dut.solved) begin
+        solves++;
+        for (int n = 0; n < job_count; n++) begin
+          int g;
+          g = job_field(n, 4);
+          if (cycle > g && cycle < g + slot_cycles * job_field(n, 1) && (cycle - g) % slot_cycles != solved_slot) begin
+            fail($sformatf("solve done in slot cycle %0d, expected %0d", (cycle - g) % slot_cycles, solved_slot));
+          end
+        end
+      end
+
       // tap writes, in order and at their cycles
       if (write_index < write_count && int'(writes[write_index][WRITE_W-1 -: 32]) == cycle) begin
         logic [7:0] lane;
@@ -259,6 +274,9 @@ module chest_solver_tb;
         end
         if (busy) begin
           fail("busy after the last job");
+        end
+        if (solves != int'(meta[1])) begin
+          fail($sformatf("%0d solves for %0d subbands", solves, meta[1]));
         end
         $display("FIGURE solve_cycles %0d", solve_max);
         $display("%0d jobs, %0d tap writes, %0d errors", job_count, write_index, errors);
