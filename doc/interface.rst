@@ -362,7 +362,7 @@ Byte strobes apply to read-write registers.
      - ``CLEAR``
      - WO
      -
-     - writing 1 to bit 0 clears ``SOLVE_MAX``, ``SAT_FLAGS`` and the counters
+     - writing 1 to bit 0 clears ``SOLVE_MAX``, ``SAT_FLAGS`` and the counters, whatever the byte strobes
    * - 0x018
      - ``SAT_FLAGS``
      - RO
