@@ -1,0 +1,11 @@
+# synthesis, place and route, simulation and equivalence
+SYNTH_EXE ?= gatesyn
+PNR_EXE ?= /usr/local/bin/laypnr
+SIM_EXE ?= poppy
+EQUIV_EXE ?= eqcheck
+
+SYNTH_SCRIPT = tools/synth.tcl
+SYNTH = $(SYNTH_EXE) $(SYNTH_SCRIPT)
+
+# the place-and-route tool runs the stock flow's scripts and the hooks
+ORFS_TOOL_VARS = OPENROAD_EXE=$(PNR_EXE)
