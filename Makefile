@@ -1,0 +1,193 @@
+NUM_CORES ?= 4
+BUILD ?= build
+
+include tools/tools.mk
+
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
+LEF_DIR := $(PLATFORM_DIR)/lef
+STAGE := python3 scripts/stage.py
+
+# libraries
+FLAVOURS := LVT RVT SLVT
+SLOW_CELL_LIBS := $(foreach vt,$(FLAVOURS),$(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib \
+  $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz)
+MACRO_LIBS := $(LIB_DIR)/fakeram_256x128.lib $(LIB_DIR)/fakeregfile_32x46.lib
+TECH_LEF := $(LEF_DIR)/asap7_tech_1x_201209.lef
+CELL_LEFS := $(LEF_DIR)/asap7sc7p5t_28_L_1x_220121a.lef $(LEF_DIR)/asap7sc7p5t_28_R_1x_220121a.lef \
+  $(LEF_DIR)/asap7sc7p5t_28_SL_1x_220121a.lef
+MACRO_LEFS := $(LEF_DIR)/fakeram_256x128.lef $(LEF_DIR)/fakeregfile_32x46.lef
+
+# DFFHQx4 and DFFLQx4 have no scan twin. Synthesis also leaves scan flops,
+# clock gates and latches to the scan step and the RTL.
+FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4*
+SYNTH_DONT_USE := $(FLOW_DONT_USE) SDF* ICG* DHL* DLL*
+
+# sources
+RTL_FILES := $(wildcard rtl/chest_pkg.sv) $(sort $(filter-out rtl/chest_pkg.sv,$(wildcard rtl/*.sv)))
+LANE_RTL ?= $(RTL_FILES)
+LANE_DEFINES ?=
+TOP_RTL ?= $(RTL_FILES)
+
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile $(ORFS_TOOL_VARS) NUM_CORES=$(NUM_CORES) \
+  DONT_USE_CELLS='$(FLOW_DONT_USE)'
+
+# lane
+LANE := $(abspath $(BUILD))/chest_lane
+LANE_RESULTS := $(LANE)/results/asap7/chest_lane/base
+LANE_REPORTS := $(LANE)/reports/asap7/chest_lane/base
+LANE_ORFS = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/chest_lane/config.mk WORK_HOME=$(LANE) FLOORPLAN_DIR=$(LANE)/floorplan
+LANE_FLOW_FILES := flow/chest_lane/config.mk flow/scripts/lane_pdn.tcl flow/scripts/scan_swap.tcl \
+  flow/scripts/scan_stitch.tcl flow/scripts/place_repair.tcl
+
+.PHONY: synth-lane floorplan-lane global-place-lane place-lane timing-lane
+synth-lane:
+	$(STAGE) --stamp $(LANE)/stamps/synth \
+	  $(addprefix --input ,$(LANE_RTL) constraints/chest_lane.sdc $(SYNTH_SCRIPT) tools/tools.mk) \
+	  --setting '$(SYNTH_DONT_USE)' --setting '$(LANE_DEFINES)' -- \
+	  env DESIGN_NAME=chest_lane RTL_FILES='$(LANE_RTL)' RTL_DEFINES='$(LANE_DEFINES)' RTL_BLACKBOXES= \
+	  SDC_FILE=constraints/chest_lane.sdc RESULTS_DIR=$(LANE_RESULTS) REPORTS_DIR=$(LANE_REPORTS) \
+	  NUM_CORES=$(NUM_CORES) SYNTH_DONT_USE='$(SYNTH_DONT_USE)' SYNTH_LIB_FILES='$(SLOW_CELL_LIBS) $(MACRO_LIBS)' \
+	  TECH_LEF=$(TECH_LEF) SYNTH_LEF_FILES='$(CELL_LEFS) $(MACRO_LEFS)' $(SYNTH)
+
+floorplan-lane: synth-lane
+	$(STAGE) --stamp $(LANE)/stamps/floorplan \
+	  $(addprefix --input ,$(LANE_RESULTS)/1_2_yosys.v $(LANE_RESULTS)/1_2_yosys.sdc flow/floorplan $(LANE_FLOW_FILES)) -- \
+	  sh -c "python3 flow/floorplan/lane_floorplan.py --netlist $(LANE_RESULTS)/1_2_yosys.v \
+	    $(addprefix --lef ,$(CELL_LEFS) $(MACRO_LEFS) ) --out $(LANE)/floorplan && \
+	    $(LANE_ORFS) do-1_synth do-2_1_floorplan do-2_2_floorplan_macro do-2_3_floorplan_tapcell \
+	      do-2_4_floorplan_pdn do-2_floorplan do-2_floorplan.sdc && \
+	    DEF_BASE=$(LANE_RESULTS)/2_floorplan $(PNR_EXE) -exit -no_splash -threads $(NUM_CORES) flow/scripts/write_def.tcl"
+
+global-place-lane: floorplan-lane
+	$(STAGE) --stamp $(LANE)/stamps/global_place \
+	  $(addprefix --input ,$(LANE_RESULTS)/2_floorplan.odb $(LANE_RESULTS)/2_floorplan.sdc $(LANE_FLOW_FILES)) -- \
+	  sh -c "$(LANE_ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp && \
+	    DEF_BASE=$(LANE_RESULTS)/3_3_place_gp $(PNR_EXE) -exit -no_splash -threads $(NUM_CORES) flow/scripts/write_def.tcl"
+
+place-lane: global-place-lane
+	$(STAGE) --stamp $(LANE)/stamps/place \
+	  $(addprefix --input ,$(LANE_RESULTS)/3_3_place_gp.odb $(LANE_FLOW_FILES)) -- \
+	  sh -c "$(LANE_ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc && \
+	    DEF_BASE=$(LANE_RESULTS)/3_place $(PNR_EXE) -exit -no_splash -threads $(NUM_CORES) flow/scripts/write_def.tcl"
+
+timing-lane: place-lane
+	TIMING_LIB_FILES='$(SLOW_CELL_LIBS) $(MACRO_LIBS)' TIMING_ODB=$(LANE_RESULTS)/3_place.odb \
+	  TIMING_SDC=constraints/chest_lane.sdc PLATFORM_DIR=$(PLATFORM_DIR) \
+	  TIMING_REPORT=$(LANE_REPORTS)/placed_timing.rpt TIMING_LOOP_REPORT=$(LANE_REPORTS)/placed_loop.rpt \
+	  $(PNR_EXE) -exit -no_splash -threads $(NUM_CORES) flow/scripts/placed_timing.tcl
+
+# lane views for the top, from placement until the lane is routed
+LANE_VIEW_STAGE ?= 3_place
+LANE_VIEWS := $(LANE)/abstract
+FAST_CELL_LIBS := $(subst _SS_,_FF_,$(SLOW_CELL_LIBS))
+TYPICAL_CELL_LIBS := $(subst _SS_,_TT_,$(SLOW_CELL_LIBS))
+LANE_VIEW_RUN = VIEW_ODB=$(LANE_RESULTS)/$(LANE_VIEW_STAGE).odb VIEW_SDC=constraints/chest_lane.sdc \
+  VIEW_DIR=$(LANE_VIEWS) VIEW_PROPAGATED=$(if $(filter 3_%,$(LANE_VIEW_STAGE)),0,1) PLATFORM_DIR=$(PLATFORM_DIR)
+.PHONY: views-lane
+views-lane: place-lane
+	$(STAGE) --stamp $(LANE)/stamps/views \
+	  $(addprefix --input ,$(LANE_RESULTS)/$(LANE_VIEW_STAGE).odb constraints/chest_lane.sdc flow/scripts/lane_views.tcl) \
+	  --setting '$(LANE_VIEW_STAGE) slow fast typical' -- \
+	  sh -c "mkdir -p $(LANE_VIEWS) && \
+	    $(LANE_VIEW_RUN) VIEW_CORNER=slow VIEW_LIB_FILES='$(SLOW_CELL_LIBS) $(MACRO_LIBS)' \
+	      $(PNR_EXE) -exit -no_splash -threads $(NUM_CORES) flow/scripts/lane_views.tcl && \
+	    $(LANE_VIEW_RUN) VIEW_CORNER=fast VIEW_LIB_FILES='$(FAST_CELL_LIBS) $(MACRO_LIBS)' \
+	      $(PNR_EXE) -exit -no_splash -threads $(NUM_CORES) flow/scripts/lane_views.tcl && \
+	    $(LANE_VIEW_RUN) VIEW_CORNER=typical VIEW_LIB_FILES='$(TYPICAL_CELL_LIBS) $(MACRO_LIBS)' \
+	      $(PNR_EXE) -exit -no_splash -threads $(NUM_CORES) flow/scripts/lane_views.tcl"
+
+# top
+TOP := $(abspath $(BUILD))/chest
+TOP_RESULTS := $(TOP)/results/asap7/chest/base
+TOP_REPORTS := $(TOP)/reports/asap7/chest/base
+TOP_ORFS = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/chest/config.mk WORK_HOME=$(TOP) FLOORPLAN_DIR=$(TOP)/floorplan \
+  LANE_VIEWS=$(LANE_VIEWS)
+TOP_FLOW_FILES := flow/chest/config.mk flow/scripts/top_pdn.tcl flow/scripts/top_fence.tcl flow/scripts/scan_swap.tcl \
+  flow/scripts/scan_stitch.tcl flow/scripts/place_repair.tcl
+LANE_VIEW_FILES := $(LANE_VIEWS)/chest_lane.lef $(LANE_VIEWS)/chest_lane_slow.lib $(LANE_VIEWS)/chest_lane_fast.lib
+
+.PHONY: synth-top floorplan-top global-place-top place-top
+synth-top: views-lane
+	$(STAGE) --stamp $(TOP)/stamps/synth \
+	  $(addprefix --input ,$(TOP_RTL) constraints/chest.sdc $(SYNTH_SCRIPT) tools/tools.mk $(LANE_VIEW_FILES)) \
+	  --setting '$(SYNTH_DONT_USE)' -- \
+	  env DESIGN_NAME=chest RTL_FILES='$(TOP_RTL)' RTL_DEFINES= RTL_BLACKBOXES=chest_lane \
+	  SDC_FILE=constraints/chest.sdc RESULTS_DIR=$(TOP_RESULTS) REPORTS_DIR=$(TOP_REPORTS) \
+	  NUM_CORES=$(NUM_CORES) SYNTH_DONT_USE='$(SYNTH_DONT_USE)' \
+	  SYNTH_LIB_FILES='$(SLOW_CELL_LIBS) $(LANE_VIEWS)/chest_lane_slow.lib' \
+	  TECH_LEF=$(TECH_LEF) SYNTH_LEF_FILES='$(CELL_LEFS) $(LANE_VIEWS)/chest_lane.lef' $(SYNTH)
+
+floorplan-top: synth-top
+	$(STAGE) --stamp $(TOP)/stamps/floorplan \
+	  $(addprefix --input ,$(TOP_RESULTS)/1_2_yosys.v $(TOP_RESULTS)/1_2_yosys.sdc flow/floorplan $(TOP_FLOW_FILES) $(LANE_VIEW_FILES)) -- \
+	  sh -c "python3 flow/floorplan/top_floorplan.py --netlist $(TOP_RESULTS)/1_2_yosys.v \
+	    --lane-lef $(LANE_VIEWS)/chest_lane.lef --out $(TOP)/floorplan && \
+	    $(TOP_ORFS) do-1_synth do-2_1_floorplan do-2_2_floorplan_macro do-2_3_floorplan_tapcell \
+	      do-2_4_floorplan_pdn do-2_floorplan do-2_floorplan.sdc && \
+	    DEF_BASE=$(TOP_RESULTS)/2_floorplan $(PNR_EXE) -exit -no_splash -threads $(NUM_CORES) flow/scripts/write_def.tcl"
+
+global-place-top: floorplan-top
+	$(STAGE) --stamp $(TOP)/stamps/global_place \
+	  $(addprefix --input ,$(TOP_RESULTS)/2_floorplan.odb $(TOP_RESULTS)/2_floorplan.sdc $(TOP_FLOW_FILES)) -- \
+	  sh -c "$(TOP_ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp && \
+	    DEF_BASE=$(TOP_RESULTS)/3_3_place_gp $(PNR_EXE) -exit -no_splash -threads $(NUM_CORES) flow/scripts/write_def.tcl"
+
+place-top: global-place-top
+	$(STAGE) --stamp $(TOP)/stamps/place \
+	  $(addprefix --input ,$(TOP_RESULTS)/3_3_place_gp.odb $(TOP_FLOW_FILES)) -- \
+	  sh -c "$(TOP_ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc && \
+	    DEF_BASE=$(TOP_RESULTS)/3_place $(PNR_EXE) -exit -no_splash -threads $(NUM_CORES) flow/scripts/write_def.tcl"
+
+.PHONY: timing-top
+timing-top: place-top
+	TIMING_LIB_FILES='$(SLOW_CELL_LIBS) $(LANE_VIEWS)/chest_lane_slow.lib' TIMING_ODB=$(TOP_RESULTS)/3_place.odb \
+	  TIMING_SDC=constraints/chest.sdc PLATFORM_DIR=$(PLATFORM_DIR) TIMING_REPORT=$(TOP_REPORTS)/placed_timing.rpt \
+	  TIMING_LOOP_REPORT=$(TOP_REPORTS)/placed_loop.rpt \
+	  $(PNR_EXE) -exit -no_splash -threads $(NUM_CORES) flow/scripts/placed_timing.tcl
+
+# constraints, macros and supplies of the placed lane in both sign-off modes
+.PHONY: check-placement-lane
+check-placement-lane: place-lane
+	for mode in func shift; do \
+	  CHECK_LIB_FILES='$(SLOW_CELL_LIBS) $(MACRO_LIBS)' CHECK_ODB=$(LANE_RESULTS)/3_place.odb CHECK_MODE=$$mode \
+	    CHECK_SDC=constraints/chest_lane.sdc $(PNR_EXE) -exit -no_splash -threads $(NUM_CORES) \
+	    flow/scripts/placement_checks.tcl || exit 1; \
+	done
+
+# floorplan and scan targets
+CHECK_LEFS := $(addprefix --lef ,$(CELL_LEFS) $(MACRO_LEFS))
+.PHONY: check-floorplan-lane check-floorplan-top check-floorplan-case
+check-floorplan-lane: place-lane
+	python3 scripts/check_floorplan.py --def $(LANE_RESULTS)/3_place.def --plan $(LANE)/floorplan/floorplan.json \
+	  --config flow/chest_lane/config.mk $(CHECK_LEFS)
+
+check-floorplan-top: place-top
+	python3 scripts/check_floorplan.py --def $(TOP_RESULTS)/3_place.def --plan $(TOP)/floorplan/floorplan.json \
+	  --config flow/chest/config.mk $(addprefix --lef ,$(CELL_LEFS) $(LANE_VIEWS)/chest_lane.lef)
+
+# a floorplan with known faults, which the check must refuse
+FLOORPLAN_CASE := tests/cases/floorplan_bad
+check-floorplan-case:
+	@mkdir -p $(BUILD)
+	@if python3 scripts/check_floorplan.py --def $(FLOORPLAN_CASE)/chest_lane.def --plan $(FLOORPLAN_CASE)/floorplan.json \
+	    --config $(FLOORPLAN_CASE)/config.mk $(CHECK_LEFS) > $(BUILD)/floorplan_case.out; then \
+	  echo "the floorplan check passed a floorplan with known faults"; exit 1; \
+	fi
+	@grep MISS $(BUILD)/floorplan_case.out
+	@for fault in "keep-out" "g_sram\[1\]" "south edge" "routes M2 to M6" "has scan" "chain 3"; do \
+	  grep -q "MISS.*$$fault" $(BUILD)/floorplan_case.out || { echo "the check missed: $$fault"; exit 1; }; \
+	done
+	@echo "floorplan check refused the faulty case"
+
+# pictures of the placed levels
+PICTURE = QT_QPA_PLATFORM=offscreen openroad -exit -no_splash flow/scripts/picture.tcl
+.PHONY: picture-lane picture-top
+picture-lane: place-lane
+	PICTURE_LEFS='$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)' PICTURE_DEF=$(LANE_RESULTS)/3_place.def \
+	  PICTURE_IMAGE=$(LANE_REPORTS)/placed.png $(PICTURE)
+
+picture-top: place-top
+	PICTURE_LEFS='$(TECH_LEF) $(CELL_LEFS) $(LANE_VIEWS)/chest_lane.lef' PICTURE_DEF=$(TOP_RESULTS)/3_place.def \
+	  PICTURE_WIDTH=1200 PICTURE_IMAGE=$(TOP_REPORTS)/placed.png $(PICTURE)

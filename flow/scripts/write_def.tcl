@@ -1,0 +1,2 @@
+read_db $::env(DEF_BASE).odb
+write_def $::env(DEF_BASE).def

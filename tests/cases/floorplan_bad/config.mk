@@ -1,0 +1,5 @@
+export MACRO_ROWS_HALO_X = 1.5
+export MACRO_ROWS_HALO_Y = 1.5
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+export SCAN_CHAINS = 4
