@@ -71,8 +71,14 @@ module chest_phase_fit
   end
 
   always_ff @(posedge clk) begin
-    if (angle_done) begin
-      theta[symbol*16 +: 16] <= angle;
+    if (angle_done && symbol == 2'd0) begin
+      theta[15:0] <= angle;
+    end
+    if (angle_done && symbol == 2'd1) begin
+      theta[31:16] <= angle;
+    end
+    if (angle_done && symbol == 2'd2) begin
+      theta[47:32] <= angle;
     end
   end
 
