@@ -229,7 +229,12 @@ Lane ports
 ----------
 
 Every lane input and output is registered inside the lane.
-``W`` is 46 (one complex covariance bin) and ``T`` is the tap count ``TAPS``.
+``T`` is the tap count ``TAPS``.
+The data inputs (``dsc_data``, ``pil_data``, ``slv_rd_addr``,
+``slv_wr_addr``, ``slv_wr_data`` and ``fit_model``) are one bus of the top
+shared by all eight lanes, and a lane takes them only in the cycle of its
+own strobe.
+The cycles below count at the lane pins.
 
 .. list-table::
    :header-rows: 1
@@ -249,11 +254,11 @@ Every lane input and output is registered inside the lane.
    * - ``dsc_valid``, ``dsc_data``
      - in
      - 1, 64
-     - descriptor of the lane's next beam-layer, a one-cycle strobe
+     - descriptor of the lane's next beam-layer, taken with the one-cycle strobe
    * - ``pil_valid``, ``pil_data``
      - in
      - 1, 32
-     - pilots of that beam-layer
+     - pilots of that beam-layer, one with each strobe
    * - ``sts_ready``
      - out
      - 1
@@ -285,11 +290,11 @@ Every lane input and output is registered inside the lane.
    * - ``slv_rd``, ``slv_rd_addr``
      - in
      - 1, 5
-     - read the four bins of one subband and clear them
+     - read the T bins of one subband and clear them, at most one read in T cycles
    * - ``slv_cov``
      - out
-     - T x W
-     - bins of lags 0 to T-1, lag k in bits kW+45 to kW, imaginary part in the upper 23 bits
+     - 46
+     - bin of lag k in cycle t + 3 + k after ``slv_rd`` in cycle t, k = 0 to T-1, imaginary part in the upper 23 bits
    * - ``slv_wr``, ``slv_wr_addr``, ``slv_wr_data``
      - in
      - 1, 7, 32T
@@ -300,8 +305,8 @@ Every lane input and output is registered inside the lane.
      - one-cycle pulse, taps and phase model of the beam-layer are written
    * - ``fit_sum``
      - out
-     - 156
-     - symbol sums, symbol m in bits 52m+51 to 52m, imaginary part in the upper 26 bits
+     - 52
+     - sum of DMRS symbol m in cycle g + 3 + m after ``slv_grant`` in cycle g, m = 0 to 2, imaginary part in the upper 26 bits
    * - ``fit_present``, ``fit_pos``, ``fit_dwell``
      - out
      - 3, 12, 3

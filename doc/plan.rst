@@ -23,7 +23,7 @@ Parameters
      - value
      - meaning
    * - ``TAPS``
-     - 4 (3 to 5)
+     - 3 (3 to 5)
      - frequency taps, covariance lags 0 to ``TAPS`` - 1, solver order
    * - ``LANES``
      - 8
@@ -34,6 +34,15 @@ Parameters
    * - ``MAX_PRB``
      - 106
      - largest allocation
+
+``TAPS`` is the value whose lane comes nearest the estimate of 29,000
+cells.
+Trial synthesis gave 46,955 lane cells at 3 taps, about 55,000 at 4 and
+65,293 at 5.
+A lane holds four pilot-buffer macros and one covariance bank per lag, so
+the block has 8 x (4 + ``TAPS``) = 56 macros.
+The RTL and the reference model keep ``TAPS`` as a parameter, and 4 and 5
+still elaborate.
 
 Derived quantities of a beam-layer
 ----------------------------------
@@ -156,7 +165,7 @@ for one between two pilots.
 Other values of u occur only in the clamped windows at the two ends of the
 allocation.
 
-The lane stores 64 + 2 (``TAPS`` - 1) tap sets, 70 at ``TAPS`` = 4:
+The lane stores 64 + 2 (``TAPS`` - 1) tap sets, 68 at ``TAPS`` = 3:
 
 .. list-table::
    :header-rows: 1
@@ -598,7 +607,7 @@ A pivot d <= 0 is taken as m = 2^16, p = 0, and fails the threshold.
 
 **Solutions.** The solver solves the positions t_r = t0 - r for
 r = 0 to t0, with t0 = floor((``TAPS`` - 1) / 2), so 1 and 0 at
-``TAPS`` = 4.
+``TAPS`` = 3.
 Vector r starts as B_ir = q(i - t_r) and is solved in place:
 
 1. For j = 0 to ``TAPS`` - 1: B_ir = B_ir - L_ij B_jr for i > j, then
@@ -636,7 +645,7 @@ A product can be read 4 cycles after it issues and a reciprocal 3 cycles
 after its pivot is final.
 Every product of the factorization saturates to 18 bits and every product
 of the substitution to 20 bits.
-At ``TAPS`` = 4 the solve takes 59 cycles.
+At ``TAPS`` = 3 the solve takes 40 cycles.
 
 **Schedule.** The solver serves one subband per slot of 80 cycles.
 Slot cycle 0 of subband 0 is the cycle of ``slv_grant``, and the cycles
@@ -652,12 +661,12 @@ The lane's outputs reach the solver through one register in the top.
      - 3 after ``slv_req`` rises at the lane pin
    * - ``slv_rd`` of subband s
      - slot cycle 1
-   * - bins at the solver
-     - slot cycle 5
+   * - bin of lag k at the solver
+     - slot cycle 5 + k
    * - solve
-     - slot cycles 8 to 66
+     - slot cycles 10 to 49
    * - tap writes, one set per cycle
-     - from slot cycle 73
+     - from slot cycle 75
    * - ``slv_done``
      - 80 S - 1 after ``slv_grant``
    * - next ``slv_grant``
@@ -670,14 +679,17 @@ most edge sets writes its last set in the last cycle but one of the slot
 (slot cycle 78), or in the cycle after the solve ends if that is later.
 The write cycles therefore do not move when the solve time changes.
 The solve time that ``SOLVE_MAX`` holds is the slot cycle of a subband's
-last tap write, which counts its read cycle as 1: 74 for a subband without
-edge sets, 76 for subband 0 and 78 for subband S - 1.
+last tap write, which counts its read cycle as 1: 76 for a subband without
+edge sets and 78 for subbands 0 and S - 1.
 Requests are queued in the order in which they rise, and requests that rise
 in the same cycle lowest lane first.
-At ``TAPS`` = 3 the solve takes 40 cycles and the writes start at slot
-cycle 75.
-At ``TAPS`` = 5 the slot grows to 128 cycles, beyond the 80-cycle budget,
-and the solve of 113 cycles sets the first write to slot cycle 122.
+The solver collects the lags of a subband over ``TAPS`` cycles and
+normalizes them in the next, so the solve starts in slot cycle
+``TAPS`` + 7.
+At ``TAPS`` = 4 the solve takes 59 cycles (slot cycles 11 to 69) and the
+writes start at slot cycle 73.
+At ``TAPS`` = 5 the slot grows to 133 cycles, beyond the 80-cycle budget,
+and the solve of 113 cycles sets the first write to slot cycle 126.
 
 Output arithmetic
 -----------------
@@ -790,9 +802,14 @@ The control path is fixed to the cycle, so the reference model predicts every
 lane's estimate port exactly.
 Cycles are numbered as in Verification, Cycle numbering.
 Every lane port is registered inside the lane.
-The dispatcher's lane buses and the solver's strobes reach the lane pins
-straight from registers, and the lane outputs reach the solver and the phase
-fit through one register of the top.
+The data the top sends to one lane at a time (``dsc_data``, ``pil_data``,
+``slv_rd_addr``, ``slv_wr_addr``, ``slv_wr_data`` and ``fit_model``) leaves
+one register of the top that drives the pins of all eight lanes.
+Each lane takes it only with its own one-cycle strobe (``dsc_valid``,
+``pil_valid``, ``slv_rd``, ``slv_wr``, ``fit_wr``), and the strobes,
+``slv_grant`` and ``slv_done`` come from one register per lane.
+The lane outputs reach the solver and the phase fit through one register of
+the top.
 The estimates pass the lane's output register and the top's estimate row.
 
 After reset the blocks leave reset in this order:
@@ -841,8 +858,14 @@ N DMRS symbols, are:
      - ``slv_rd`` of subband s
      - 80 s + 1
    * - ``slv_rd`` at the lane pin
-     - ``slv_cov`` at the lane pin
-     - 3
+     - bin of lag k on ``slv_cov`` at the lane pin
+     - 3 + k
+   * - ``slv_grant`` at the lane pin
+     - sum of DMRS symbol m on ``fit_sum`` at the lane pin
+     - 3 + m
+   * - ``slv_grant`` at the lane pin
+     - ``fit_wr`` at the lane pin
+     - 87
    * - ``slv_grant``
      - ``slv_done``
      - 80 S - 1

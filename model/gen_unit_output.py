@@ -9,7 +9,7 @@ import numpy as np
 
 sys.path.insert(0, str(pathlib.Path(__file__).resolve().parent))
 
-from chest_model import output  # noqa: E402
+from chest_model import TAPS, output  # noqa: E402
 from chest_model.descriptor import Descriptor  # noqa: E402
 
 ROOT = pathlib.Path(__file__).resolve().parents[1]
@@ -38,7 +38,7 @@ def hexline(value, width):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--taps", type=int, default=4)
+    parser.add_argument("--taps", type=int, default=TAPS)
     parser.add_argument("--out", type=pathlib.Path, default=ROOT / "tests" / "cases" / "unit" / "chest_lane_output")
     args = parser.parse_args()
     taps = args.taps

@@ -11,7 +11,7 @@ import numpy as np
 
 sys.path.insert(0, str(pathlib.Path(__file__).resolve().parent))
 
-from chest_model.phase import FIT_CYCLES, RECIPROCAL, angle, pack_model, phase_fit  # noqa: E402
+from chest_model.phase import FIT_CYCLES, RECIPROCAL, SUM_DELAY, angle, pack_model, phase_fit  # noqa: E402
 
 ROOT = pathlib.Path(__file__).resolve().parents[1]
 OUT = ROOT / "tests" / "cases" / "unit" / "chest_phase_fit"
@@ -116,7 +116,7 @@ def main():
         word |= (place[0] | (place[1] << 4) | (place[2] << 8)) << 164
         word |= pack_model(model) << 176
         lines.append(f"{word:056x}")
-    (out / "meta.hex").write_text(f"{len(lines):08x}\n{FIT_CYCLES:08x}\n")
+    (out / "meta.hex").write_text(f"{len(lines):08x}\n{FIT_CYCLES:08x}\n{SUM_DELAY:08x}\n")
     (out / "fits.hex").write_text("".join(line + "\n" for line in lines))
     print(f"{len(lines)} fits")
 

@@ -153,7 +153,7 @@ def generate(taps):
     write_lines.sort()
     data_digits = (32 * taps + 3) // 4
     meta = [len(JOBS), len(bin_lines), len(write_lines), worst, end + 20, taps,
-            solver.slot_cycles(taps), solver.INIT_OFFSET + 1 + solver.compute_cycles(taps)]
+            solver.slot_cycles(taps), solver.init_offset(taps) + 1 + solver.compute_cycles(taps)]
     (out / "meta.hex").write_text("".join(f"{v:08x}\n" for v in meta))
     (out / "jobs.hex").write_text("".join(f"{v:08x}\n" for v in job_lines))
     (out / "bins.hex").write_text("".join(f"{v:0{(46 * taps + 3) // 4}x}\n" for v in bin_lines))

@@ -96,12 +96,12 @@ module chest
   logic [LANES-1:0][NSB_BITS-1:0]  slv_nsb;
   logic [LANES-1:0]                slv_rd;
   logic [4:0]                      slv_rd_addr;
-  logic [LANES-1:0][COV_W-1:0]     slv_cov;
+  logic [LANES-1:0][BIN_W-1:0]     slv_cov;
   logic [LANES-1:0]                slv_wr;
   logic [6:0]                      slv_wr_addr;
   logic [TAPSET_W-1:0]             slv_wr_data;
   logic [LANES-1:0]                slv_done;
-  logic [LANES-1:0][FIT_SUM_W-1:0] fit_sum;
+  logic [LANES-1:0][SUM_W-1:0]     fit_sum;
   logic [LANES-1:0][2:0]           fit_present;
   logic [LANES-1:0][11:0]          fit_pos;
   logic [LANES-1:0][2:0]           fit_dwell;
@@ -393,8 +393,8 @@ module chest
   // registered copies of the lane outputs for the shared units
   logic [LANES-1:0]                lane_req;
   logic [LANES-1:0][NSB_BITS-1:0]  lane_nsb;
-  logic [LANES-1:0][COV_W-1:0]     lane_cov;
-  logic [LANES-1:0][FIT_SUM_W-1:0] lane_sum;
+  logic [LANES-1:0][BIN_W-1:0]     lane_cov;
+  logic [LANES-1:0][SUM_W-1:0]     lane_sum;
   logic [LANES-1:0][2:0]           lane_present;
   logic [LANES-1:0][11:0]          lane_pos;
 

@@ -23,13 +23,13 @@ module chest_lane
   output logic [NSB_BITS-1:0] slv_nsb,
   input  logic                slv_rd,
   input  logic [4:0]          slv_rd_addr,
-  output logic [COV_W-1:0]    slv_cov,
+  output logic [BIN_W-1:0]    slv_cov,
   input  logic                slv_wr,
   input  logic [6:0]          slv_wr_addr,
   input  logic [TAPSET_W-1:0] slv_wr_data,
   input  logic                slv_done,
 
-  output logic [FIT_SUM_W-1:0] fit_sum,
+  output logic [SUM_W-1:0]    fit_sum,
   output logic [2:0]          fit_present,
   output logic [11:0]         fit_pos,
   output logic [2:0]          fit_dwell,
@@ -108,7 +108,6 @@ module chest_lane
   logic                    cov_sat;
   logic                    ctrl_req;
   logic [NSB_BITS-1:0]     ctrl_nsb;
-  logic                    fit_capture;
   logic [2:0]              ctrl_present;
   logic [11:0]             ctrl_pos;
   logic [2:0]              ctrl_dwell;
@@ -156,7 +155,6 @@ module chest_lane
     .slv_done       (slv_done_q),
     .slv_req        (ctrl_req),
     .slv_nsb        (ctrl_nsb),
-    .fit_capture    (fit_capture),
     .fit_present    (ctrl_present),
     .fit_pos        (ctrl_pos),
     .fit_dwell      (ctrl_dwell),
@@ -357,13 +355,27 @@ module chest_lane
     end
   end
 
+  // symbol sums, one a cycle after the grant. The intake of the next
+  // beam-layer waits for the last covariance read, so the sums still hold.
+  logic [2:0] sum_step;
+
+  always_ff @(posedge clk) begin
+    if (!lane_rst_n) begin
+      sum_step <= '0;
+    end else begin
+      sum_step <= {sum_step[1:0], slv_grant_q};
+    end
+  end
+
   always_ff @(posedge clk) begin
     slv_nsb <= ctrl_nsb;
     fit_present <= ctrl_present;
     fit_pos <= ctrl_pos;
     fit_dwell <= ctrl_dwell;
-    if (fit_capture) begin
-      fit_sum <= sums;
+    for (int m = 0; m < 3; m++) begin
+      if (sum_step[m]) begin
+        fit_sum <= sums[m*SUM_W +: SUM_W];
+      end
     end
     if (rot_valid) begin
       est_data <= rot_data;

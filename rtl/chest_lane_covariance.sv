@@ -15,7 +15,7 @@ module chest_lane_covariance #(
 
   input  logic                    cov_rd,
   input  logic [SUBBAND_BITS-1:0] cov_rd_addr,
-  output logic [TAPS*BIN_W-1:0]   cov_rd_data,
+  output logic [BIN_W-1:0]        cov_rd_data,
   output logic                    cov_clearing,
   output logic                    cov_sat
 );
@@ -145,6 +145,7 @@ module chest_lane_covariance #(
   // one bank per lag
   logic [2*TAPS-1:0] overflow;
   logic [2*TAPS-1:0] overflow_q;
+  logic [BIN_W-1:0]  bank_data [TAPS];
 
   for (genvar k = 0; k < TAPS; k++) begin : g_lag
 
@@ -265,12 +266,26 @@ module chest_lane_covariance #(
       .wr_data (wr_data)
     );
 
-    always_ff @(posedge clk) begin
-      if (readout_q) begin
-        cov_rd_data[k*BIN_W +: BIN_W] <= rd_data;
-      end
-    end
+    assign bank_data[k] = rd_data;
 
+  end
+
+  // readout, one bin a cycle from lag 0 up
+  logic [BIN_W-1:0] pending [1:TAPS-1];
+
+  always_ff @(posedge clk) begin
+    if (readout_q) begin
+      cov_rd_data <= bank_data[0];
+      for (int k = 1; k < TAPS; k++) begin
+        pending[k] <= bank_data[k];
+      end
+    end else begin
+      cov_rd_data <= pending[1];
+      for (int k = 1; k < TAPS - 1; k++) begin
+        pending[k] <= pending[k+1];
+      end
+      pending[TAPS-1] <= '0;
+    end
   end
 
   // saturation flag, one cycle after the write so the loop ends at the bank
@@ -291,6 +306,11 @@ module chest_lane_covariance #(
   assign pilots_in_flight = ls_valid || hist_valid || part_valid || term_valid;
 
   assert property (@(posedge clk) disable iff (!rst_n) !(cov_rd && (pilots_in_flight || clearing)));
+
+  // a readout holds the output for TAPS cycles
+  for (genvar k = 1; k < TAPS; k++) begin : g_readout_gap
+    assert property (@(posedge clk) disable iff (!rst_n) $past(cov_rd, k) |-> !cov_rd);
+  end
 
   // no read of a bin in its write cycle
   assert property (@(posedge clk) disable iff (!rst_n) !(bank_rd_en && wr_en_q && bank_rd_addr == wr_addr_q));

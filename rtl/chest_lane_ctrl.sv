@@ -23,7 +23,6 @@ module chest_lane_ctrl
   input  logic                    slv_done,
   output logic                    slv_req,
   output logic [NSB_BITS-1:0]     slv_nsb,
-  output logic                    fit_capture,
   output logic [2:0]              fit_present,
   output logic [11:0]             fit_pos,
   output logic [2:0]              fit_dwell,
@@ -192,7 +191,6 @@ module chest_lane_ctrl
     end
   end
 
-  assign fit_capture = in_move;
   assign last_read = slv_rd && sv_solving && (slv_rd_addr == sv_last_subband);
 
   // output slot

@@ -7,7 +7,7 @@ module chest_phase_fit
   input  logic                       grant,
   input  logic [LANE_BITS-1:0]       grant_lane,
 
-  input  logic [LANES*FIT_SUM_W-1:0] fit_sum,
+  input  logic [LANES*SUM_W-1:0]     fit_sum,
   input  logic [LANES*3-1:0]         fit_present,
   input  logic [LANES*12-1:0]        fit_pos,
 
@@ -25,9 +25,32 @@ module chest_phase_fit
   always_ff @(posedge clk) begin
     if (grant) begin
       lane <= grant_lane;
-      sums <= fit_sum[grant_lane*FIT_SUM_W +: FIT_SUM_W];
       present <= fit_present[grant_lane*3 +: 3];
       pos <= fit_pos[grant_lane*12 +: 12];
+    end
+  end
+
+  // symbol m's sum arrives SUM_DELAY + m cycles after the grant
+  localparam int SUM_DELAY = 4;
+
+  logic [SUM_DELAY+2:1] after_grant;
+  logic [SUM_W-1:0]     lane_sum;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      after_grant <= '0;
+    end else begin
+      after_grant <= {after_grant[SUM_DELAY+1:1], grant};
+    end
+  end
+
+  assign lane_sum = fit_sum[lane*SUM_W +: SUM_W];
+
+  for (genvar m = 0; m < 3; m++) begin : g_sum
+    always_ff @(posedge clk) begin
+      if (after_grant[SUM_DELAY+m]) begin
+        sums[m*SUM_W +: SUM_W] <= lane_sum;
+      end
     end
   end
 
@@ -54,7 +77,7 @@ module chest_phase_fit
       model_start <= 1'b0;
       fit_wr <= '0;
     end else begin
-      kick <= grant;
+      kick <= after_grant[SUM_DELAY];
       model_start <= angle_done && symbol == 2'd2;
       fit_wr <= '0;
       if (grant) begin
@@ -65,7 +88,11 @@ module chest_phase_fit
       end
       if (model_done) begin
         busy <= 1'b0;
-        fit_wr[lane] <= 1'b1;
+      end
+      for (int l = 0; l < LANES; l++) begin
+        if (model_done && lane == LANE_BITS'(l)) begin
+          fit_wr[l] <= 1'b1;
+        end
       end
     end
   end

@@ -1,7 +1,7 @@
 package chest_pkg;
 
   // sizes
-  localparam int TAPS = 4;
+  localparam int TAPS = 3;
   localparam int LANES = 8;
   localparam int SUBBANDS = 32;
   localparam int TAP_SETS = 64 + 2 * (TAPS - 1);
@@ -15,7 +15,6 @@ package chest_pkg;
   localparam int SET_BITS = $clog2(TAP_SETS);
   localparam int BIN_PART = 23;
   localparam int BIN_W = 2 * BIN_PART;
-  localparam int COV_W = TAPS * BIN_W;
   localparam int TAP_W = 32;
   localparam int TAPSET_W = TAPS * TAP_W;
   localparam int SUM_PART = 26;

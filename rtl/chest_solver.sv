@@ -9,7 +9,7 @@ module chest_solver #(
   // lanes, through one register stage in the top
   input  logic [LANES-1:0]              lane_req,
   input  logic [LANES-1:0][5:0]         lane_nsb,
-  input  logic [LANES-1:0][TAPS*46-1:0] lane_cov,
+  input  logic [LANES-1:0][45:0]        lane_cov,
 
   // to the lane pins
   output logic [LANES-1:0]              slv_grant,
@@ -32,12 +32,14 @@ module chest_solver #(
   output logic [2:0]                    grant_lane
 );
 
-  // a subband owns a slot of SLOT cycles: the bins are read in its cycle 1 and
-  // arrive COV_LATENCY cycles later, after the lane and the top registers
-  localparam int SLOT = (TAPS <= 4) ? 80 : 128;
+  // a subband owns a slot of SLOT cycles: the bins are read in its cycle 1,
+  // and lag 0 arrives COV_LATENCY cycles later, after the lane and the top
+  // registers, followed by one lag a cycle
+  localparam int SLOT = (TAPS <= 4) ? 80 : 133;
+  localparam int SLOT_BITS = $clog2(SLOT);
   localparam int COV_LATENCY = 4;
   localparam int CAPTURE = 1 + COV_LATENCY;
-  localparam int INIT = CAPTURE + 2;
+  localparam int INIT = CAPTURE + TAPS + 1;
   localparam int U0 = 2 * ((TAPS - 1) / 2);
   localparam int MAX_WRITES = 2 + ((U0 > 2 * TAPS - 2 - U0) ? U0 : 2 * TAPS - 2 - U0);
   localparam int WRITE = SLOT - 1 - MAX_WRITES;
@@ -61,7 +63,7 @@ module chest_solver #(
   // service of one beam-layer: S slots from the grant on
   logic [LANES-1:0] lane_select;
   logic [5:0]       subbands;
-  logic [6:0]       slot;
+  logic [SLOT_BITS-1:0] slot;
   logic [4:0]       subband;
   logic             slot_end;
   logic             service_end;
@@ -69,7 +71,7 @@ module chest_solver #(
   logic [5:0]       head_nsb;
   logic [2:0]       head_index;
 
-  assign slot_end = slot == 7'(SLOT - 1);
+  assign slot_end = slot == SLOT_BITS'(SLOT - 1);
   assign service_end = busy && slot_end && 6'(subband) == subbands - 6'd1;
   assign start = head_valid && (!busy || service_end);
   assign take = start ? head : '0;
@@ -97,7 +99,7 @@ module chest_solver #(
     end else if (service_end) begin
       busy <= 1'b0;
     end else if (busy) begin
-      slot <= slot_end ? 7'd0 : slot + 7'd1;
+      slot <= slot_end ? '0 : slot + 1'b1;
       if (slot_end) begin
         subband <= subband + 5'd1;
       end
@@ -120,8 +122,8 @@ module chest_solver #(
   logic read;
   logic done;
 
-  assign read = busy && slot == 7'd0;
-  assign done = busy && slot == 7'(SLOT - 2) && 6'(subband) == subbands - 6'd1;
+  assign read = busy && slot == '0;
+  assign done = busy && slot == SLOT_BITS'(SLOT - 2) && 6'(subband) == subbands - 6'd1;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -169,7 +171,7 @@ module chest_solver #(
     .LANES (LANES)
   ) u_front (
     .clk         (clk),
-    .capture     (busy && slot == 7'(CAPTURE)),
+    .capture     (busy && slot == SLOT_BITS'(CAPTURE)),
     .lane_select (lane_select),
     .lane_cov    (lane_cov),
     .load_shift  (load_shift),
@@ -192,7 +194,7 @@ module chest_solver #(
   ) u_core (
     .clk       (clk),
     .rst_n     (rst_n),
-    .init      (busy && slot == 7'(INIT)),
+    .init      (busy && slot == SLOT_BITS'(INIT)),
     .empty     (empty),
     .diagonal  (diagonal),
     .threshold (threshold),
@@ -210,7 +212,7 @@ module chest_solver #(
   logic solved_held;
   logic write_start;
 
-  assign write_start = (solved || solved_held) && slot >= 7'(WRITE - 1);
+  assign write_start = (solved || solved_held) && slot >= SLOT_BITS'(WRITE - 1);
 
   always_ff @(posedge clk) begin
     if (!rst_n || write_start) begin

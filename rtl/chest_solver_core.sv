@@ -404,24 +404,32 @@ module chest_solver_core #(
       threshold_q <= threshold;
       empty_q <= empty;
     end else begin
-      if (f_result_valid && f_wb_to == TO_D) begin
-        d_re[f_wb_k] <= f_result_re;
+      for (int i = 0; i < TAPS; i++) begin
+        if (f_result_valid && f_wb_to == TO_D && f_wb_k == IB'(i)) begin
+          d_re[i] <= f_result_re;
+        end
       end
-      if (f_result_valid && f_wb_to == TO_E) begin
-        e_re[pair(f_wb_i, f_wb_k)] <= f_result_re;
-        e_im[pair(f_wb_i, f_wb_k)] <= f_result_im;
+      for (int n = 0; n < PAIRS; n++) begin
+        if (f_result_valid && f_wb_to == TO_E && pair(f_wb_i, f_wb_k) == n) begin
+          e_re[n] <= f_result_re;
+          e_im[n] <= f_result_im;
+        end
+        if (f_result_valid && f_wb_to == TO_L && pair(f_wb_i, f_wb_k) == n) begin
+          l_re[n] <= f_result_re;
+          l_im[n] <= f_result_im;
+        end
       end
-      if (f_result_valid && f_wb_to == TO_L) begin
-        l_re[pair(f_wb_i, f_wb_k)] <= f_result_re;
-        l_im[pair(f_wb_i, f_wb_k)] <= f_result_im;
-      end
-      if (r_done) begin
-        inv_y[r_done_j] <= r_mantissa;
-        inv_p[r_done_j] <= r_exponent;
-      end
-      if (s_result_valid) begin
-        b_re[s_wb_i][s_wb_r] <= s_result_re;
-        b_im[s_wb_i][s_wb_r] <= s_result_im;
+      for (int i = 0; i < TAPS; i++) begin
+        if (r_done && r_done_j == IB'(i)) begin
+          inv_y[i] <= r_mantissa;
+          inv_p[i] <= r_exponent;
+        end
+        for (int r = 0; r < RHS; r++) begin
+          if (s_result_valid && s_wb_i == IB'(i) && s_wb_r == RB'(r)) begin
+            b_re[i][r] <= s_result_re;
+            b_im[i][r] <= s_result_im;
+          end
+        end
       end
     end
   end
@@ -443,33 +451,41 @@ module chest_solver_core #(
       end
       pivot_low <= 1'b0;
     end else begin
-      if (f_issue && f_update && f_diag) begin
-        d_ok[f_k] <= 1'b0;
+      for (int i = 0; i < TAPS; i++) begin
+        if (f_issue && f_update && f_diag && f_k == IB'(i)) begin
+          d_ok[i] <= 1'b0;
+        end
+        if (f_result_valid && f_wb_to == TO_D && f_wb_k == IB'(i)) begin
+          d_ok[i] <= 1'b1;
+        end
+        if (f_result_valid && f_wb_final && f_wb_k == IB'(i)) begin
+          diag_final[i] <= 1'b1;
+        end
+        if (r_done && r_done_j == IB'(i)) begin
+          inv_ok[i] <= 1'b1;
+        end
+        for (int r = 0; r < RHS; r++) begin
+          if (s_issue && s_dest == IB'(i) && s_r == RB'(r)) begin
+            b_ok[i][r] <= 1'b0;
+          end
+          if (s_result_valid && s_wb_i == IB'(i) && s_wb_r == RB'(r)) begin
+            b_ok[i][r] <= 1'b1;
+          end
+        end
       end
-      if (f_issue && f_update && !f_diag) begin
-        e_ok[pair(f_i, f_k)] <= 1'b0;
-      end
-      if (s_issue) begin
-        b_ok[s_dest][s_r] <= 1'b0;
-      end
-      if (f_result_valid && f_wb_to == TO_D) begin
-        d_ok[f_wb_k] <= 1'b1;
-      end
-      if (f_result_valid && f_wb_to == TO_E) begin
-        e_ok[pair(f_wb_i, f_wb_k)] <= 1'b1;
-      end
-      if (f_result_valid && f_wb_to == TO_L) begin
-        l_ok[pair(f_wb_i, f_wb_k)] <= 1'b1;
-      end
-      if (f_result_valid && f_wb_final) begin
-        diag_final[f_wb_k] <= 1'b1;
+      for (int n = 0; n < PAIRS; n++) begin
+        if (f_issue && f_update && !f_diag && pair(f_i, f_k) == n) begin
+          e_ok[n] <= 1'b0;
+        end
+        if (f_result_valid && f_wb_to == TO_E && pair(f_wb_i, f_wb_k) == n) begin
+          e_ok[n] <= 1'b1;
+        end
+        if (f_result_valid && f_wb_to == TO_L && pair(f_wb_i, f_wb_k) == n) begin
+          l_ok[n] <= 1'b1;
+        end
       end
       if (r_done) begin
-        inv_ok[r_done_j] <= 1'b1;
         pivot_low <= pivot_low || r_low;
-      end
-      if (s_result_valid) begin
-        b_ok[s_wb_i][s_wb_r] <= 1'b1;
       end
     end
   end

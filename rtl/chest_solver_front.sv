@@ -6,7 +6,7 @@ module chest_solver_front #(
 
   input  logic                             capture,
   input  logic [LANES-1:0]                 lane_select,
-  input  logic [LANES-1:0][TAPS*46-1:0]    lane_cov,
+  input  logic [LANES-1:0][45:0]           lane_cov,
   input  logic [3:0]                       load_shift,
   input  logic [3:0]                       pivot_shift,
 
@@ -18,21 +18,32 @@ module chest_solver_front #(
   output logic signed [17:0]               q0
 );
 
-  // bins of the lane being read
-  logic [TAPS*46-1:0] selected;
+  // bins of the lane being read, lag 0 in the capture cycle and one more
+  // lag in each cycle after it
+  logic [45:0] selected;
 
   always_comb begin
     selected = '0;
     for (int l = 0; l < LANES; l++) begin
-      selected = selected | (lane_cov[l] & {(TAPS*46){lane_select[l]}});
+      selected = selected | (lane_cov[l] & {46{lane_select[l]}});
     end
   end
 
+  logic [TAPS-1:0]    take;
+  logic [TAPS-2:0]    take_later;
   logic [TAPS*46-1:0] cov_bins;
 
   always_ff @(posedge clk) begin
-    if (capture) begin
-      cov_bins <= selected;
+    take_later <= take[TAPS-2:0];
+  end
+
+  assign take = {take_later, capture};
+
+  for (genvar k = 0; k < TAPS; k++) begin : g_lag
+    always_ff @(posedge clk) begin
+      if (take[k]) begin
+        cov_bins[46*k +: 46] <= selected;
+      end
     end
   end
 

@@ -1,0 +1,2 @@
+# frequency taps, covariance lags and solver order
+TAPS = 3

@@ -1,5 +1,6 @@
 import numpy as np
 
+from . import TAPS
 from .intake import subband_of, subband_offset
 
 BIN_BITS = 23
@@ -45,7 +46,7 @@ def _accumulate(start, terms):
     return value, saturated
 
 
-def covariance_bins(desc, h, taps=4):
+def covariance_bins(desc, h, taps=TAPS):
     h = np.asarray(h, dtype=np.int64)
     bins = np.zeros((taps, SUBBANDS, 2), dtype=np.int64)
     saturated = False

@@ -2,6 +2,8 @@ import math
 
 import numpy as np
 
+from . import TAPS
+
 # cycles from out_start to the first est_valid at the rotation output
 OUT_LATENCY = 17
 
@@ -89,12 +91,12 @@ def interval(desc, symbol):
     return nearest, nearest, ONE, 0
 
 
-def window_start(k, pilots, taps=4):
+def window_start(k, pilots, taps=TAPS):
     half = (taps - 1) // 2
     return min(max(k // 2 - half, 0), pilots - taps)
 
 
-def tap_set(k, pilots, width, taps=4):
+def tap_set(k, pilots, width, taps=TAPS):
     centre = 2 * ((taps - 1) // 2)
     u = k - 2 * window_start(k, pilots, taps)
     if u < centre:
@@ -104,7 +106,7 @@ def tap_set(k, pilots, width, taps=4):
     return 2 * ((k // 2) // width) + (u - centre)
 
 
-def fir(desc, h, tapsets, taps=4):
+def fir(desc, h, tapsets, taps=TAPS):
     """f[m, k] as int64 (count, K, 2), rounded and saturated to 18 + 18 bits"""
     nprb, count = _geometry(desc)
     pilots = 6 * nprb
@@ -149,7 +151,7 @@ def coefficients(desc, model):
     return rows
 
 
-def estimates(desc, h, tapsets, model, taps=4):
+def estimates(desc, h, tapsets, model, taps=TAPS):
     f = fir(desc, h, tapsets, taps)
     columns = []
     for a, b, alpha_a, alpha_b, rotation in coefficients(desc, model):

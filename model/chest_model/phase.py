@@ -19,8 +19,12 @@ RECIPROCAL = [0] + [(65536 + d // 2) // d for d in range(1, 16)]
 # cycles from ls_valid of the last pilot to the sums register holding it
 SUM_LATENCY = 1
 
+# cycles from grant at the phase fit input to the arrival of symbol 0's sum
+# there, the sums of symbols 1 and 2 following one a cycle
+SUM_DELAY = 4
+
 # cycles from grant at the phase fit input to the cycle in which fit_wr is high
-FIT_CYCLES = 83
+FIT_CYCLES = 87
 
 
 def symbol_sums(desc, h):

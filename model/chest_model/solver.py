@@ -2,6 +2,8 @@ from dataclasses import dataclass
 
 import numpy as np
 
+from . import TAPS
+
 # word formats, every value in units of 2^-15 of the normalized r(0)
 FRACTION = 15
 MATRIX_BITS = 18
@@ -20,13 +22,14 @@ RECIPROCAL_SEED = tuple(
 
 # cycle timing in core clock cycles. The solver's strobes reach the lane pins
 # unregistered, the lane outputs reach the solver through one top register.
+# Lag 0 of a subband reaches the solver COV_LATENCY cycles after its read and
+# each further lag one cycle later.
 GRANT_LATENCY = 3
 GRANT_GAP = 1
 READ_OFFSET = 1
 COV_LATENCY = 4
 FMA_LATENCY = 4
 RECIPROCAL_LATENCY = 3
-INIT_OFFSET = READ_OFFSET + COV_LATENCY + 2
 
 
 @dataclass
@@ -57,7 +60,7 @@ def solved_positions(taps):
     return [top - r for r in range(top + 1)]
 
 
-def subband_writes(s, S, taps=4):
+def subband_writes(s, S, taps=TAPS):
     """(set, u) of each tap set written for subband s, in write order"""
     u0 = centre(taps)
     writes = [(2 * s, u0), (2 * s + 1, u0 + 1)]
@@ -68,7 +71,7 @@ def subband_writes(s, S, taps=4):
     return writes
 
 
-def fallback_taps(u, taps=4):
+def fallback_taps(u, taps=TAPS):
     c = np.zeros((taps, 2), dtype=np.int64)
     if u % 2 == 0:
         c[u // 2, 0] = TAP_ONE
@@ -123,7 +126,7 @@ def fms(c, a, b, shift, bits, conj_a=False, conj_b=False, real=False):
 class SubbandSolve:
     """fixed-point solve of one subband, kept whole for inspection"""
 
-    def __init__(self, bins, cfg=None, taps=4):
+    def __init__(self, bins, cfg=None, taps=TAPS):
         cfg = cfg or SolverConfig()
         self.taps = taps
         T = taps
@@ -238,11 +241,11 @@ class SubbandSolve:
         return c
 
 
-def solve_subband(bins, cfg=None, taps=4):
+def solve_subband(bins, cfg=None, taps=TAPS):
     return SubbandSolve(bins, cfg, taps)
 
 
-def solve_beam_layer(desc, bins, cfg=None, taps=4):
+def solve_beam_layer(desc, bins, cfg=None, taps=TAPS):
     """{set: int64 (taps, 2)} for every tap set that the solver writes for the beam-layer"""
     cfg = cfg or SolverConfig()
     bins = np.asarray(bins, dtype=np.int64)
@@ -255,9 +258,14 @@ def solve_beam_layer(desc, bins, cfg=None, taps=4):
     return sets
 
 
-def slot_cycles(taps=4):
+def slot_cycles(taps=TAPS):
     """cycles per subband, from one read to the next"""
-    return 80 if taps <= 4 else 128
+    return 80 if taps <= 4 else 133
+
+
+def init_offset(taps=TAPS):
+    """slot cycle in which the solve starts: every lag captured, then normalized"""
+    return READ_OFFSET + COV_LATENCY + taps + 1
 
 
 def _programs(taps):
@@ -286,7 +294,7 @@ def _programs(taps):
     return factor, substitute
 
 
-def compute_cycles(taps=4):
+def compute_cycles(taps=TAPS):
     """cycles from the first solve cycle until the last result can be read
 
     The factorization and the substitution each issue in order to one shared
@@ -325,52 +333,52 @@ def compute_cycles(taps=4):
     return last
 
 
-def max_writes(taps=4):
+def max_writes(taps=TAPS):
     """tap sets written by the subband with the most edge sets"""
     u0 = centre(taps)
     return 2 + max(u0, 2 * taps - 2 - u0)
 
 
-def first_write_offset(taps=4):
+def first_write_offset(taps=TAPS):
     """slot cycle of the first tap write of a subband (the read is in slot cycle 1)
 
     The writes end in slot cycle SLOT - 2 for the subband with the most edge
     sets, or start right after the solve if that is later.
     """
-    solved = INIT_OFFSET + 1 + compute_cycles(taps) + 1
+    solved = init_offset(taps) + 1 + compute_cycles(taps) + 1
     return max(slot_cycles(taps) - 1 - max_writes(taps), solved)
 
 
-def subband_cycles(s, S, taps=4):
+def subband_cycles(s, S, taps=TAPS):
     """cycles of subband s, from its read to its last tap write, both counted"""
     return first_write_offset(taps) + len(subband_writes(s, S, taps)) - READ_OFFSET
 
 
-def solve_max(S, taps=4):
+def solve_max(S, taps=TAPS):
     return max(subband_cycles(s, S, taps) for s in range(S))
 
 
-def service_cycles(S, taps=4):
+def service_cycles(S, taps=TAPS):
     """cycles from slv_grant to slv_done; the next grant can follow GRANT_GAP later"""
     return slot_cycles(taps) * S - 1
 
 
-def read_offset(s, taps=4):
+def read_offset(s, taps=TAPS):
     """cycle of slv_rd for subband s, relative to slv_grant"""
     return slot_cycles(taps) * s + READ_OFFSET
 
 
-def last_read_offset(S, taps=4):
+def last_read_offset(S, taps=TAPS):
     return read_offset(S - 1, taps)
 
 
-def write_offsets(s, S, taps=4):
+def write_offsets(s, S, taps=TAPS):
     """cycles of the slv_wr strobes of subband s, relative to slv_grant"""
     first = slot_cycles(taps) * s + first_write_offset(taps)
     return [first + n for n in range(len(subband_writes(s, S, taps)))]
 
 
-def grant_schedule(requests, nsb, taps=4, free_from=0):
+def grant_schedule(requests, nsb, taps=TAPS, free_from=0):
     """slv_grant cycles for requests given as (cycle at which lane_req rises at
     the lane pin, lane), with nsb[index] subbands each; lanes are served in the
     order of their requests, lowest lane first among requests of one cycle"""

@@ -2,7 +2,7 @@ from dataclasses import dataclass, field
 
 import numpy as np
 
-from . import covariance, intake, output, phase, solver, timing
+from . import TAPS, covariance, intake, output, phase, solver, timing
 from .descriptor import Descriptor
 
 
@@ -24,7 +24,7 @@ class ChipResult:
     solve_cycles: int = 0
 
 
-def beam_layer(desc, pilots, cfg=None, taps=4):
+def beam_layer(desc, pilots, cfg=None, taps=TAPS):
     """Estimates of one beam-layer, with what the solver and the fit made."""
     desc = desc.clamped()
     h = intake.ls_estimates(desc, pilots)
@@ -36,7 +36,7 @@ def beam_layer(desc, pilots, cfg=None, taps=4):
     return words, saturated, model, tapsets
 
 
-def run(descs, dsc_at, pilots, pil_gap, cfg=None, taps=4):
+def run(descs, dsc_at, pilots, pil_gap, cfg=None, taps=TAPS):
     """Full-chip model: every lane's est_valid runs and estimate words."""
     descs = [d if isinstance(d, Descriptor) else Descriptor.unpack(d) for d in descs]
     pilots = np.asarray(pilots, dtype=np.uint32)

@@ -1,10 +1,9 @@
 import numpy as np
 import pytest
 
-from chest_model import channel, covariance, intake, output, phase, solver
+from chest_model import TAPS, channel, covariance, intake, output, phase, solver
 from chest_model.descriptor import Descriptor
 
-TAPS = 4
 SEEDS = range(4)
 FLAT = ((0.0, 0.0),)
 
@@ -155,10 +154,12 @@ def test_delay_spread(snr_db):
 def test_flat_channel_noise_reduction():
     errors, fallbacks = averaged(106, FLAT, 10.0)
     report("flat channel, 10 dB SNR", errors, fallbacks)
+    # an average over TAPS pilots gains 10 log10(TAPS) dB at best
+    gain = db(TAPS)
     reduction = -db(errors["fixed", "even"] / errors["ls"])
     assert fallbacks == 0
-    assert 5.0 < reduction < 7.0
-    assert -db(errors["fixed", "odd"] / errors["ls"]) > 5.0
+    assert gain - 0.5 < reduction < gain + 1.0
+    assert -db(errors["fixed", "odd"] / errors["ls"]) > gain - 0.5
     assert abs(db(errors["fixed", "even"] / errors["float", "even"])) < 0.1
 
 
@@ -247,7 +248,7 @@ def edge_levels(nprb):
 
 @pytest.mark.xfail(strict=True, reason="lags are summed over pilot pairs inside one subband, so q(0) taken from "
                                        "r(1) is low by (n - 1)/n for n pilots a subband, and the extrapolated "
-                                       "last edge set carries 1.5 times that loss (0.943 at K - 1)")
+                                       "last edge set carries 1.5 times that loss (0.946 at K - 1)")
 def test_wide_allocation_edges_keep_level():
     level = edge_levels(106)
     print(f"\n106 PRB, flat channel: level at subcarriers 0, 1, K-2, K-1 {np.round(level[[0, 1, -2, -1]], 3)}")
@@ -261,7 +262,7 @@ def test_one_prb_edges_not_halved():
 
 
 @pytest.mark.xfail(strict=True, reason="with two pilots a subband (6 to 10 PRBs) q(0) is half of r(0), and the "
-                                       "level of every estimate falls to about 0.8, and to 0.5 at the edges")
+                                       "level of every estimate falls to about 0.84, and to 0.26 at the edges")
 def test_small_allocation_keeps_level():
     level = edge_levels(6)
     print(f"\n6 PRB, flat channel: level by subcarrier, lowest {level.min():.3f}, mean {level.mean():.3f}")

@@ -7,7 +7,7 @@ import sys
 import numpy as np
 import pytest
 
-from chest_model import output
+from chest_model import TAPS, output
 from chest_model.descriptor import Descriptor
 from chest_model.phase import model_phase
 
@@ -138,7 +138,7 @@ def test_rotating_channel_follows_model():
             value = amplitude * np.exp(2j * np.pi * output.phase(model, pos[m]) / 65536)
             h[m, :, 0] = round(value.real)
             h[m, :, 1] = round(value.imag)
-        real, imag = unpack(output.estimates(desc, h, interpolation_sets(4), model))
+        real, imag = unpack(output.estimates(desc, h, interpolation_sets(TAPS), model))
         got = (real + 1j * imag).reshape(desc.K, -1)
         for i, symbol in enumerate(output.data_symbols(desc)):
             expected = amplitude * np.exp(2j * np.pi * output.phase(model, symbol) / 65536)
@@ -149,8 +149,9 @@ def test_rotating_channel_follows_model():
 def test_saturation():
     desc = Descriptor(nprb=1, dmrs_count=2, pos=[0, 13, 0])
     h = np.full((2, 6, 2), -32768, dtype=np.int64)
-    sets = {s: np.full((4, 2), -32768, dtype=np.int64) for s in range(70)}
-    sets.update({s: np.full((4, 2), 32767, dtype=np.int64) for s in range(0, 70, 3)})
+    count = 64 + 2 * (TAPS - 1)
+    sets = {s: np.full((TAPS, 2), -32768, dtype=np.int64) for s in range(count)}
+    sets.update({s: np.full((TAPS, 2), 32767, dtype=np.int64) for s in range(0, count, 3)})
     f = output.fir(desc, h, sets)
     assert f.min() == -131072 and f.max() == 131071
     for model in ((0, 0, 0), (8192, 0, 0), (5000, 40000, -32768)):
@@ -160,7 +161,7 @@ def test_saturation():
 
 def test_missing_set():
     desc = Descriptor(nprb=1, dmrs_count=1, pos=[2, 0, 0])
-    sets = interpolation_sets(4)
+    sets = interpolation_sets(TAPS)
     del sets[66]
     with pytest.raises(KeyError):
         output.estimates(desc, np.zeros((1, 6, 2), dtype=np.int64), sets, (0, 0, 0))

@@ -125,12 +125,17 @@ def test_solve_fits_its_slot(taps):
 
 
 def test_timing_constants():
+    assert solver.init_offset(3) == 9
+    assert solver.compute_cycles(3) == 40
+    assert solver.first_write_offset(3) == 75
+    assert solver.solve_max(32, 3) == 78
     assert solver.compute_cycles(4) == 59
     assert solver.first_write_offset(4) == 73
     assert solver.solve_max(32, 4) == 78
     assert solver.last_read_offset(32) == 80 * 31 + 1
-    assert solver.slot_cycles(5) == 128
-    assert solver.solve_max(32, 5) <= 128
+    assert solver.slot_cycles(5) == 133
+    assert solver.first_write_offset(5) == 126
+    assert solver.solve_max(32, 5) <= 133
 
 
 def test_grant_order():

@@ -15,7 +15,7 @@ module chest_lane_covariance_tb;
   logic [4:0] ls_offset = '0;
   logic cov_rd = 1'b0;
   logic [4:0] cov_rd_addr = '0;
-  logic [COV_W-1:0] cov_rd_data;
+  logic [chest_pkg::BIN_W-1:0] cov_rd_data;
   logic cov_clearing;
   logic cov_sat;
 
@@ -56,23 +56,35 @@ module chest_lane_covariance_tb;
     end
   end
 
-  // readout check, two cycles after each read
-  logic read_d1 = 1'b0;
-  logic read_d2 = 1'b0;
-  logic [4:0] addr_d1;
-  logic [4:0] addr_d2;
+  // readout check: lag k of a read comes 2 + k cycles after it
+  localparam int DELAY = 2 + TAPS;
+
+  logic       read_pipe [DELAY];
+  logic [4:0] addr_pipe [DELAY];
+
+  initial begin
+    for (int d = 0; d < DELAY; d++) begin
+      read_pipe[d] = 1'b0;
+    end
+  end
 
   always @(posedge clk) begin
-    read_d1 <= cov_rd;
-    addr_d1 <= cov_rd_addr;
-    read_d2 <= read_d1;
-    addr_d2 <= addr_d1;
-    if (read_d2) begin
-      reads_checked <= reads_checked + 1;
-      if (expect_zero ? (cov_rd_data != '0) : (cov_rd_data != expected_bins[32 * layer + addr_d2])) begin
-        errors <= errors + 1;
-        $display("layer %0d bin %0d: got %h expected %h", layer, addr_d2, cov_rd_data,
-                 expect_zero ? '0 : expected_bins[32 * layer + addr_d2]);
+    read_pipe[0] <= cov_rd;
+    addr_pipe[0] <= cov_rd_addr;
+    for (int d = 1; d < DELAY; d++) begin
+      read_pipe[d] <= read_pipe[d-1];
+      addr_pipe[d] <= addr_pipe[d-1];
+    end
+    for (int k = 0; k < TAPS; k++) begin
+      if (read_pipe[1 + k]) begin
+        logic [chest_pkg::BIN_W-1:0] expected;
+        expected = expect_zero ? '0 : expected_bins[32 * layer + addr_pipe[1 + k]][k*chest_pkg::BIN_W +: chest_pkg::BIN_W];
+        reads_checked <= reads_checked + 1;
+        if (cov_rd_data != expected) begin
+          errors <= errors + 1;
+          $display("layer %0d bin %0d lag %0d: got %h expected %h", layer, addr_pipe[1 + k], k,
+                   cov_rd_data, expected);
+        end
       end
     end
   end
@@ -90,13 +102,13 @@ module chest_lane_covariance_tb;
       cov_rd <= 1'b1;
       cov_rd_addr <= entry[4:0];
       step();
-      repeat (int'(entry[15:8])) begin
+      repeat (int'(entry[15:8]) + TAPS - 1) begin
         cov_rd <= 1'b0;
         step();
       end
     end
     cov_rd <= 1'b0;
-    repeat (4) step();
+    repeat (TAPS + 3) step();
   endtask
 
   string case_dir;

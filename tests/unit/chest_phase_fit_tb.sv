@@ -10,7 +10,7 @@ module chest_phase_fit_tb;
   logic rst_n = 1'b0;
   logic grant = 1'b0;
   logic [2:0] grant_lane = '0;
-  logic [LANES*FIT_SUM_W-1:0] fit_sum = '0;
+  logic [LANES*SUM_W-1:0] fit_sum = '0;
   logic [LANES*3-1:0] fit_present = '0;
   logic [LANES*12-1:0] fit_pos = '0;
   logic [LANES-1:0] fit_wr;
@@ -21,7 +21,8 @@ module chest_phase_fit_tb;
 
   chest_phase_fit dut (.*);
 
-  logic [31:0] meta [2];
+  logic [31:0] meta [3];
+  int SUM_DELAY;
   logic [223:0] fits [MAX_FITS];
 
   int errors = 0;
@@ -38,9 +39,7 @@ module chest_phase_fit_tb;
 
   task automatic scramble();
     for (int l = 0; l < LANES; l++) begin
-      for (int w = 0; w < FIT_SUM_W; w += 32) begin
-        fit_sum[l*FIT_SUM_W + w +: 32] = $urandom;
-      end
+      fit_sum[l*SUM_W +: SUM_W] = {$urandom, $urandom};
     end
     fit_present = 24'($urandom);
     fit_pos = {$urandom, $urandom, $urandom};
@@ -49,6 +48,7 @@ module chest_phase_fit_tb;
   initial begin
     $readmemh({CASE_DIR, "meta.hex"}, meta);
     $readmemh({CASE_DIR, "fits.hex"}, fits);
+    SUM_DELAY = int'(meta[2]);
 
     repeat (8) step();
     rst_n = 1'b1;
@@ -67,7 +67,6 @@ module chest_phase_fit_tb;
       lane = int'($urandom_range(LANES - 1));
 
       scramble();
-      fit_sum[lane*FIT_SUM_W +: FIT_SUM_W] = entry[155:0];
       fit_present[lane*3 +: 3] = entry[162:160];
       fit_pos[lane*12 +: 12] = entry[175:164];
       grant = 1'b1;
@@ -77,6 +76,19 @@ module chest_phase_fit_tb;
       grant = 1'b0;
       grant_lane = 3'($urandom);
       scramble();
+
+      // symbol m's sum on the granted lane's bus in cycle SUM_DELAY + m after the grant
+      for (int d = 1; d < SUM_DELAY + 3; d++) begin
+        if (d >= SUM_DELAY) begin
+          fit_sum[lane*SUM_W +: SUM_W] = entry[(d - SUM_DELAY)*SUM_W +: SUM_W];
+        end
+        if (busy == 1'b0 || fit_wr != '0) begin
+          errors++;
+          $display("fit %0d: not busy or written early", n);
+        end
+        step();
+        scramble();
+      end
 
       waited = 0;
       while (fit_wr == '0 && waited < 400) begin

@@ -18,7 +18,7 @@ module chest_solver_tb;
 
   logic [LANES-1:0]              lane_req;
   logic [LANES-1:0][5:0]         lane_nsb;
-  logic [LANES-1:0][TAPS*46-1:0] lane_cov;
+  logic [LANES-1:0][45:0]        lane_cov;
   logic [LANES-1:0]              slv_grant;
   logic [LANES-1:0]              slv_rd;
   logic [4:0]                    slv_rd_addr;
@@ -67,9 +67,11 @@ module chest_solver_tb;
     nsb_pin_q <= nsb_pin;
   end
 
-  // bins come back at the solver four cycles after the read
-  logic [LANES-1:0] read_pipe [4];
-  logic [4:0]       addr_pipe [4];
+  // lag k of a bin comes back at the solver 4 + k cycles after the read
+  localparam int DELAY = 3 + TAPS;
+
+  logic [LANES-1:0] read_pipe [DELAY];
+  logic [4:0]       addr_pipe [DELAY];
 
   task automatic fail(string what);
     errors++;
@@ -151,9 +153,9 @@ module chest_solver_tb;
     for (int l = 0; l < LANES; l++) begin
       lane_job[l] = -1;
     end
-    for (int k = 0; k < 4; k++) begin
-      read_pipe[k] = '0;
-      addr_pipe[k] = '0;
+    for (int d = 0; d < DELAY; d++) begin
+      read_pipe[d] = '0;
+      addr_pipe[d] = '0;
     end
 
     repeat (8) @(posedge clk);
@@ -237,20 +239,20 @@ module chest_solver_tb;
         end
       end
 
-      // bins after the lane's three cycles and the top's one
+      // bins after the lane's three cycles and the top's one, a lag a cycle
       lane_req = req_pin_q;
       lane_nsb = nsb_pin_q;
       for (int l = 0; l < LANES; l++) begin
-        for (int w = 0; w < TAPS * 46; w += 32) begin
-          lane_cov[l][w +: 32] = $urandom;
-        end
-        if (read_pipe[3][l]) begin
-          lane_cov[l] = bin_words[job_field(lane_job[l], 5) + int'(addr_pipe[3])];
+        lane_cov[l] = {$urandom, $urandom};
+        for (int k = 0; k < TAPS; k++) begin
+          if (read_pipe[3 + k][l]) begin
+            lane_cov[l] = bin_words[job_field(lane_job[l], 5) + int'(addr_pipe[3 + k])][46*k +: 46];
+          end
         end
       end
-      for (int k = 3; k > 0; k--) begin
-        read_pipe[k] = read_pipe[k-1];
-        addr_pipe[k] = addr_pipe[k-1];
+      for (int d = DELAY - 1; d > 0; d--) begin
+        read_pipe[d] = read_pipe[d-1];
+        addr_pipe[d] = addr_pipe[d-1];
       end
       read_pipe[0] = slv_rd;
       addr_pipe[0] = slv_rd_addr;

@@ -1,7 +1,7 @@
-module chest_solver_taps3_tb;
+module chest_solver_taps4_tb;
 
   chest_solver_tb #(
-    .TAPS (3)
+    .TAPS (4)
   ) u_bench ();
 
 endmodule

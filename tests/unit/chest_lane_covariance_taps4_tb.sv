@@ -1,7 +1,7 @@
-module chest_lane_covariance_taps3_tb;
+module chest_lane_covariance_taps4_tb;
 
   chest_lane_covariance_tb #(
-    .TAPS (3)
+    .TAPS (4)
   ) u_bench ();
 
 endmodule

@@ -7,4 +7,4 @@ rtl/chest_solver_writer.sv
 rtl/chest_solver_arbiter.sv
 rtl/chest_solver.sv
 tests/unit/chest_solver_tb.sv
-tests/unit/chest_solver_taps3_tb.sv
+tests/unit/chest_solver_taps4_tb.sv
