@@ -6,7 +6,9 @@ through it.
 Each row is a fault that a case showed, with the fix taken into the
 specification and the test or run that shows the fix holds.
 Rows R1 to R9 come from the review of the architecture, rows S1 to S6 from a
-second review of the plan.
+second review of the plan, and rows A1 to A5 from the review of the changes
+that followed the first synthesis and placement (three taps, lags within a
+subband, narrower lane buses).
 
 .. list-table::
    :header-rows: 1
@@ -87,8 +89,9 @@ second review of the plan.
        reduce to the raw estimate.
      - The right-hand sides use q(0) = min(r(0), abs(r(1))) as the signal
        power, while the matrix keeps the measured lag 0.
-     - Accuracy test: a flat channel at 10 dB SNR gains about 6 dB on pilot
-       subcarriers, checked against a floating-point Wiener solution.
+     - Accuracy test: a flat channel at 10 dB SNR gains close to
+       10 log10(``TAPS``) dB on pilot subcarriers (4.7 dB at three taps),
+       checked against a floating-point Wiener solution.
    * - S2
      - high
      - Without a lane assignment rule, an equalizer cannot tell which
@@ -126,3 +129,44 @@ second review of the plan.
      - Diagonal loading of r(0)/64, and interpolation taps whenever a pivot
        is below r(0)/256 or the subband is empty.
      - Solver unit test with saturated, rank-one and empty bins.
+   * - A1
+     - high
+     - Lags are summed over pilot pairs inside one subband, so a subband of
+       n pilots gives r(1) n - 1 products against n in r(0). Without noise
+       q(0) is then (n - 1)/n of the signal power, and a flat channel comes
+       out 26% to 74% low wherever a subband holds two pilots (6 to 10
+       PRBs, and the last subband of 17, 22 and 33 PRBs).
+     - Open. Scaling r(1) by n/(n - 1) removes the bias but clips q(0) at
+       r(0) whenever the noise is low, which cost 0.7 to 2.5 dB of the noise
+       reduction of large allocations in a model trial. A noise estimate
+       pooled over the beam-layer is the likely fix and is not made yet.
+     - Accuracy tests of 6 and 17 PRBs, listed as expected failures.
+   * - A2
+     - medium
+     - The planned lane outline of 138 x 127 um cannot hold 46,955 cells at
+       52% utilization.
+     - The outline is derived from the synthesized area and flip-flop count
+       at 52%, and the top grows with it.
+     - Lane placement record, utilization check.
+   * - A3
+     - medium
+     - The latency limit counted from the first pilot-buffer read of a
+       subcarrier, but only one subcarrier in eight reads the buffer.
+     - Latency counts from the subcarrier's read slot, the first cycle of
+       its turn, whether or not the buffer is read in it.
+     - Latency assertion in the rotation stage.
+   * - A4
+     - low
+     - The rule q(0) = r(0) for an empty r(1) also applies to a last subband
+       of one pilot (26, 34, 57 and 88 PRBs), which no case covers.
+     - None to the design. The mixed case should gain 17- and 26-PRB
+       beam-layers.
+     - Not covered yet.
+   * - A5
+     - high
+     - 5,437 lane-to-top nets had to cross a region of the top with 3,328
+       routing tracks, since the lanes close M1 to M6 and M7 runs north to
+       south only. Global routing overflowed on 45% of the die.
+     - The covariance and symbol-sum buses carry one bin and one sum a
+       cycle, and data to the lanes uses one shared register per bus.
+     - Top global route (next run).

@@ -267,3 +267,11 @@ def test_small_allocation_keeps_level():
     level = edge_levels(6)
     print(f"\n6 PRB, flat channel: level by subcarrier, lowest {level.min():.3f}, mean {level.mean():.3f}")
     assert np.all(np.abs(level - 1.0) < 0.1)
+
+
+@pytest.mark.xfail(strict=True, reason="the last subband of a 17-PRB allocation holds two pilots, so q(0) is half "
+                                       "of r(0) there and the upper edge falls to about half")
+def test_short_last_subband_keeps_level():
+    level = edge_levels(17)
+    print(f"\n17 PRB, flat channel: level at the last four subcarriers {np.round(level[-4:], 3)}")
+    assert np.all(np.abs(level - 1.0) < 0.1)
