@@ -259,9 +259,12 @@ it, so a lane may take at most 22,916 cycles per beam-layer.
    * - solver
      - 8 x 48 x 32 x 80 = 983,040 cycles
      - 89%
-   * - estimate port of one lane
+   * - estimate port of one lane, three DMRS symbols
      - 48 x 13,992 = 671,616 estimates
      - 61%
+   * - estimate port of one lane, one DMRS symbol
+     - 48 x 16,536 = 793,728 estimates
+     - 72%
 
 The solver binds.
 It is granted to one lane for all subbands of a beam-layer, lanes in the
