@@ -24,4 +24,20 @@ model = ["models/fakeregfile_32x46.v"]
 [[macro]]
 name = "chest_lane"
 lef = "build/chest_lane/abstract/chest_lane.lef"
-lib = { slow = "build/chest_lane/abstract/chest_lane_slow.lib", fast = "build/chest_lane/abstract/chest_lane_fast.lib" }
+lib = { slow = "build/chest_lane/abstract/chest_lane_slow.lib", typical = "build/chest_lane/abstract/chest_lane_typical.lib", fast = "build/chest_lane/abstract/chest_lane_fast.lib" }
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.3]
+output_ns = [0.0, 0.3]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 4
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 4
