@@ -9,3 +9,6 @@ SYNTH = $(SYNTH_EXE) $(SYNTH_SCRIPT)
 
 # the place-and-route tool runs the stock flow's scripts and the hooks
 ORFS_TOOL_VARS = OPENROAD_EXE=$(PNR_EXE)
+
+# equivalence of a netlist with its RTL, by a reference and a job file
+EQUIV = python3 tools/equiv.py
