@@ -147,6 +147,14 @@ timing-top: place-top
 	  TIMING_LOOP_REPORT=$(TOP_REPORTS)/placed_loop.rpt \
 	  $(PNR_EXE) -exit -no_splash -threads $(NUM_CORES) flow/scripts/placed_timing.tcl
 
+# global route of the placed top, kept with its overflow for the congestion report
+.PHONY: route-check-top
+route-check-top: place-top
+	ROUTE_LIB_FILES='$(SLOW_CELL_LIBS) $(LANE_VIEWS)/chest_lane_slow.lib' ROUTE_ODB=$(TOP_RESULTS)/3_place.odb \
+	  ROUTE_SDC=constraints/chest.sdc ROUTE_LAYERS_TCL=flow/scripts/top_route_layers.tcl PLATFORM_DIR=$(PLATFORM_DIR) \
+	  ROUTE_CONGESTION_REPORT=$(TOP_REPORTS)/placed_congestion.rpt ROUTE_TIMING_REPORT=$(TOP_REPORTS)/placed_route_timing.rpt \
+	  $(PNR_EXE) -exit -no_splash -threads $(NUM_CORES) flow/scripts/route_check.tcl
+
 # constraints, macros and supplies of the placed lane in both sign-off modes
 .PHONY: check-placement-lane
 check-placement-lane: place-lane
@@ -191,3 +199,5 @@ picture-lane: place-lane
 picture-top: place-top
 	PICTURE_LEFS='$(TECH_LEF) $(CELL_LEFS) $(LANE_VIEWS)/chest_lane.lef' PICTURE_DEF=$(TOP_RESULTS)/3_place.def \
 	  PICTURE_WIDTH=1200 PICTURE_IMAGE=$(TOP_REPORTS)/placed.png $(PICTURE)
+
+include ci.mk

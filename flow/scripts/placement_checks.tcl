@@ -3,8 +3,17 @@ foreach lib $::env(CHECK_LIB_FILES) {
 }
 read_db $::env(CHECK_ODB)
 set ::env(SIGNOFF_MODE) $::env(CHECK_MODE)
-read_sdc $::env(CHECK_SDC)
 set faults {}
+
+# constraints that match nothing only warn, so any warning fails here
+with_output_to_variable sdc_messages {
+  read_sdc $::env(CHECK_SDC)
+}
+puts -nonewline $sdc_messages
+set sdc_warnings [regexp -all {\[WARNING } $sdc_messages]
+if {$sdc_warnings} {
+  lappend faults "$sdc_warnings warnings while reading the constraints in mode $::env(CHECK_MODE)"
+}
 
 # every endpoint constrained, every clock defined
 with_output_to_variable setup_report {
