@@ -1,5 +1,3 @@
-// an unknown enable, write enable or address corrupts what it could have
-// touched, so four-state simulation shows a careless access
 module fakeram_256x128 (
   input  wire         clk,
   input  wire         ce_in,
@@ -9,6 +7,8 @@ module fakeram_256x128 (
   output reg  [127:0] rd_out
 );
 
+  // an unknown enable, write enable or address corrupts what it could have
+  // touched, so four-state simulation shows a careless access
   reg [127:0] memory [0:255];
   integer     word;
 

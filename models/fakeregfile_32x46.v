@@ -1,6 +1,3 @@
-// wmask_in selects the bits that a write changes. a read of the word being
-// written in the same cycle returns unknown data, and an unknown control input
-// corrupts what it could have touched.
 module fakeregfile_32x46 (
   input  wire        rclk,
   input  wire        ren_in,
@@ -13,6 +10,9 @@ module fakeregfile_32x46 (
   input  wire [45:0] wmask_in
 );
 
+  // wmask_in selects the bits that a write changes. a read of the word being
+  // written in the same cycle returns unknown data, and an unknown control input
+  // corrupts what it could have touched.
   reg [45:0] memory [0:31];
   integer    word;
 

@@ -1,4 +1,3 @@
-// test_enable opens the gate whatever enable is, for scan shift and capture
 module chest_clock_gate (
   input  logic clk,
   input  logic enable,
@@ -6,6 +5,7 @@ module chest_clock_gate (
   output logic gated_clk
 );
 
+  // test_enable opens the gate whatever enable is, for scan shift and capture
   ICGx2_ASAP7_75t_R u_cell (
     .CLK  (clk),
     .ENA  (enable),

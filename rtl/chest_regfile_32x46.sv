@@ -1,6 +1,3 @@
-// two-port 32x46 covariance bank on one clock. read data is valid the cycle
-// after rd_en and rd_addr are sampled and holds while rd_en is low. a read and
-// a write of the same address in one cycle give an unspecified read result.
 module chest_regfile_32x46 (
   input  logic        clk,
   input  logic        rd_en,
@@ -11,6 +8,8 @@ module chest_regfile_32x46 (
   input  logic [45:0] wr_data
 );
 
+  // a read and a write of one address in the same cycle give an unspecified
+  // read result, so the design never issues them
   fakeregfile_32x46 u_macro (
     .rclk      (clk),
     .ren_in    (rd_en),

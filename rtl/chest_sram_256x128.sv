@@ -1,6 +1,3 @@
-// single-port 256x128 pilot-buffer memory. read data appears after the clock
-// edge that samples the address and holds until the next access with ce high.
-// a write returns the old word of that address.
 module chest_sram_256x128 (
   input  logic         clk,
   input  logic         ce,
@@ -10,6 +7,7 @@ module chest_sram_256x128 (
   output logic [127:0] rdata
 );
 
+  // a write cycle returns the old word of its address
   fakeram_256x128 u_macro (
     .clk     (clk),
     .ce_in   (ce),

@@ -1,6 +1,3 @@
-// with RESET set, d is an active-low asynchronous reset and q its synchronized
-// copy, which falls with d and rises on the second clock edge after d rises.
-// these are the only flops with an asynchronous reset, and they get no scan.
 module chest_sync #(
   parameter int WIDTH = 1,
   parameter bit RESET = 1'b0
@@ -10,6 +7,8 @@ module chest_sync #(
   output logic [WIDTH-1:0] q
 );
 
+  // with RESET set, d is an active-low reset that clears both stages at once.
+  // these are the only flops with an asynchronous reset, and they get no scan.
   logic [WIDTH-1:0] sync_stage1;
   logic [WIDTH-1:0] sync_stage2;
 
