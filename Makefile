@@ -1,5 +1,6 @@
 NUM_CORES ?= 4
 BUILD ?= build
+PYTHON_EXE ?= python3
 
 include tools/tools.mk
 
@@ -151,7 +152,8 @@ timing-top: place-top
 .PHONY: route-check-top
 route-check-top: place-top
 	ROUTE_LIB_FILES='$(SLOW_CELL_LIBS) $(LANE_VIEWS)/chest_lane_slow.lib' ROUTE_ODB=$(TOP_RESULTS)/3_place.odb \
-	  ROUTE_SDC=constraints/chest.sdc ROUTE_LAYERS_TCL=flow/scripts/top_route_layers.tcl PLATFORM_DIR=$(PLATFORM_DIR) \
+	  ROUTE_SDC=constraints/chest.sdc ROUTE_LAYERS_TCL=$(PLATFORM_DIR)/fastroute.tcl PLATFORM_DIR=$(PLATFORM_DIR) \
+	  MIN_ROUTING_LAYER=M2 MIN_CLK_ROUTING_LAYER=M4 MAX_ROUTING_LAYER=M7 \
 	  ROUTE_CONGESTION_REPORT=$(TOP_REPORTS)/placed_congestion.rpt ROUTE_TIMING_REPORT=$(TOP_REPORTS)/placed_route_timing.rpt \
 	  $(PNR_EXE) -exit -no_splash -threads $(NUM_CORES) flow/scripts/route_check.tcl
 
@@ -196,8 +198,10 @@ picture-lane: place-lane
 	PICTURE_LEFS='$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)' PICTURE_DEF=$(LANE_RESULTS)/3_place.def \
 	  PICTURE_IMAGE=$(LANE_REPORTS)/placed.png $(PICTURE)
 
+# the stock picture draws no cells at the top's size, so the top is drawn from its DEF
 picture-top: place-top
-	PICTURE_LEFS='$(TECH_LEF) $(CELL_LEFS) $(LANE_VIEWS)/chest_lane.lef' PICTURE_DEF=$(TOP_RESULTS)/3_place.def \
-	  PICTURE_WIDTH=1200 PICTURE_IMAGE=$(TOP_REPORTS)/placed.png $(PICTURE)
+	$(PYTHON_EXE) flow/floorplan/placement_picture.py --def $(TOP_RESULTS)/3_place.def \
+	  $(addprefix --lef ,$(CELL_LEFS) $(LANE_VIEWS)/chest_lane.lef) --block chest_lane --width 1200 \
+	  --out doc/images/top_placed.png
 
 include ci.mk

@@ -357,8 +357,9 @@ gate.
 
 Every flip-flop is a scan flip-flop except the synchronizer stages.
 A lane has four chains stitched by location.
-Top chain k runs through the top's own segment k and then lane k's four
-chains.
+Top chain k runs through the first half of the top's own segment k, then
+lane k's four chains and then the rest of the segment, so that both ends of
+the chain are top registers near the ports.
 A lockup latch stands where a chain passes from ``axil_clk`` registers to
 ``clk`` registers.
 
@@ -400,27 +401,37 @@ Lane utilization is the standard-cell area (logic, buffers, clock cells and
 taps, no fill) over the core area less the macros, with a target of 52% on
 the final layout.
 
-The lane is about 138 x 127 um.
+The lane core is 159.57 x 148.77 um (die 161.73 x 150.93 um), derived from
+the area of synthesis at ``TAPS`` = 3: 7,464 um2 of cells, 814 um2 more for
+the scan flip-flops and 10% for the tree, buffers and hold repair, at 52%
+beside 5,924 um2 of macros, with the core about 11 um wider than tall.
 Its four pilot-buffer macros (16.72 x 84 um each) fill the northern 84 um
 as two facing pairs: side A has macro 0 mirrored with its pins to the east
 and macro 1 unmirrored with its pins to the west, around a logic column
 that holds that side's write and read registers, and side B repeats the
 pattern to the east.
-The southern band holds the covariance banks beside the accumulator, the
-tap store beside the FIR, then the time weighting and rotation, with the
+The southern band holds the three covariance banks beside the accumulator,
+the tap store beside the FIR, then the time weighting and rotation, with the
 output registers and every lane pin on the south edge.
+Banks 0 and 1 stand back to back, and bank 2 faces the pins of bank 1 across
+a 16 um column.
 
-The top is about 596 x 298 um, a rectangle of 2:1 with its long edge to
-the south.
+The top core is 690.93 x 358.02 um (die 693.09 x 360.18 um), a rectangle
+of 1.93:1 with its long edge to the south.
 Lanes 0 to 3 form the south row from west to east and lanes 4 to 7 the
 north row, all unrotated.
-Plain channels of at most 12 um separate the columns and the rows and hold
-only buffers and top wires.
-A strip about 20 um tall along the south edge holds the top logic: the
+Plain channels of 12 um separate the columns and the rows and carry only
+top wires.
+A strip 42.12 um tall along the south edge holds the top logic: the
 estimate register row under its pins, the dispatcher, solver and phase fit
 in the middle, and the AXI4-Lite block at the west end next to its pins.
-The north lanes reach the strip through the vertical channels and over the
-south lanes on M7.
+The strip takes all the height that the outline leaves below the lanes, less
+a margin of 2 um north of them.
+The lanes close M1 to M6, M7 runs north and south, and M8 and M9 carry
+power, so every signal between a lane and the top runs east and west only in
+the strip and in the row channel.
+The top's rows end at the strip, so that no cell stands in a channel and the
+north lanes reach the strip over the south lanes on M7.
 
 Lanes route on M1 to M6 and the top on M1 to M7, with M8 and M9 for power.
 The lane grid has M1 and M2 rails with M5 and M6 straps, reaches the
@@ -479,7 +490,7 @@ A scan flip-flop gives its output about 55 ps after the clock at the slow
 corner, and a buffered wire on M5 to M7 costs about 0.5 ps per um there.
 The dispatcher, solver and phase fit sit in the middle of the strip, so the
 farthest lane pin they drive is that of lane 4, about 300 um west and
-160 um north, or 230 ps of wire.
+200 um north, or 250 ps of wire.
 The estimate register row spans the whole south edge, so the longest
 estimate wire runs from lane 4 to the east end of the strip, about 750 um
 or 375 ps.

@@ -36,7 +36,7 @@ export SCAN_CLOCK_ORDER = axil_clk clk
 export SCAN_LANE_MASTER = chest_lane
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/scripts/scan_stitch.tcl
 export POST_RESIZE_TCL = $(PROJECT_DIR)/flow/scripts/place_repair.tcl
-export PLACE_DENSITY = 0.70
+export PLACE_DENSITY = 0.60
 export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 1
 export TNS_END_PERCENT = 100
 

@@ -33,7 +33,9 @@ def main():
     parser.add_argument("--lane-lef", required=True)
     parser.add_argument("--out", required=True)
     parser.add_argument("--channel", type=float, default=12.0)
-    parser.add_argument("--strip", type=float, default=20.0, help="top logic along the south edge, um")
+    parser.add_argument("--strip", type=float, help="top logic along the south edge, um; default all that the ratio leaves")
+    parser.add_argument("--ratio", type=float, default=1.93, help="core width over core height")
+    parser.add_argument("--north", type=float, default=2.0, help="margin north of the lanes, um")
     parser.add_argument("--edge", type=float, default=4.0, help="west and east margins, um")
     parser.add_argument("--margin", type=float, default=1.08)
     options = parser.parse_args()
@@ -44,23 +46,30 @@ def main():
     if len(lanes) != 8:
         raise SystemExit(f"expected 8 {LANE} instances, found {len(lanes)}")
 
-    # outline: four lanes a row, two rows over the strip, 2:1
+    # outline: four lanes a row, two rows over the strip, about 2:1
     width = blocks.snap_up(2 * options.edge + 4 * lane_width + 3 * options.channel, blocks.SITE_WIDTH)
-    height = blocks.snap_up(width / 2, blocks.ROW_HEIGHT)
-    north = height - options.strip - 2 * lane_height - options.channel
-    if north < 2.0:
-        raise SystemExit(f"a 2:1 outline {width:.1f} x {height:.1f} um leaves {north:.1f} um north of the lanes")
+    height = blocks.snap_up(width / options.ratio, blocks.ROW_HEIGHT)
+    strip = options.strip
+    if strip is None:
+        strip = blocks.snap_down(height - 2 * lane_height - options.channel - options.north, blocks.ROW_HEIGHT)
+    north = height - strip - 2 * lane_height - options.channel
+    if north < options.north - 1e-6:
+        raise SystemExit(f"a {options.ratio}:1 outline {width:.1f} x {height:.1f} um leaves {north:.1f} um north of the lanes")
     margin = options.margin
     core = (margin, margin, margin + width, margin + height)
     die = (0.0, 0.0, width + 2 * margin, height + 2 * margin)
 
     # lanes 0 to 3 west to east in the south row, 4 to 7 above them
+    # The lanes stand on a grid of sites and M4 tracks alike, since placing
+    # moves a lane onto the track grid and a channel could then pass 12 um.
+    grid = 8 * blocks.SITE_WIDTH
+    pitch = blocks.snap_down(lane_width + options.channel, grid)
+    first = blocks.snap_up(core[0] + options.edge, grid)
     slots = []
     for index in range(8):
         column, row = index % 4, index // 4
-        x = core[0] + options.edge + column * (lane_width + options.channel)
-        y = core[1] + options.strip + row * (lane_height + options.channel)
-        slots.append((blocks.snap_down(x, blocks.SITE_WIDTH), blocks.snap_down(y, blocks.ROW_HEIGHT), "R0"))
+        y = core[1] + strip + row * (lane_height + options.channel)
+        slots.append((first + column * pitch, blocks.snap_down(y, blocks.ROW_HEIGHT), "R0"))
 
     # pins
     names = [name for name, _ in ports]
@@ -86,20 +95,20 @@ def main():
     (out / "floorplan.mk").write_text(
         f"export DIE_AREA = {die[0]:.3f} {die[1]:.3f} {die[2]:.3f} {die[3]:.3f}\n"
         f"export CORE_AREA = {core[0]:.3f} {core[1]:.3f} {core[2]:.3f} {core[3]:.3f}\n"
-        f"export TOP_STRIP = {options.strip:.3f}\n")
+        f"export TOP_STRIP = {strip:.3f}\n")
     (out / "pins.tcl").write_text("\n".join(lines) + "\n")
     (out / "macros.tcl").write_text("\n".join(blocks.macro_rows([("lanes, south row then north row", LANE, slots)])))
     summary = {
         "design": "chest", "die": die, "core": core,
         "macros": {LANE: [list(slot) for slot in slots]},
-        "channel": options.channel, "strip": options.strip,
+        "channel": options.channel, "strip": strip,
         "pins": {"south": estimates + middle, "west": west},
         "routing_layers": ["M2", "M7"],
         "scan_chains": 8,
     }
     (out / "floorplan.json").write_text(json.dumps(summary, indent=1) + "\n")
     print(f"top core {width:.2f} x {height:.2f} um, lanes {lane_width:.2f} x {lane_height:.2f} um, "
-          f"{north:.1f} um north of the lanes, {len(names)} pins")
+          f"strip {strip:.2f} um, {north:.1f} um north of the lanes, {len(names)} pins")
 
 
 if __name__ == "__main__":

@@ -152,6 +152,7 @@ for {set chain 0} {$chain < $chains} {incr chain} {
 
   # clocks in order, rising edges before falling ones
   set links {}
+  set ranks {}
   set last_rank ""
   foreach rank [lsort -integer -unique [lmap flop $stripe {lindex $flop 3}]] {
     foreach falling {0 1} {
@@ -171,16 +172,24 @@ for {set chain 0} {$chain < $chains} {incr chain} {
           $latch setLocation {*}[$previous getLocation]
           $latch setPlacementStatus PLACED
           lappend links [list [$latch findITerm D] [$latch findITerm Q] $latch]
+          lappend ranks latch
         }
         set last_rank $rank
         lappend links [list [$inst findITerm SI] [$inst findITerm QN] $inst]
+        lappend ranks "$rank $falling"
       }
     }
   }
+  # The lane's chains go into the middle of the last clock's rising-edge run,
+  # where the serpentine turns at the north edge of the strip. Both ends of
+  # the chain then stay on top flip-flops near the ports, since a lane's
+  # scan output reached a west port only with more than the port budget.
   if {[llength $lanes]} {
     set lane [lindex $lanes $chain]
-    for {set part 0} {$part < 4} {incr part} {
-      lappend links [list [$lane findITerm "scan_in\[$part\]"] [$lane findITerm "scan_out\[$part\]"] $lane]
+    set run [lsearch -all -exact $ranks "$last_rank 0"]
+    set at [expr {[llength $run] ? [lindex $run [expr {[llength $run] / 2}]] + 1 : [llength $links]}]
+    for {set part 3} {$part >= 0} {incr part -1} {
+      set links [linsert $links $at [list [$lane findITerm "scan_in\[$part\]"] [$lane findITerm "scan_out\[$part\]"] $lane]]
     }
   }
   if {![llength $links]} {
@@ -204,3 +213,6 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   puts "scan: chain $chain has [llength $links] links"
 }
 close $report
+
+# the lockup latches came after the grid's connections
+global_connect
