@@ -146,8 +146,9 @@ subband, narrower lane buses).
      - The planned lane outline of 138 x 127 um cannot hold 46,955 cells at
        52% utilization.
      - The outline is derived from the synthesized area and flip-flop count
-       at 52%, and the top grows with it.
-     - Lane placement record, utilization check.
+       at 52%: 159.57 x 148.77 um for the lane at three taps, and the top
+       grows with it.
+     - Lane placement at three taps, floorplan check.
    * - A3
      - medium
      - The latency limit counted from the first pilot-buffer read of a
@@ -168,5 +169,7 @@ subband, narrower lane buses).
        routing tracks, since the lanes close M1 to M6 and M7 runs north to
        south only. Global routing overflowed on 45% of the die.
      - The covariance and symbol-sum buses carry one bin and one sum a
-       cycle, and data to the lanes uses one shared register per bus.
-     - Top global route (next run).
+       cycle, data to the lanes uses one shared register per bus, the strip
+       takes the height below the lanes and holds every top cell.
+     - Top global route at three taps: 97 tracks over on 88 gcells, at most
+       102%, down from 45% of the die.

@@ -75,8 +75,8 @@ Scan
 ----
 
 There are eight chains from ``scan_in[k]`` to ``scan_out[k]``.
-Chain k runs through a segment of the top's own registers and then the four
-chains of lane k.
+Chain k runs through the first half of a segment of the top's own
+registers, then the four chains of lane k, then the rest of the segment.
 For shift, ``scan_en`` and ``test_mode`` are 1 and both clock pins take the
 tester clock.
 ``test_mode`` holds the synchronized resets inactive and opens every clock
