@@ -160,9 +160,9 @@ subband, narrower lane buses).
      - low
      - The rule q(0) = r(0) for an empty r(1) also applies to a last subband
        of one pilot (26, 34, 57 and 88 PRBs), which no case covers.
-     - None to the design. The mixed case should gain 17- and 26-PRB
+     - None to the design. The mixed case gains 17- and 26-PRB
        beam-layers.
-     - Not covered yet.
+     - Mixed case, cycle-exact compare.
    * - A5
      - high
      - 5,437 lane-to-top nets had to cross a region of the top with 3,328

@@ -77,7 +77,7 @@ Cases
    * - ``workload1``
      - the same with one DMRS symbol
    * - ``mixed``
-     - mixed allocations from 1 to 106 PRBs, one to three DMRS symbols, a one-symbol beam-layer after a three-symbol one on the same lane, the cover code, pilots near full scale that saturate the covariance sums, gaps between pilots and between descriptors
+     - mixed allocations from 1 to 106 PRBs, one to three DMRS symbols, a one-symbol beam-layer after a three-symbol one on the same lane, the cover code, pilots near full scale that saturate the covariance sums, gaps between pilots and between descriptors, a 17-PRB beam-layer on lane 0 whose last subband holds two pilots and whose last pilot of each symbol comes after a pause of 3 cycles, and a 26-PRB beam-layer whose last subband holds one pilot and whose subband 12 lies in a deep fade that leaves a kept pivot below 2^8
    * - ``small``
      - a few short beam-layers on every lane, for the reset and register runs
 
@@ -296,17 +296,132 @@ The cost is in the gate-level runs at the lane level, which replace every
 copy by the lane netlist and so simulate all eight lane netlists inside the
 top RTL.
 
+Mutants
+~~~~~~~
+
+Sign-off draws mutants from the RTL of the top and of the lane and
+simulates every run on each of them.
+A survivor is answered with a test that fails on it, or with the reason
+why no input that this specification allows can show it.
+These are the survivors of the current draws, with their answers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - mutant
+     - answer
+   * - top
+     - ``chest_solver_recip``: bit 3 of the leading-one search stuck at 1
+       at pivot bit 12, which changes every pivot below 2^8
+     - caught by ``mixed`` (faded subband of the 26-PRB beam-layer)
+   * - top
+     - ``chest_lane_intake`` of lane 0: ``active`` cleared at the last index
+       of the last symbol without a pilot taken
+     - caught by ``mixed`` (pauses of the 17-PRB beam-layer on lane 0)
+   * - top
+     - ``chest_lane_phase_sum`` of lane 2: the clear no longer blocks an
+       add to the real part of symbol 2's sum in the same cycle
+     - no test possible
+   * - top
+     - ``chest_phase_fit``: ``present[0]`` set in every cycle without a
+       grant
+     - no test possible
+   * - top
+     - ``chest_lane_time_interp`` of lane 0: ``alpha_valid`` not reset
+     - no test possible
+   * - lane
+     - ``chest_lane_time_interp``: ``v_valid`` not reset
+     - no test possible
+   * - lane
+     - ``chest_lane_freq_interp``: ``sum_fir`` not reset
+     - no test possible
+   * - lane
+     - ``chest_regfile_32x46`` of covariance bank 0: write clock inverted
+     - no test possible
+   * - lane
+     - ``chest_lane_intake``: ``last_index`` loaded in every cycle instead
+       of at ``in_start``
+     - no test possible
+
+**Small pivots.**
+With the reset ``SOLVER_CFG`` the threshold n(0) >>> 8 is at least 128.
+The loaded matrix of a biased autocorrelation keeps its pivots above about
+n(0) / 64, apart from saturation and the rounding of the lag products, so a
+kept pivot in [128, 255] needs a matrix far from positive semidefinite.
+Weak pilots give one, because the floor of each product is then a large
+part of it.
+Subband 12 of the 26-PRB beam-layer in ``mixed`` holds weak pilots of about
+60 LSB whose rounded lags are (8, 0), (-3, -1) and (-4, -4).
+Its pivots are 33,280, 28,239 and 137 against a threshold of 128, so the
+solver keeps the subband.
+The generator checks that such a pivot is present.
+The other subbands of the cases give pivots from 2^8 to above 2^16.
+
+**End of intake.**
+The intake stands at the last index of the last symbol while it waits for
+the final pilot.
+A 3-cycle pause before that pilot on lane 0 makes the mutant end the intake
+early, so the pilot is lost and the lane stops.
+
+**Symbol sum clear.**
+The clear is the lane's ``in_start``, two cycles after its descriptor is
+taken at the port, and an LS estimate comes three cycles after its pilot.
+The pilots of the new beam-layer follow its descriptor.
+The lane's earlier pilots belong to its previous beam-layer, at least seven
+beam-layers (49 cycles) back in the strict rotation, or were cut off by a
+reset, after which no descriptor is taken before cycle 40.
+No LS estimate therefore meets the clear.
+Sums that are never cleared would fail ``mixed`` and both workload runs.
+In the model they change 1,859 of the 5,148 estimates of lane 2's second
+beam-layer in ``mixed`` and 13,991 of 13,992 in ``workload3``.
+
+**Symbol 0 present.**
+The phase fit loads the presence flags with every grant and reads them only
+during the fit that follows.
+Bit 0 of a lane's ``fit_present`` is 1 for every beam-layer, because
+``dmrs_count`` of 0 is taken as 1 and the base revision ignores the dwell
+bits, so the register holds 1 in both versions.
+The dwell mask of the ECO revision can clear it, and the ECO's tests must
+then cover a beam-layer whose symbol 0 is masked.
+
+**Valids without reset.**
+``alpha_valid``, ``v_valid`` and ``sum_fir`` each copy a stage valid that
+the same reset clears (``scale_valid``, ``mix_valid`` and
+``product_fir``).
+Without its reset a copy differs only in the first reset cycle.
+Its readers are the next stage valid (``mix_valid`` and ``turn_valid``),
+which is in reset then, and for ``sum_fir`` also the clock enables of the
+FIR registers, which every subcarrier writes before it reads them.
+From the second reset cycle on every register with a reset agrees, and the
+lanes see ``rst_n`` for at least its minimum length of 8 cycles.
+Only a one-cycle reset at a lane's own pin could show these mutants, and
+the top never drives one.
+
+**Bank write clock.**
+With the inverted clock a bank write takes place on the falling edge in the
+middle of its cycle instead of the rising edge at its end, with the same
+address, data and enable, because these change only after rising edges.
+Only a read of the same word sampled at that rising edge could see the
+difference.
+The macro returns unknown data for it, and the lane never issues it,
+because it forwards its last sum instead (Channel estimator
+specification, Covariance).
+
+**Last index.**
+``last_index`` is computed from the lane's descriptor register, which loads
+only with the lane's own descriptor strobe, and that strobe becomes
+``in_start`` in the next cycle.
+Loaded in every cycle, ``last_index`` therefore takes the value it takes at
+``in_start``, for every input.
+
 Run time
 ~~~~~~~~
 
 The runs were measured on the RTL with the simulator options of sign-off.
-Together they take about 46 s of processor time, more than the 40 s that
+Together they take about 20 s of processor time, within the 40 s that
 sign-off aims at, and the two workload runs take two thirds of it.
 The testbench itself takes under 2% of each run.
-In the reset runs, assertions in the RTL stop the simulation in the first
-``clk`` cycles from a random start, before the reset can reach them.
-The times of these three runs were taken with the error limit raised, and
-the runs then end with ``BENCH PASS``.
 
 .. list-table::
    :header-rows: 1
@@ -317,29 +432,29 @@ the runs then end with ``BENCH PASS``.
      - figures
    * - ``workload3``
      - 77,567
-     - 16.0 s
+     - 7.0 s
      - ``beam_layer_cycles`` 20480, ``solve_cycles`` 78
    * - ``workload1``
      - 78,839
-     - 15.9 s
+     - 6.8 s
      - ``beam_layer_cycles`` 20480, ``solve_cycles`` 78
    * - ``mixed``
-     - 44,225
-     - 8.2 s
+     - 45,525
+     - 3.7 s
      -
    * - ``reset_core``
      - 8,751
-     - 1.4 s
+     - 0.7 s
      -
    * - ``reset_axil``
      - 7,577
-     - 1.2 s
+     - 0.6 s
      -
    * - ``reset_both``
      - 8,743
-     - 1.4 s
+     - 0.6 s
      -
    * - ``axil``
      - 7,793
-     - 1.3 s
+     - 0.6 s
      -

@@ -9,7 +9,7 @@ import numpy as np
 
 sys.path.insert(0, str(pathlib.Path(__file__).resolve().parent))
 
-from chest_model import channel, timing, top  # noqa: E402
+from chest_model import channel, covariance, intake, solver, timing, top  # noqa: E402
 from chest_model.descriptor import Descriptor  # noqa: E402
 
 ROOT = pathlib.Path(__file__).resolve().parents[1]
@@ -35,6 +35,27 @@ class Case:
             self.pil_gap.append(np.zeros(len(words), dtype=np.int64))
         else:
             self.pil_gap.append(np.asarray(gap(len(words)), dtype=np.int64))
+
+    def fade(self, subband, seed, amplitude=60.0):
+        desc = self.descs[-1].clamped()
+        rng = np.random.default_rng(seed)
+        first = subband * desc.w
+        count = min(desc.w, desc.P - first)
+        for m in range(desc.symbols):
+            noise = rng.standard_normal(count) + 1j * rng.standard_normal(count)
+            start = m * desc.P + first
+            self.pilots[-1][start:start + count] = channel.quantize(amplitude * noise)
+
+
+def smallest_pivot(desc, words):
+    desc = desc.clamped()
+    bins, _ = covariance.covariance_bins(desc, intake.ls_estimates(desc, words))
+    kept = [solver.solve_subband(bins[:, s, :]) for s in range(desc.S)]
+    return min((min(k.pivots) for k in kept if not k.fallback), default=None)
+
+
+def before_last(pilots, idle):
+    return lambda n: np.where(np.arange(n) % pilots == pilots - 1, idle, 0)
 
 
 def workload(count):
@@ -74,6 +95,16 @@ def mixed():
     case.add(Descriptor(120, 1, 0, [4, 0, 0], tag=0x10D), seed=14)
     case.add(Descriptor(73, 0, 2, [1, 12, 0], tag=0x10E), seed=15, gap=gaps(1, 0.5))
     case.add(Descriptor(5, 1, 3, [2, 7, 11], tag=0x10F), seed=16, at=12000)
+
+    # third round: 17 PRBs end on a subband of two pilots, 26 PRBs on one.
+    # lane 0 pauses before the last pilot of each symbol, and the weak pilots
+    # of subband 12 round to lags that keep a pivot below 2^8
+    case.add(Descriptor(17, 1, 2, [3, 10, 0], tag=0x110), seed=17, gap=before_last(102, 3))
+    case.add(Descriptor(26, 0, 1, [7, 0, 0], tag=0x111), seed=18)
+    case.fade(12, seed=3033)
+    pivot = smallest_pivot(case.descs[-1], case.pilots[-1])
+    if pivot is None or pivot >= 256:
+        raise AssertionError(f"mixed: the faded subband keeps no pivot below 256 ({pivot})")
     return case
 
 
