@@ -1,0 +1,68 @@
+Runs
+====
+
+Each row is one run that decided something.
+Slack is setup slack at the slow corner in ``func`` mode, on estimated wires
+with an ideal clock unless the stage says otherwise.
+Hold before the clock tree is only indicative.
+Overflow is the global placement overflow, or the global route's tracks
+over capacity where the route was tried.
+No run has reached detailed routing, so there is no DRC count yet.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - level
+     - stage reached
+     - WNS
+     - TNS
+     - hold
+     - overflow
+     - DRC
+     - core
+   * - `Lane, first placement <lane_first_placement.rst>`_
+     - lane, ``TAPS`` = 4
+     - detailed placement
+     - +18.8 ps
+     - 0
+     - -8.4 ps
+     - 0.099
+     - not routed
+     - 172.42 x 161.46 um
+   * - `Top, first placement <top_first_placement.rst>`_
+     - top
+     - global route, failed
+     - -1,599 ps
+     -
+     -
+     - 45% of the die over capacity
+     - not routed
+     - 742.34 x 371.25 um
+   * - `Lane at TAPS 3 <lane_taps3_placement.rst>`_
+     - lane, ``TAPS`` = 3
+     - detailed placement
+     - +20.6 ps
+     - 0
+     - -6.2 ps
+     - 0.099
+     - not routed
+     - 159.57 x 148.77 um
+   * - `Top at TAPS 3 <top_taps3_placement.rst>`_
+     - top
+     - global route
+     - +30.2 ps (+18.9 ps on the global routes)
+     - 0
+     -
+     - 97 tracks, 102% at most
+     - not routed
+     - 690.93 x 358.02 um
+   * - `CI <ci.rst>`_
+     - both
+     - lane placement, checks, equivalence, early sign-off
+     - as the lane at ``TAPS`` = 3
+     - 0
+     - not run
+     - 0.099
+     - not routed
+     - 159.57 x 148.77 um
