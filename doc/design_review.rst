@@ -1,12 +1,12 @@
 Design review
 =============
 
-The plan was reviewed against the requirements by working concrete cases
-through it.
+The specification was reviewed against the requirements by working
+concrete cases through it.
 Each row is a fault that a case showed, with the fix taken into the
-specification and the test or run that shows the fix holds.
+specification and the test or run that shows that the fix holds.
 Rows R1 to R9 come from the review of the architecture, rows S1 to S6 from a
-second review of the plan, and rows A1 to A5 from the review of the changes
+second review of the specification, and rows A1 to A5 from the review of the changes
 that followed the first synthesis and placement (three taps, lags within a
 subband, narrower lane buses).
 
@@ -89,7 +89,7 @@ subband, narrower lane buses).
        reduce to the raw estimate.
      - The right-hand sides use q(0) = min(r(0), abs(r(1))) as the signal
        power, while the matrix keeps the measured lag 0.
-     - Accuracy test: a flat channel at 10 dB SNR gains close to
+     - Accuracy test, in which a flat channel at 10 dB SNR gains close to
        10 log10(``TAPS``) dB on pilot subcarriers (4.7 dB at three taps),
        checked against a floating-point Wiener solution.
    * - S2
@@ -146,8 +146,8 @@ subband, narrower lane buses).
      - The planned lane outline of 138 x 127 um cannot hold 46,955 cells at
        52% utilization.
      - The outline is derived from the synthesized area and flip-flop count
-       at 52%: 159.57 x 148.77 um for the lane at three taps, and the top
-       grows with it.
+       at 52%, which gives 159.57 x 148.77 um for the lane at three taps, and
+       the top grows with it.
      - Lane placement at three taps, floorplan check.
    * - A3
      - medium
@@ -171,5 +171,5 @@ subband, narrower lane buses).
      - The covariance and symbol-sum buses carry one bin and one sum a
        cycle, data to the lanes uses one shared register per bus, the strip
        takes the height below the lanes and holds every top cell.
-     - Top global route at three taps: 97 tracks over on 88 gcells, at most
+     - Top global route at three taps, with 97 tracks over on 88 gcells, at most
        102%, down from 45% of the die.

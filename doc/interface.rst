@@ -121,7 +121,6 @@ Top ports
      - scan chains, stitched after synthesis (``scan_out`` is tied low in the RTL)
 
 AXI4-Lite protections (``awprot``, ``arprot``) are not used and have no ports.
-Every response is OKAY.
 
 Allocation descriptor
 ---------------------
@@ -168,7 +167,7 @@ and the positions of the present symbols are strictly increasing and below 14.
 ``nprb`` of 0 is taken as 1 and values above 106 as 106, and ``dmrs_count``
 of 0 is taken as 1.
 Other invalid descriptors give unspecified estimates, but the lane still takes
-exactly the pilot count below and never stalls.
+the pilot count below and does not stall.
 
 The pilot count of a beam-layer is P x ``dmrs_count`` with P = 6 x ``nprb``.
 Pilots arrive symbol by symbol, and within a symbol in subcarrier order.
@@ -189,9 +188,9 @@ There is no back-pressure on the estimate port.
 Lane assignment and flow control
 --------------------------------
 
-Descriptors are assigned to lanes in strict rotation: the first descriptor
-after reset goes to lane 0, the next to lane 1, and so on, with lane 0 again
-after lane 7.
+Descriptors are assigned to lanes in strict rotation.
+The first descriptor after reset goes to lane 0, the next to lane 1, and so
+on, with lane 0 again after lane 7.
 When the next lane in the rotation cannot take a beam-layer, ``dsc_ready``
 stays low until it can, even if another lane is free.
 An equalizer therefore finds the beam-layer of each estimate from the
@@ -323,8 +322,9 @@ The cycles below count at the lane pins.
 Registers
 ---------
 
-The AXI4-Lite slave decodes a 12-bit byte address; every register is 32 bits
-wide at a word address, and the two low address bits are ignored.
+The AXI4-Lite slave decodes a 12-bit byte address.
+Every register is 32 bits wide at a word address, and the two low address
+bits are ignored.
 Reads of an unmapped address return 0, and writes to it and to read-only
 registers are ignored.
 Every response is OKAY.
@@ -384,15 +384,15 @@ Byte strobes apply to read-write registers.
      - 0
      - beam-layers that lane l has completed, bits 15:0, wrapping, l = 0 to 7
 
-A write and a read accepted in the same ``axil_clk`` cycle are ordered
-read first: the read returns the value before the write.
+A read accepted in the same ``axil_clk`` cycle as a write returns the value
+from before the write.
 Writes are taken when both the address and the data channel are valid, and
 ``awready`` and ``wready`` rise together for one cycle.
 A new write is not taken while its response waits for ``bready``, and a new
 read is not taken while its data waits for ``rready``.
 
 ``SOLVER_CFG`` reaches the solver of the ``clk`` domain as an ordinary timed
-path, because ``axil_clk`` is divided from ``clk``.
+path (Channel estimator specification, Clocks and modes).
 A change takes effect with the next subband solve.
 Status registers are sampled from the ``clk`` domain in the same way.
 

@@ -8,10 +8,7 @@ filters the estimates in frequency with Wiener taps solved per subband,
 interpolates them in time with a per-beam-layer phase model, and emits one
 estimate per data resource element.
 The block is built in ASAP7 for a 909 ps core clock.
-
-This document is the specification.
-Ports, registers and formats are in the interface document
-(Interface), which this one does not repeat.
+Its ports, registers and formats are given in Interface.
 
 Parameters
 ----------
@@ -72,9 +69,9 @@ For a descriptor with ``nprb`` PRBs and ``dmrs_count`` = N DMRS symbols:
 Least-squares estimate
 ----------------------
 
-The pilots arrive descrambled, so the LS estimate of pilot j of a symbol is
-the pilot itself, negated when ``occ`` is set and j is odd.
-Negation saturates, so -32768 becomes 32767.
+Because the pilots arrive descrambled, the LS estimate of pilot j of a
+symbol is the pilot itself, negated when ``occ`` is set and j is odd.
+Negation saturates (-32768 becomes 32767).
 The estimate h is 16 + 16 bits.
 
 Covariance
@@ -95,9 +92,9 @@ bank k.
 Each component of the sum saturates to the signed 23-bit range
 [-4194304, 4194303].
 Pilots are accumulated in arrival order.
-The banks start every beam-layer at zero: the solver clears each bin when it
-reads it, and after reset the lane clears every bin before it takes its
-first descriptor.
+The banks start every beam-layer at zero.
+The solver clears each bin when it reads it, and after reset the lane
+clears every bin before it takes its first descriptor.
 
 The rule o(j) >= k keeps both pilots of a product in one subband.
 The lags of a subband are then a biased autocorrelation of its own pilots,
@@ -106,14 +103,12 @@ loaded, apart from the rounding of the products.
 A subband of n pilots adds n - k products per symbol to lag k, and a
 subband of one pilot adds none to any lag above 0.
 The intake sends o(j) with each LS estimate, and the lane turns it into the
-enables of the lags two cycles before the accumulation, so the rule adds
-nothing to the loop below.
+enables of the lags two cycles before the accumulation.
+The rule therefore adds nothing to the accumulation loop.
 
 The write of one pilot's sum and the read for the next pilot of the same bin
 meet in one cycle, so the lane forwards its last sum.
-The loop from the bank's read data or the forward register, through the
-operand select, the add and the saturation, to the bank's write data and the
-forward register, closes in one cycle.
+The accumulation loop closes in one cycle (`Covariance loop budget`_).
 
 Symbol sums
 -----------
@@ -160,8 +155,8 @@ over a window of ``TAPS`` consecutive pilots starting at
 The target's position in the window, in half pilots, is u = k - 2 ws, from 0
 to 2 ``TAPS`` - 1.
 A window centred on the target has u = u0 or u0 + 1, with
-u0 = 2 floor((``TAPS`` - 1) / 2): u0 for a subcarrier on a pilot and u0 + 1
-for one between two pilots.
+u0 = 2 floor((``TAPS`` - 1) / 2).
+A subcarrier on a pilot has u0, and one between two pilots has u0 + 1.
 Other values of u occur only in the clamped windows at the two ends of the
 allocation.
 
@@ -206,11 +201,11 @@ edge positions in subbands 0 and S - 1) it solves A x = b with
 where q is the covariance of the signal without noise:
 
 - q(0) = min(r(0), m(r(1))), with m(z) = max(abs(re), abs(im)) + 3/8 min(abs(re), abs(im)),
-  because the measured r(0) holds the noise power and r(1) does not;
+  because the measured r(0) holds the noise power and r(1) does not.
 - q(0) = r(0) instead where both parts of r(1) are zero, which is the case
   in a subband of one pilot (every subband of an allocation of 1 to 5
-  PRBs);
-- q(k) = r(k) for k = 1 to ``TAPS`` - 1, and q(-tau) = conj(q(tau));
+  PRBs).
+- q(k) = r(k) for k = 1 to ``TAPS`` - 1, and q(-tau) = conj(q(tau)).
 - q(k + 1/2) = (q(k) + q(k + 1)) / 2 for k = 0 to ``TAPS`` - 2.
 
 The taps are c(t) = conj(x).
@@ -223,9 +218,13 @@ subband,
 tap by tap, which stays bounded where A is close to rank one.
 When r(0) is zero (an empty subband), or when a pivot of the factorization
 is below r(0) >> ``pivot_shift`` (default 8), the solver writes the
-interpolation taps instead: for an integer t, 1 on pilot t; for a half t
-below ``TAPS`` - 1, one half on each neighbour; for t = ``TAPS`` - 1/2,
--1/2 on pilot ``TAPS`` - 2 and 3/2 on pilot ``TAPS`` - 1.
+interpolation taps instead:
+
+- 1 on pilot t for an integer t,
+- one half on each neighbour for a half t below ``TAPS`` - 1,
+- -1/2 on pilot ``TAPS`` - 2 and 3/2 on pilot ``TAPS`` - 1 for
+  t = ``TAPS`` - 1/2.
+
 The fixed-point rules follow in `Solver arithmetic`_.
 
 Time interpolation and rotation
@@ -278,9 +277,9 @@ three.
 Latency
 -------
 
-The time weighting needs all DMRS values of a subcarrier, which the FIR
-delivers in consecutive cycles, so latency counts from the subcarrier's read
-slot, the first cycle of its (14 - N)-cycle turn.
+Because the time weighting needs all DMRS values of a subcarrier, which the
+FIR delivers in consecutive cycles, latency counts from the subcarrier's
+read slot, the first cycle of its (14 - N)-cycle turn.
 In that cycle the pilot buffer is read when the subcarrier's window enters a
 new word, which is one subcarrier in eight, and the held words serve the
 others.
@@ -343,7 +342,7 @@ Clocks and modes
 
 ``axil_clk`` is divided from the core clock outside the block and arrives
 with each rising edge aligned to every second rising edge of ``clk``.
-The two clocks are timed together, so a transfer between them is an
+Because the two clocks are timed together, a transfer between them is an
 ordinary path with one ``clk`` period for setup and needs no synchronizer.
 The lanes have ``clk`` only.
 Uncertainty is 27 ps for setup and 8 ps for hold on every clock.
@@ -401,12 +400,14 @@ Lane utilization is the standard-cell area (logic, buffers, clock cells and
 taps, no fill) over the core area less the macros, with a target of 52% on
 the final layout.
 
-The lane core is 159.57 x 148.77 um (die 161.73 x 150.93 um), derived from
-the area of synthesis at ``TAPS`` = 3: 7,464 um2 of cells, 814 um2 more for
-the scan flip-flops and 10% for the tree, buffers and hold repair, at 52%
-beside 5,924 um2 of macros, with the core about 11 um wider than tall.
+The lane core is 159.57 x 148.77 um (die 161.73 x 150.93 um).
+It is derived from the area of synthesis at ``TAPS`` = 3, which is 7,464 um2
+of cells, with 814 um2 more for the scan flip-flops and 10% for the tree,
+buffers and hold repair, at 52% beside 5,924 um2 of macros and with the
+core about 11 um wider than tall.
 Its four pilot-buffer macros (16.72 x 84 um each) fill the northern 84 um
-as two facing pairs: side A has macro 0 mirrored with its pins to the east
+as two facing pairs.
+Side A has macro 0 mirrored with its pins to the east
 and macro 1 unmirrored with its pins to the west, around a logic column
 that holds that side's write and read registers, and side B repeats the
 pattern to the east.
@@ -439,7 +440,7 @@ macros' M4 supply pins and brings the lane's supply pins out on M6.
 The top grid adds an M8 and M9 mesh with via stacks through M7 to the
 lanes' M6 straps.
 The static drop limit of 3% per rail is shared as 1.0% in the lane and
-2.0% at the top, since the drops of the two levels add.
+2.0% at the top, because the drops of the two levels add.
 It is computed with 3.5 mW per 256x128 macro and 1.0 mW per 32x46 macro,
 and the top takes each lane's power from the lane's own analysis.
 
@@ -450,18 +451,16 @@ The top's clock tree drives the eight lane clock pins with arrivals matched
 to 10 ps, and clocks the top's own registers at the lanes' internal
 insertion delay, so paths between the levels see little skew.
 The SRAM clock pins join the register tree.
-Port budgets count from the mean clock arrival at the port registers.
 
 Budgets
 -------
 
 Every path that crosses a lane edge runs from a register on one level to a
-register on the other, and both ends are clocked at about the same time,
-because the top's tree clocks its own registers at the lanes' insertion
-delay.
-Port budgets count from the mean clock arrival at the registers, so the
-insertion delays cancel and the 909 ps period is shared between the two
-levels.
+register on the other, and both ends are clocked at about the same time
+(`Clock structure`_).
+Port budgets count from the mean clock arrival at the port registers.
+The insertion delays therefore cancel, and the 909 ps period is shared
+between the two levels.
 The setup uncertainty of 27 ps is taken once, on the lane side.
 
 .. list-table:: Lane edge, per 909 ps cycle
@@ -488,10 +487,10 @@ The lane's constraints therefore carry an input and an output delay of
 The top's share follows from its longest wires.
 A scan flip-flop gives its output about 55 ps after the clock at the slow
 corner, and a buffered wire on M5 to M7 costs about 0.5 ps per um there.
-The dispatcher, solver and phase fit sit in the middle of the strip, so the
-farthest lane pin they drive is that of lane 4, about 300 um west and
+The dispatcher, solver and phase fit sit in the middle of the strip, and
+the farthest lane pin they drive is that of lane 4, about 300 um west and
 200 um north, or 250 ps of wire.
-The estimate register row spans the whole south edge, so the longest
+Because the estimate register row spans the whole south edge, the longest
 estimate wire runs from lane 4 to the east end of the strip, about 750 um
 or 375 ps.
 With 5% derate, 20 ps of skew between the levels and a register setup of
@@ -505,8 +504,8 @@ At placement the longest of them took 167 ps of the 302 ps.
 In ``shift`` mode the tester takes 2 ns of the 10 ns period at every port of
 both levels.
 
-At the top's own ports the budgets of the specification leave the top the
-rest of each period.
+At the top's own ports the top takes what the outside budget leaves of each
+period.
 
 .. list-table:: Top ports
    :header-rows: 1
@@ -750,7 +749,6 @@ At ``TAPS`` = 3 the solve takes 40 cycles.
 **Schedule.** The solver serves one subband per slot of 80 cycles.
 Slot cycle 0 of subband 0 is the cycle of ``slv_grant``, and the cycles
 below are the same at the solver and at the lane pins.
-The lane's outputs reach the solver through one register in the top.
 
 .. list-table::
    :header-rows: 1
@@ -779,10 +777,9 @@ most edge sets writes its last set in the last cycle but one of the slot
 (slot cycle 78), or in the cycle after the solve ends if that is later.
 The write cycles therefore do not move when the solve time changes.
 The solve time that ``SOLVE_MAX`` holds is the slot cycle of a subband's
-last tap write, which counts its read cycle as 1: 76 for a subband without
-edge sets and 78 for subbands 0 and S - 1.
-Requests are queued in the order in which they rise, and requests that rise
-in the same cycle lowest lane first.
+last tap write, which counts its read cycle as 1.
+It is 76 for a subband without edge sets and 78 for subbands 0 and S - 1.
+Requests are queued as given in `Cycle timing`_.
 The solver collects the lags of a subband over ``TAPS`` cycles and
 normalizes them in the next, so the solve starts in slot cycle
 ``TAPS`` + 7.
@@ -872,7 +869,7 @@ The estimate is
   e = sat16((v x R(l) + 2^13) >> 14),
 
 per part, where sat16 clips to -32768 to 32767.
-All shifts are arithmetic, so each rounding adds 2^13 and rounds towards
+All shifts are arithmetic, and each rounding adds 2^13 and rounds towards
 minus infinity.
 The tables T and Rcp are the same in the reference model and the RTL, and a
 model test compares them.
@@ -898,16 +895,14 @@ model test compares them.
 Cycle timing
 ------------
 
-The control path is fixed to the cycle, so the reference model predicts every
-lane's estimate port exactly.
+Because the control path is fixed to the cycle, the reference model
+predicts every lane's estimate port exactly.
 Cycles are numbered as in Verification, Cycle numbering.
-Every lane port is registered inside the lane.
-The data the top sends to one lane at a time (``dsc_data``, ``pil_data``,
-``slv_rd_addr``, ``slv_wr_addr``, ``slv_wr_data`` and ``fit_model``) leaves
-one register of the top that drives the pins of all eight lanes.
-Each lane takes it only with its own one-cycle strobe (``dsc_valid``,
-``pil_valid``, ``slv_rd``, ``slv_wr``, ``fit_wr``), and the strobes,
-``slv_grant`` and ``slv_done`` come from one register per lane.
+The data inputs that the lanes share (Interface, Lane ports) leave one
+register of the top that drives the pins of all eight lanes.
+The one-cycle strobes (``dsc_valid``, ``pil_valid``, ``slv_rd``, ``slv_wr``,
+``fit_wr``), ``slv_grant`` and ``slv_done`` come from one register per
+lane.
 The lane outputs reach the solver and the phase fit through one register of
 the top.
 The estimates pass the lane's output register and the top's estimate row.
@@ -1018,5 +1013,5 @@ the solver's arbiter by these rules:
   consecutive cycles, so ``est_valid`` of the lane is high for
   K (14 - N) cycles from 19 cycles after ``out_start``.
 
-In the sustained workload the solver is never idle and every lane repeats
-after 8 x 80 x 32 = 20,480 cycles, at one DMRS symbol as well as at three.
+In the sustained workload the solver is never idle, and every lane repeats
+at the interval derived in `Throughput`_.

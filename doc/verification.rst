@@ -182,8 +182,10 @@ The figure is the longest interval between the first estimates of
 consecutive beam-layers of one lane, from the second beam-layer on.
 ``solve_cycles`` is ``SOLVE_MAX`` read at the end.
 A workload run fails when a figure differs from lines 11 and 12 of
-``meta.hex``, when ``beam_layer_cycles`` exceeds 22,916 or is 0, or when
-``solve_cycles`` exceeds 80.
+``meta.hex``, when ``beam_layer_cycles`` is 0 or exceeds the cycles that a
+lane may take per beam-layer, or when ``solve_cycles`` exceeds the cycles
+of one subband (both limits in Channel estimator specification,
+Throughput).
 
 Reset runs
 ~~~~~~~~~~
@@ -191,8 +193,8 @@ Reset runs
 The reset runs start from a random state.
 A run fails if every output is 0 before the first reset, which shows that
 the random start took effect.
-Every pulse lasts exactly the minimum length of 8 ``clk`` cycles, which is
-also 4 ``axil_clk`` cycles.
+Every pulse lasts exactly the minimum length of its reset (Interface,
+Resets), which is the same time for both resets.
 
 Background AXI4-Lite traffic runs through each reset run.
 It repeats writes of ``SOLVER_CFG`` (at its reset value) and ``SCRATCH``
@@ -303,7 +305,7 @@ Sign-off draws mutants from the RTL of the top and of the lane and
 simulates every run on each of them.
 A survivor is answered with a test that fails on it, or with the reason
 why no input that this specification allows can show it.
-These are the survivors of the current draws, with their answers.
+The survivors of the current draws and their answers are listed below.
 
 .. list-table::
    :header-rows: 1
@@ -312,36 +314,37 @@ These are the survivors of the current draws, with their answers.
      - mutant
      - answer
    * - top
-     - ``chest_solver_recip``: bit 3 of the leading-one search stuck at 1
-       at pivot bit 12, which changes every pivot below 2^8
+     - ``chest_solver_recip``, with bit 3 of the leading-one search stuck at
+       1 at pivot bit 12, which changes every pivot below 2^8
      - caught by ``mixed`` (faded subband of the 26-PRB beam-layer)
    * - top
-     - ``chest_lane_intake`` of lane 0: ``active`` cleared at the last index
-       of the last symbol without a pilot taken
+     - ``chest_lane_intake`` of lane 0, with ``active`` cleared at the last
+       index of the last symbol without a pilot taken
      - caught by ``mixed`` (pauses of the 17-PRB beam-layer on lane 0)
    * - top
-     - ``chest_lane_phase_sum`` of lane 2: the clear no longer blocks an
-       add to the real part of symbol 2's sum in the same cycle
+     - ``chest_lane_phase_sum`` of lane 2, where the clear no longer blocks
+       an add to the real part of the sum of symbol 2 in the same cycle
      - no test possible
    * - top
-     - ``chest_phase_fit``: ``present[0]`` set in every cycle without a
-       grant
+     - ``chest_phase_fit``, with ``present[0]`` set in every cycle without
+       a grant
      - no test possible
    * - top
-     - ``chest_lane_time_interp`` of lane 0: ``alpha_valid`` not reset
+     - ``chest_lane_time_interp`` of lane 0, with ``alpha_valid`` not reset
      - no test possible
    * - lane
-     - ``chest_lane_time_interp``: ``v_valid`` not reset
+     - ``chest_lane_time_interp``, with ``v_valid`` not reset
      - no test possible
    * - lane
-     - ``chest_lane_freq_interp``: ``sum_fir`` not reset
+     - ``chest_lane_freq_interp``, with ``sum_fir`` not reset
      - no test possible
    * - lane
-     - ``chest_regfile_32x46`` of covariance bank 0: write clock inverted
+     - ``chest_regfile_32x46`` of covariance bank 0, with its write clock
+       inverted
      - no test possible
    * - lane
-     - ``chest_lane_intake``: ``last_index`` loaded in every cycle instead
-       of at ``in_start``
+     - ``chest_lane_intake``, with ``last_index`` loaded in every cycle
+       instead of at ``in_start``
      - no test possible
 
 **Small pivots.**
@@ -353,7 +356,7 @@ Weak pilots give one, because the floor of each product is then a large
 part of it.
 Subband 12 of the 26-PRB beam-layer in ``mixed`` holds weak pilots of about
 60 LSB whose rounded lags are (8, 0), (-3, -1) and (-4, -4).
-Its pivots are 33,280, 28,239 and 137 against a threshold of 128, so the
+Its pivots are 33,280, 28,239 and 137 against a threshold of 128, and the
 solver keeps the subband.
 The generator checks that such a pivot is present.
 The other subbands of the cases give pivots from 2^8 to above 2^16.

@@ -84,9 +84,8 @@ It took 15 min 34 s, and all 25 steps passed.
      - pass (PARTIAL)
 
 The top's mutants set the length of the run.
-The equivalence proof compared 1,295 points (160 outputs, 874 macro pins and
-the registers) in 45 s, with ``scan_en`` held at 0 and the scan outputs left
-out, since the RTL ties them to 0.
+The equivalence proof, set up as in Tools, Equivalence, compared 1,295
+points (160 outputs, 874 macro pins and the registers) in 45 s.
 
 Faulty inputs
 -------------
@@ -168,5 +167,5 @@ Early sign-off of the lane failed its ``sdc`` check, and that of the top could
 not read the lane's views, until the sign-off configurations gave the lane's
 typical view and the ports' budgets, drivers and loads (``[[timing.port]]``).
 
-Not run in CI: coverage, gate-level simulation, the top's placement and every
-stage after placement, and equivalence of the top.
+Coverage, gate-level simulation, the top's placement and every stage after
+placement, and equivalence of the top are not run in CI.

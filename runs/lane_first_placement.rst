@@ -9,10 +9,11 @@ clock gates, 5% derates, the 10% derate on the memories' delays and
 checks, and 27 ps of setup uncertainty, on estimated wires and an ideal
 clock.
 
-The outline came from the synthesized area: 8,935 um2 of cells, 1,033 um2
-more for the scan flip-flops and 10% for the tree, buffers and hold repair
-give a core of 172.42 x 161.46 um at 52%, larger than the 138 x 127 um of
-the plan because the lane has nearly twice the planned cells.
+The outline came from the synthesized area.
+With 8,935 um2 of cells, 1,033 um2 more for the scan flip-flops and 10% for
+the tree, buffers and hold repair, the core is 172.42 x 161.46 um at 52%.
+This is larger than the 138 x 127 um first planned, because the lane has
+nearly twice the planned cells.
 
 .. list-table::
    :header-rows: 1
@@ -68,5 +69,6 @@ A rebuild from an empty build folder, on a later state of the RTL with
 the loop, 48.5% utilization, 11.1% SLVT and an overflow of 0.099, with four
 chains of 3,545 flip-flops.
 
-Not run: clock tree, routing, the fast corner, hold repair and extraction.
+The clock tree, routing, the fast corner, hold repair and extraction were
+not run.
 The figures rest on the memories' typical-only views and are estimates.

@@ -4,9 +4,7 @@ Lane at TAPS 3, placement
 The lane was built again after ``TAPS`` was set to 3, with ``slv_cov``
 narrowed to one bin and ``fit_sum`` to one symbol sum a cycle
 (``make synth-lane floorplan-lane place-lane timing-lane views-lane``).
-Timing was read as in the first placement: slow corner, ``func`` mode, scan
-flip-flops and clock gates in place, 5% derates, the 10% derate on the
-memories, 27 ps of setup uncertainty, estimated wires and an ideal clock.
+Timing was read under the same conditions as in Lane, first placement.
 
 The tap count was chosen by the cell count of trial synthesis, against the
 estimate of 29,000 cells a lane.
@@ -27,13 +25,10 @@ estimate of 29,000 cells a lane.
      - 65,293 (trial)
      - 9
 
-The outline was derived again from the measured area.
-7,464 um2 of cells, 814 um2 more for the scan flip-flops and 10% for the
-tree, buffers and hold repair, at 52% and with 5,924 um2 of memories, give a
-core of 159.57 x 148.77 um (die 161.73 x 150.93 um), 10.8 um wider than
-tall.
-The three covariance banks stand in the south band: banks 0 and 1 back to
-back, and bank 2 facing the pins of bank 1 across a 16 um column.
+The outline was derived again from the measured area, as given in Channel
+estimator specification, Floorplan, and came out 10.8 um wider than tall.
+The three covariance banks stand in the south band in the arrangement of
+that section.
 
 .. list-table::
    :header-rows: 1
@@ -93,5 +88,6 @@ register and write data, with the read delay derated::
 The floorplan check and the placement checks in both sign-off modes passed
 (27 of 27 floorplan items).
 
-Not run: clock tree, routing, the fast corner, hold repair and extraction.
+The clock tree, routing, the fast corner, hold repair and extraction were
+not run.
 The figures rest on the memories' typical-only views and are estimates.

@@ -1,7 +1,7 @@
 Runs
 ====
 
-Each row is one run that decided something.
+Each row is one run that decided something, named by the title of its record.
 Slack is setup slack at the slow corner in ``func`` mode, on estimated wires
 with an ideal clock unless the stage says otherwise.
 Hold before the clock tree is only indicative.
@@ -21,7 +21,7 @@ No run has reached detailed routing, so there is no DRC count yet.
      - overflow
      - DRC
      - core
-   * - `Lane, first placement <lane_first_placement.rst>`_
+   * - Lane, first placement
      - lane, ``TAPS`` = 4
      - detailed placement
      - +18.8 ps
@@ -30,7 +30,7 @@ No run has reached detailed routing, so there is no DRC count yet.
      - 0.099
      - not routed
      - 172.42 x 161.46 um
-   * - `Top, first placement <top_first_placement.rst>`_
+   * - Top, first placement
      - top
      - global route, failed
      - -1,599 ps
@@ -39,7 +39,7 @@ No run has reached detailed routing, so there is no DRC count yet.
      - 45% of the die over capacity
      - not routed
      - 742.34 x 371.25 um
-   * - `Lane at TAPS 3 <lane_taps3_placement.rst>`_
+   * - Lane at TAPS 3, placement
      - lane, ``TAPS`` = 3
      - detailed placement
      - +20.6 ps
@@ -48,7 +48,7 @@ No run has reached detailed routing, so there is no DRC count yet.
      - 0.099
      - not routed
      - 159.57 x 148.77 um
-   * - `Top at TAPS 3 <top_taps3_placement.rst>`_
+   * - Top, placement with the lanes at TAPS 3
      - top
      - global route
      - +30.2 ps (+18.9 ps on the global routes)
@@ -57,7 +57,7 @@ No run has reached detailed routing, so there is no DRC count yet.
      - 97 tracks, 102% at most
      - not routed
      - 690.93 x 358.02 um
-   * - `CI <ci.rst>`_
+   * - Continuous integration
      - both
      - lane placement, checks, equivalence, early sign-off
      - as the lane at ``TAPS`` = 3

@@ -5,8 +5,9 @@ The top RTL, with the eight lanes as hardened blocks described by views of
 the placed lane, went through synthesis, floorplan, scan insertion and
 placement (``make place-top timing-top``), and a global route was tried on
 the placed database.
-The outline follows the lane: four lanes of 174.58 x 163.62 um a row with
-12 um channels and a 20 um strip give a 2:1 core of 742.34 x 371.25 um.
+The outline follows the lane.
+Four lanes of 174.58 x 163.62 um a row with 12 um channels and a 20 um strip
+give a 2:1 core of 742.34 x 371.25 um.
 
 .. list-table::
    :header-rows: 1
@@ -87,5 +88,5 @@ The read buses ``slv_cov`` and ``fit_sum`` need their selection spread
 along the strip, or narrower transfers, to come under the router's tracks.
 This is an architecture change and is not made here.
 
-Not run: clock tree, routing, hold, the fast corner.
+The clock tree, routing, hold and the fast corner were not run.
 The lane views come from the placed lane with an ideal clock.

@@ -12,8 +12,9 @@ Cause
 -----
 
 With the 20 um strip of the first placement, the route still overflowed,
-though by less than before: 202,699 tracks over capacity, 8% of the die, up
-to 230%.
+though by less than before.
+The route had 202,699 tracks over capacity, on 8% of the die and by up to
+230%.
 Almost all of it lay on the horizontal layers (M2 67,642, M4 66,821, M6
 56,261 tracks), because the lanes close M1 to M6 and M7 runs north and
 south.
@@ -60,7 +61,7 @@ Fix
 Each step was judged at global route.
 
 1. The strip takes all the height that the outline leaves below the lanes,
-   less 2 um north of them: 29.70 um at 2:1.
+   less 2 um north of them, which is 29.70 um at 2:1.
    The overflow halved, and what was left sat in the middle column channel
    and over the south lanes, where nets turned towards buffers in the
    channel.
@@ -187,8 +188,8 @@ The placement checks of the top fail in both modes on check_setup, because
 the reset inputs ``rst_n`` and ``axil_rst_n`` have no input delay.
 They also found the lockup latch of chain 0 off the supply nets, which
 ``global_connect`` after stitching now mends.
-Not run: clock tree, detailed routing, hold repair, the fast corner and
-extraction.
+The clock tree, detailed routing, hold repair, the fast corner and
+extraction were not run.
 With no rows in the channels, the clock tree must drive the north lanes'
 clock pins from buffers in the strip, which is untried.
 The lane views come from the placed lane with an ideal clock, and the

@@ -18,8 +18,8 @@ built in ASAP7 for a 1.1 GHz core clock.
 
 Figures are estimates on the memories' typical-only views unless sign-off
 measured them. "Placement" figures are on estimated wires with an ideal
-clock. Nothing below is signed off: no level has reached a whole sign-off
-run yet.
+clock. Nothing below is signed off, because no level has reached a whole
+sign-off run yet.
 
 | target | limit | measured | where from | status |
 |---|---|---|---|---|
@@ -38,7 +38,7 @@ run yet.
 | fixed latency | at most 16 cycles | 14 cycles, held by an RTL assertion | bench, 0bb898b | met in RTL |
 | lane throughput | at most 22,916 cycles a beam-layer | 20,480 (`beam_layer_cycles`) | `signoff --only bench`, 0bb898b | met in RTL |
 | solve time | at most 80 cycles | 78 (`solve_cycles`) | `signoff --only bench`, 0bb898b | met in RTL |
-| size | about 29,000 cells a lane, 16,000 at the top | 46,339 a lane at `TAPS` = 3, 22,918 at the top, 393,630 in all | synthesis, 9ee2799 | over the estimate; `TAPS` chosen by the plan's rule |
+| size | about 29,000 cells a lane, 16,000 at the top | 46,339 a lane at `TAPS` = 3, 22,918 at the top, 393,630 in all | synthesis, 9ee2799 | over the estimate, with `TAPS` chosen by the rule of the specification |
 | macros | 8 x (4 + `TAPS`) | 56 | RTL | as planned for `TAPS` = 3 |
 | mutants | 85% of 30, 70% of 20 in control | bars met on both levels | CI trial, [runs/ci.rst](runs/ci.rst) | met |
 
@@ -49,13 +49,14 @@ The RTL, the reference model, the testbench and the constraints are in,
 and both levels are placed.
 The chip testbench matches the model to the bit and to the cycle on every
 lane in all seven runs.
-Open: clock trees, routing, GDS, hand-off views and the whole sign-off run
-of both levels; the IR-drop analysis; the dwell-transition ECO.
-Known weaknesses: estimates come out low where a subband holds few pilots
-(design review A1; three accuracy tests stand as listed expected failures),
-and at three taps the odd subcarriers of a delay-spread channel at 30 dB
-gain only 1.6 dB over the raw estimate against 3.9 dB for the ideal filter.
-The design is not signed off.
+Still open are the clock trees, routing, GDS, hand-off views and the whole
+sign-off run of both levels, the IR-drop analysis and the dwell-transition
+ECO.
+Two weaknesses are known.
+Estimates come out low where a subband holds few pilots (design review A1),
+and three accuracy tests stand as listed expected failures.
+At three taps the odd subcarriers of a delay-spread channel at 30 dB gain
+only 1.6 dB over the raw estimate, against 3.9 dB for the ideal filter.
 
 
 ## Documents
