@@ -204,4 +204,40 @@ picture-top: place-top
 	  $(addprefix --lef ,$(CELL_LEFS) $(LANE_VIEWS)/chest_lane.lef) --block chest_lane --width 1200 \
 	  --out doc/images/top_placed.png
 
+# lane clock tree, routing and finish
+LANE_LAYOUT_ORFS = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/chest_lane/layout.mk WORK_HOME=$(LANE) FLOORPLAN_DIR=$(LANE)/floorplan
+LANE_LAYOUT_FILES := $(LANE_FLOW_FILES) flow/chest_lane/layout.mk constraints/chest_lane.sdc
+LANE_LOGS := $(LANE)/logs/asap7/chest_lane/base
+# the platform's layer adjustment for global routing
+ROUTE_ADJUSTMENT := 0.25
+ROUTE_SETUP_FLOOR ?= -30
+ROUTE_HOLD_FLOOR ?= -5
+
+.PHONY: cts-lane route-lane final-lane
+cts-lane: place-lane
+	$(STAGE) --stamp $(LANE)/stamps/cts \
+	  $(addprefix --input ,$(LANE_RESULTS)/3_place.odb $(LANE_RESULTS)/3_place.sdc $(LANE_LAYOUT_FILES) \
+	    flow/scripts/cts_prepare.tcl flow/scripts/cts_repair.tcl) -- \
+	  sh -c "$(LANE_LAYOUT_ORFS) do-4_1_cts do-4_cts"
+
+# detailed routing starts only from a global route without overflow and
+# with timing close to met
+route-lane: cts-lane
+	$(STAGE) --stamp $(LANE)/stamps/route \
+	  $(addprefix --input ,$(LANE_RESULTS)/4_cts.odb $(LANE_RESULTS)/4_cts.sdc $(LANE_LAYOUT_FILES) \
+	    flow/scripts/route_gate.py) \
+	  --setting '$(ROUTE_ADJUSTMENT) $(ROUTE_SETUP_FLOOR) $(ROUTE_HOLD_FLOOR)' -- \
+	  sh -c "$(LANE_LAYOUT_ORFS) do-5_1_grt && \
+	    python3 flow/scripts/route_gate.py --metrics $(LANE_LOGS)/5_1_grt.json \
+	      --congestion $(LANE_REPORTS)/congestion_post_recover_power.rpt \
+	      --adjustment $(ROUTE_ADJUSTMENT) --setup-floor $(ROUTE_SETUP_FLOOR) \
+	      --hold-floor $(ROUTE_HOLD_FLOOR) && \
+	    $(LANE_LAYOUT_ORFS) do-5_2_route"
+
+final-lane: route-lane
+	$(STAGE) --stamp $(LANE)/stamps/final \
+	  $(addprefix --input ,$(LANE_RESULTS)/5_2_route.odb $(LANE_RESULTS)/5_1_grt.sdc $(LANE_LAYOUT_FILES)) -- \
+	  sh -c "$(LANE_LAYOUT_ORFS) do-5_3_fillcell do-5_route do-5_route.sdc do-6_1_fill do-6_1_fill.sdc \
+	    do-6_final.sdc do-6_report do-gds"
+
 include ci.mk

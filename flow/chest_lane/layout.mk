@@ -1,0 +1,16 @@
+include $(dir $(DESIGN_CONFIG))config.mk
+
+# clock tree
+export PRE_CTS_TCL = $(PROJECT_DIR)/flow/scripts/cts_prepare.tcl
+export POST_CTS_TCL = $(PROJECT_DIR)/flow/scripts/cts_repair.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export CTS_ARGS = -buf_list {BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL} -no_inverters -max_skew 25
+# The memories' inputs need 50 ps of hold, and hold at the top reads a few
+# ps worse than in the lane alone.
+export HOLD_SLACK_MARGIN = 15
+export SETUP_SLACK_MARGIN = 0
+
+# routing
+export MIN_CLK_ROUTING_LAYER = M4
+# the kit has no antenna rules
+export SKIP_ANTENNA_REPAIR_POST_DRT = 1

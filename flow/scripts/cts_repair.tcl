@@ -1,0 +1,122 @@
+set block [ord::get_db_block]
+
+# the nets of the tree below a net that drive flip-flops
+proc tree_leaves {net} {
+  set leaves {}
+  set register_sink 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    if {![$master isBlock] && [string match BUF* [$master getName]]} {
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend leaves {*}[tree_leaves [$output getNet]]
+        }
+      }
+    } elseif {[string match *DF* [$master getName]]} {
+      set register_sink 1
+    }
+  }
+  if {$register_sink} {
+    lappend leaves $net
+  }
+  return $leaves
+}
+
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return NULL
+}
+
+# memory clock pins
+# Each pin gets a buffer of its own beside it, fed from the net that feeds the
+# nearest leaf buffer, so that it is clocked with the registers there. A
+# memory clock pin loads 25 fF, and two of them hung straight on a leaf net
+# made it about 90 ps late.
+set units [$block getDbUnitsPerMicron]
+set memory_buffer [[ord::get_db] findMaster BUFx8_ASAP7_75t_SL]
+set index 0
+foreach entry $::memory_clock_pins {
+  lassign $entry inst pin net_name
+  set root [$block findNet $net_name]
+  set iterm [$inst findITerm $pin]
+  lassign [$iterm getAvgXY] found x y
+  set feed $root
+  set best_distance inf
+  foreach leaf [lsort -unique [tree_leaves $root]] {
+    set driver [net_driver $leaf]
+    if {$driver eq "NULL"} {
+      continue
+    }
+    lassign [$driver getLocation] leaf_x leaf_y
+    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+    if {$distance < $best_distance} {
+      set feed [[$driver findITerm A] getNet]
+      set best_distance $distance
+    }
+  }
+  set buffer [odb::dbInst_create $block $memory_buffer clkbuf_memory_$index]
+  set net [odb::dbNet_create $block clknet_memory_$index]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $feed
+  [$buffer findITerm Y] connect $net
+  $iterm connect $net
+  $buffer setLocation [expr {$x - 2 * $units}] $y
+  $buffer setPlacementStatus PLACED
+  puts "[$inst getName]/$pin by [$buffer getName] from [$feed getName]"
+  incr index
+}
+
+# output ports that share a net with logic
+# A scan chain can end on a flip-flop whose output also feeds logic, so that
+# scan output would meet that logic with no buffer of its own.
+set port_buffer [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
+set index 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] ne "OUTPUT" || $net eq "NULL"} {
+    continue
+  }
+  set loads [llength [lmap iterm [$net getITerms] {expr {[$iterm isOutputSignal] ? [continue] : 1}}]]
+  if {!$loads} {
+    continue
+  }
+  set box [[lindex [$bterm getBPins] 0] getBBox]
+  set buffer [odb::dbInst_create $block $port_buffer port_buffer_$index]
+  set port_net [odb::dbNet_create $block port_net_$index]
+  $bterm disconnect
+  $bterm connect $port_net
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $port_net
+  $buffer setLocation [$box xMin] [$box yMin]
+  $buffer setPlacementStatus PLACED
+  puts "[$bterm getName] by [$buffer getName]"
+  incr index
+}
+
+global_connect
+detailed_placement
+
+# port budgets against the built tree
+set ::clock_tree_built 1
+source $::env(LANE_SDC_FILE)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+report_clock_skew -digits 1
+
+# setup and hold at both corners, hold with its margin
+repair_timing_helper
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+report_tns -digits 1
+report_wns -digits 1
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
