@@ -7,7 +7,7 @@ with an ideal clock unless the stage says otherwise.
 Hold before the clock tree is only indicative.
 Overflow is the global placement overflow, or the global route's tracks
 over capacity where the route was tried.
-No run has reached detailed routing, so there is no DRC count yet.
+Only the lane has reached detailed routing.
 
 .. list-table::
    :header-rows: 1
@@ -65,4 +65,13 @@ No run has reached detailed routing, so there is no DRC count yet.
      - not run
      - 0.099
      - not routed
+     - 159.57 x 148.77 um
+   * - Lane at TAPS 3, first clock tree, route and GDS
+     - lane, ``TAPS`` = 3
+     - GDS, whole sign-off run
+     - +11.1 ps (routed, extracted)
+     - 0
+     - +6.8 ps at FF
+     - 0 gcell edges over their whole tracks, 9 into the reserve
+     - 0
      - 159.57 x 148.77 um
