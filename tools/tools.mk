@@ -12,3 +12,6 @@ ORFS_TOOL_VARS = OPENROAD_EXE=$(PNR_EXE)
 
 # equivalence of a netlist with its RTL, by a reference and a job file
 EQUIV = python3 tools/equiv.py
+
+# four-state simulation of a file list: $(SIM_RUN) FILELIST TOP LOG
+SIM_RUN = bash tools/sim.sh
