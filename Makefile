@@ -241,3 +241,4 @@ final-lane: route-lane
 	    do-6_final.sdc do-6_report do-gds"
 
 include ci.mk
+include own.mk
