@@ -206,3 +206,27 @@ The unread inputs, the scan declaration and the drop were not mended.
 The figures rest on the memories' typical-only views.
 The lane's views were not written from the routed lane, and the top was not
 timed with them.
+
+Whole sign-off run
+------------------
+
+A second build of the routed lane at the default build folder (commit
+f3d5532, signoff run signoff/chest_lane.toml -j 8 --record) passed 26
+checks and failed one::
+
+  PASS  slack        36 of 36 items passed
+  PASS  drc          3 of 3 items passed
+  PASS  lvs          7 of 7 items passed
+  PASS  equiv        6 of 6 items passed
+  PASS  gatesim      14 of 14 items passed
+  PASS  coverage     3 of 3 items passed
+  FAIL  ir           0 of 2 items passed
+        fail drop/VSS: 3.7189 % (at most 1), 23.4 mV at u_covariance.g_lag[2].u_bank.u_macro
+  figures: setup_slack_ns=0.019257 hold_slack_ns=0.006821 power_mw=56.995
+  SIGNOFF FAIL chest_lane (not signed off): 26 passed; failed: ir
+
+The drop stands in the pending list.
+A finer M5 grid over the register files is the planned fix.
+The figures of this run are in the sign-off record (runs/signoff.csv).
+The rtl check rests on random cycles for 1,288 of 34,523 compare points in
+the covariance squarers.
