@@ -23,7 +23,7 @@ failed only on static IR drop; the top has had none.
 
 | target | limit | measured | where from | status |
 |---|---|---|---|---|
-| core clock, setup at SS with OCV | 909 ps | lane +19.3 ps signed off after routing, top +30.2 ps at placement (+18.9 ps on global routes) | placement, commit 9ee2799, [lane](runs/lane_taps3_placement.rst), [top](runs/top_taps3_placement.rst) | open: no tree, route or extraction yet |
+| core clock, setup at SS with OCV | 909 ps | lane +19.3 ps in its sign-off run (routed, extracted); top +30.2 ps at placement, +18.9 ps on global routes | lane sign-off, [runs](runs/runs.rst); top placement, commit 9ee2799 | lane met in the slack check, top open |
 | AXI4-Lite clock | 1,818 ps, synchronous | no failing path at top placement | placement, 9ee2799 | open |
 | scan shift clock | 10 ns | constrained, not timed on a layout | `shift` mode SDC | open |
 | hold at SS and FF | 8 ps uncertainty | lane +6.8 ps at FF, routed and extracted; top not run | lane sign-off, see [runs](runs/runs.rst) | lane met, top open |
