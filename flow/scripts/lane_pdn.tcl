@@ -14,7 +14,15 @@ add_pdn_connect -grid lane -layers {M1 M2}
 add_pdn_connect -grid lane -layers {M2 M5}
 add_pdn_connect -grid lane -layers {M5 M6}
 
-# memories: the M5 straps cross their M4 supply bars
-define_pdn_grid -name memories -voltage_domains CORE -macro -cells {fakeram_256x128 fakeregfile_32x46} \
-  -halo {1.5 1.5 1.5 1.5}
+# pilot memories: the M5 straps cross their M4 supply bars
+define_pdn_grid -name memories -voltage_domains CORE -macro -cells fakeram_256x128 -halo {1.5 1.5 1.5 1.5}
 add_pdn_connect -grid memories -layers {M4 M5}
+
+# covariance banks
+# A 6.08 um register file meets only one pair of the 5.4 um core straps, so
+# its M4 bars are fed at one point. Straps of its own every 1.35 um feed them
+# along their length.
+define_pdn_grid -name banks -voltage_domains CORE -macro -cells fakeregfile_32x46 -halo {1.5 1.5 1.5 1.5}
+add_pdn_stripe -grid banks -layer M5 -width 0.12 -spacing 0.072 -pitch 1.35 -offset 0.4
+add_pdn_connect -grid banks -layers {M4 M5}
+add_pdn_connect -grid banks -layers {M5 M6}
