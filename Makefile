@@ -45,7 +45,8 @@ LANE_FLOW_FILES := flow/chest_lane/config.mk flow/scripts/lane_pdn.tcl flow/scri
 .PHONY: synth-lane floorplan-lane global-place-lane place-lane timing-lane
 synth-lane:
 	$(STAGE) --stamp $(LANE)/stamps/synth \
-	  $(addprefix --input ,$(LANE_RTL) constraints/chest_lane.sdc $(SYNTH_SCRIPT) tools/tools.mk) \
+	  $(addprefix --input ,$(LANE_RTL) constraints/chest_lane.sdc $(SYNTH_SCRIPT)) \
+	  --setting '$(SYNTH)' \
 	  --setting '$(SYNTH_DONT_USE)' --setting '$(LANE_DEFINES)' -- \
 	  env DESIGN_NAME=chest_lane RTL_FILES='$(LANE_RTL)' RTL_DEFINES='$(LANE_DEFINES)' RTL_BLACKBOXES= \
 	  SDC_FILE=constraints/chest_lane.sdc RESULTS_DIR=$(LANE_RESULTS) REPORTS_DIR=$(LANE_REPORTS) \
@@ -79,25 +80,29 @@ timing-lane: place-lane
 	  TIMING_REPORT=$(LANE_REPORTS)/placed_timing.rpt TIMING_LOOP_REPORT=$(LANE_REPORTS)/placed_loop.rpt \
 	  $(PNR_EXE) -exit -no_splash -threads $(NUM_CORES) flow/scripts/placed_timing.tcl
 
-# lane views for the top, from placement until the lane is routed
-LANE_VIEW_STAGE ?= 3_place
+# lane views for the top, one corner a session, from the routed lane with its
+# extracted wires and propagated clock
+LANE_VIEW_STAGE ?= 6_final
 LANE_VIEWS := $(LANE)/abstract
 FAST_CELL_LIBS := $(subst _SS_,_FF_,$(SLOW_CELL_LIBS))
 TYPICAL_CELL_LIBS := $(subst _SS_,_TT_,$(SLOW_CELL_LIBS))
+LANE_VIEW_ROUTED := $(filter 6_%,$(LANE_VIEW_STAGE))
 LANE_VIEW_RUN = VIEW_ODB=$(LANE_RESULTS)/$(LANE_VIEW_STAGE).odb VIEW_SDC=constraints/chest_lane.sdc \
-  VIEW_DIR=$(LANE_VIEWS) VIEW_PROPAGATED=$(if $(filter 3_%,$(LANE_VIEW_STAGE)),0,1) PLATFORM_DIR=$(PLATFORM_DIR)
+  VIEW_DIR=$(LANE_VIEWS) VIEW_PROPAGATED=$(if $(filter 3_%,$(LANE_VIEW_STAGE)),0,1) PLATFORM_DIR=$(PLATFORM_DIR) \
+  $(if $(LANE_VIEW_ROUTED),VIEW_SPEF=$(LANE_RESULTS)/6_final.spef)
 .PHONY: views-lane
-views-lane: place-lane
+views-lane: $(if $(LANE_VIEW_ROUTED),final-lane,place-lane)
 	$(STAGE) --stamp $(LANE)/stamps/views \
-	  $(addprefix --input ,$(LANE_RESULTS)/$(LANE_VIEW_STAGE).odb constraints/chest_lane.sdc flow/scripts/lane_views.tcl) \
+	  $(addprefix --input ,$(LANE_RESULTS)/$(LANE_VIEW_STAGE).odb constraints/chest_lane.sdc flow/scripts/views.tcl) \
+	  $(if $(LANE_VIEW_ROUTED),--input $(LANE_RESULTS)/6_final.spef) \
 	  --setting '$(LANE_VIEW_STAGE) slow fast typical' -- \
 	  sh -c "mkdir -p $(LANE_VIEWS) && \
 	    $(LANE_VIEW_RUN) VIEW_CORNER=slow VIEW_LIB_FILES='$(SLOW_CELL_LIBS) $(MACRO_LIBS)' \
-	      $(PNR_EXE) -exit -no_splash -threads $(NUM_CORES) flow/scripts/lane_views.tcl && \
+	      $(PNR_EXE) -exit -no_splash -threads $(NUM_CORES) flow/scripts/views.tcl && \
 	    $(LANE_VIEW_RUN) VIEW_CORNER=fast VIEW_LIB_FILES='$(FAST_CELL_LIBS) $(MACRO_LIBS)' \
-	      $(PNR_EXE) -exit -no_splash -threads $(NUM_CORES) flow/scripts/lane_views.tcl && \
+	      $(PNR_EXE) -exit -no_splash -threads $(NUM_CORES) flow/scripts/views.tcl && \
 	    $(LANE_VIEW_RUN) VIEW_CORNER=typical VIEW_LIB_FILES='$(TYPICAL_CELL_LIBS) $(MACRO_LIBS)' \
-	      $(PNR_EXE) -exit -no_splash -threads $(NUM_CORES) flow/scripts/lane_views.tcl"
+	      $(PNR_EXE) -exit -no_splash -threads $(NUM_CORES) flow/scripts/views.tcl"
 
 # top
 TOP := $(abspath $(BUILD))/chest
@@ -105,14 +110,16 @@ TOP_RESULTS := $(TOP)/results/asap7/chest/base
 TOP_REPORTS := $(TOP)/reports/asap7/chest/base
 TOP_ORFS = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/chest/config.mk WORK_HOME=$(TOP) FLOORPLAN_DIR=$(TOP)/floorplan \
   LANE_VIEWS=$(LANE_VIEWS)
-TOP_FLOW_FILES := flow/chest/config.mk flow/scripts/top_pdn.tcl flow/scripts/top_fence.tcl flow/scripts/scan_swap.tcl \
+TOP_FLOW_FILES := flow/chest/config.mk flow/scripts/top_pdn.tcl flow/scripts/top_pdn_done.tcl \
+  flow/scripts/clock_islands.tcl flow/scripts/top_fence.tcl flow/scripts/scan_swap.tcl \
   flow/scripts/scan_stitch.tcl flow/scripts/place_repair.tcl
 LANE_VIEW_FILES := $(LANE_VIEWS)/chest_lane.lef $(LANE_VIEWS)/chest_lane_slow.lib $(LANE_VIEWS)/chest_lane_fast.lib
 
 .PHONY: synth-top floorplan-top global-place-top place-top
 synth-top: views-lane
 	$(STAGE) --stamp $(TOP)/stamps/synth \
-	  $(addprefix --input ,$(TOP_RTL) constraints/chest.sdc $(SYNTH_SCRIPT) tools/tools.mk $(LANE_VIEW_FILES)) \
+	  $(addprefix --input ,$(TOP_RTL) constraints/chest.sdc $(SYNTH_SCRIPT) $(LANE_VIEW_FILES)) \
+	  --setting '$(SYNTH)' \
 	  --setting '$(SYNTH_DONT_USE)' -- \
 	  env DESIGN_NAME=chest RTL_FILES='$(TOP_RTL)' RTL_DEFINES= RTL_BLACKBOXES=chest_lane \
 	  SDC_FILE=constraints/chest.sdc RESULTS_DIR=$(TOP_RESULTS) REPORTS_DIR=$(TOP_REPORTS) \
@@ -212,6 +219,9 @@ LANE_LOGS := $(LANE)/logs/asap7/chest_lane/base
 ROUTE_ADJUSTMENT := 0.25
 ROUTE_SETUP_FLOOR ?= -30
 ROUTE_HOLD_FLOOR ?= -5
+# The top's first pass goes on to GDS and sign-off with the long paths
+# between the lanes and the strip still open (runs/top_first_route.rst).
+TOP_ROUTE_SETUP_FLOOR ?= -150
 
 .PHONY: cts-lane route-lane final-lane
 cts-lane: place-lane
@@ -240,5 +250,79 @@ final-lane: route-lane
 	  sh -c "$(LANE_LAYOUT_ORFS) do-5_3_fillcell do-5_route do-5_route.sdc do-6_1_fill do-6_1_fill.sdc \
 	    do-6_final.sdc do-6_report do-gds"
 
+# top clock tree, routing and finish, with the lanes' layouts merged
+TOP_LAYOUT_ORFS = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/chest/layout.mk WORK_HOME=$(TOP) \
+  FLOORPLAN_DIR=$(TOP)/floorplan LANE_VIEWS=$(LANE_VIEWS) LANE_GDS=$(LANE_RESULTS)/6_final.gds
+TOP_LAYOUT_FILES := $(TOP_FLOW_FILES) flow/chest/layout.mk constraints/chest.sdc $(LANE_VIEW_FILES)
+TOP_LOGS := $(TOP)/logs/asap7/chest/base
+
+.PHONY: cts-top route-top final-top
+cts-top: place-top
+	$(STAGE) --stamp $(TOP)/stamps/cts \
+	  $(addprefix --input ,$(TOP_RESULTS)/3_place.odb $(TOP_RESULTS)/3_place.sdc $(TOP_LAYOUT_FILES) \
+	    flow/scripts/cts_prepare.tcl flow/scripts/cts_repair.tcl flow/scripts/top_cts_prepare.tcl \
+	    flow/scripts/top_cts_repair.tcl flow/scripts/top_clock.tcl) -- \
+	  sh -c "$(TOP_LAYOUT_ORFS) do-4_1_cts do-4_cts"
+
+route-top: cts-top
+	$(STAGE) --stamp $(TOP)/stamps/route \
+	  $(addprefix --input ,$(TOP_RESULTS)/4_cts.odb $(TOP_RESULTS)/4_cts.sdc $(TOP_LAYOUT_FILES) \
+	    flow/scripts/route_gate.py flow/scripts/top_grt_prepare.tcl) \
+	  --setting '$(ROUTE_ADJUSTMENT) $(TOP_ROUTE_SETUP_FLOOR) $(ROUTE_HOLD_FLOOR)' -- \
+	  sh -c "$(TOP_LAYOUT_ORFS) do-5_1_grt && \
+	    python3 flow/scripts/route_gate.py --metrics $(TOP_LOGS)/5_1_grt.json \
+	      --congestion $(TOP_REPORTS)/congestion_post_recover_power.rpt \
+	      --adjustment $(ROUTE_ADJUSTMENT) --setup-floor $(TOP_ROUTE_SETUP_FLOOR) \
+	      --hold-floor $(ROUTE_HOLD_FLOOR) && \
+	    $(TOP_LAYOUT_ORFS) do-5_2_route"
+
+final-top: route-top
+	$(STAGE) --stamp $(TOP)/stamps/final \
+	  $(addprefix --input ,$(TOP_RESULTS)/5_2_route.odb $(TOP_RESULTS)/5_1_grt.sdc $(TOP_LAYOUT_FILES) \
+	    $(LANE_RESULTS)/6_final.gds flow/scripts/upper_layer_rc.tcl) -- \
+	  sh -c "$(TOP_LAYOUT_ORFS) do-5_3_fillcell do-5_route do-5_route.sdc do-6_1_fill do-6_1_fill.sdc \
+	    do-6_final.sdc do-6_report do-gds"
+
+# top views, one corner a session, from the routed top
+TOP_VIEWS := $(TOP)/abstract
+TOP_VIEW_RUN = VIEW_ODB=$(TOP_RESULTS)/6_final.odb VIEW_SDC=constraints/chest.sdc VIEW_DIR=$(TOP_VIEWS) \
+  VIEW_PROPAGATED=1 VIEW_SPEF=$(TOP_RESULTS)/6_final.spef PLATFORM_DIR=$(PLATFORM_DIR)
+.PHONY: views-top
+views-top: final-top
+	$(STAGE) --stamp $(TOP)/stamps/views \
+	  $(addprefix --input ,$(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.spef constraints/chest.sdc \
+	    flow/scripts/views.tcl $(LANE_VIEWS)/chest_lane_typical.lib $(LANE_VIEW_FILES)) -- \
+	  sh -c "mkdir -p $(TOP_VIEWS) && \
+	    $(TOP_VIEW_RUN) VIEW_CORNER=slow VIEW_LIB_FILES='$(SLOW_CELL_LIBS) $(LANE_VIEWS)/chest_lane_slow.lib' \
+	      $(PNR_EXE) -exit -no_splash -threads $(NUM_CORES) flow/scripts/views.tcl && \
+	    $(TOP_VIEW_RUN) VIEW_CORNER=fast VIEW_LIB_FILES='$(FAST_CELL_LIBS) $(LANE_VIEWS)/chest_lane_fast.lib' \
+	      $(PNR_EXE) -exit -no_splash -threads $(NUM_CORES) flow/scripts/views.tcl && \
+	    $(TOP_VIEW_RUN) VIEW_CORNER=typical VIEW_LIB_FILES='$(TYPICAL_CELL_LIBS) $(LANE_VIEWS)/chest_lane_typical.lib' \
+	      $(PNR_EXE) -exit -no_splash -threads $(NUM_CORES) flow/scripts/views.tcl"
+
+# hand-off views of both levels: GDS, LEF, Liberty for each corner, netlist,
+# SPEF and the constraints as the flow wrote them
+HANDOFF := $(abspath $(BUILD))/handoff
+.PHONY: handoff
+handoff: views-lane views-top
+	rm -rf $(HANDOFF)
+	mkdir -p $(HANDOFF)/chest_lane $(HANDOFF)/chest
+	for level in chest_lane:$(LANE_RESULTS):$(LANE_VIEWS) chest:$(TOP_RESULTS):$(TOP_VIEWS); do \
+	  name=$${level%%:*}; rest=$${level#*:}; results=$${rest%%:*}; views=$${rest#*:}; \
+	  cp $$results/6_final.gds $(HANDOFF)/$$name/$$name.gds && \
+	  cp $$results/6_final.v $(HANDOFF)/$$name/$$name.v && \
+	  cp $$results/6_final.spef $(HANDOFF)/$$name/$$name.spef && \
+	  cp $$results/6_final.sdc $(HANDOFF)/$$name/$$name.sdc && \
+	  cp $$views/$$name.lef $$views/$${name}_slow.lib $$views/$${name}_fast.lib $$views/$${name}_typical.lib \
+	    $(HANDOFF)/$$name/ || exit 1; \
+	done
+	ls -l $(HANDOFF)/chest_lane $(HANDOFF)/chest
+
+# supply bumps of the top as the drop analysis's sources, kept in signoff/
+.PHONY: bump-map
+bump-map: floorplan-top
+	python3 flow/power/bump_map.py --def $(TOP_RESULTS)/2_floorplan.def --out signoff/chest.bumps.toml
+
 include ci.mk
 include own.mk
+include checks.mk

@@ -32,7 +32,11 @@ if {$mode eq "func"} {
 }
 
 # drivers and loads
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+# the hand-off views are written without drivers, which would count into
+# every arc
+if {![info exists ::env(SDC_FOR_VIEWS)]} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+}
 set_load 4 [all_outputs]
 
 # derates
@@ -100,12 +104,14 @@ set_output_delay {*}$core_outside -min 0 [get_ports {scan_out[*]}]
 
 # test controls in the flow
 # scan_en and test_mode change only between shift and capture, at least one
-# 10 ns tester cycle apart, so their paths get ten core cycles in the flow.
-# The sign-off modes hold them constant instead.
+# 10 ns tester cycle apart, so their paths get ten cycles of the capturing
+# clock in the flow. The hold edge counts in that clock too, or it lands nine
+# core cycles late at the axil_clk registers. The sign-off modes hold the
+# controls constant instead.
 if {$mode eq "flow"} {
   set_input_delay {*}$core_outside 0 $test_ports
   set_multicycle_path -setup 10 -from $test_ports
-  set_multicycle_path -hold 9 -from $test_ports
+  set_multicycle_path -hold -end 9 -from $test_ports
 }
 
 # functional ports while shifting

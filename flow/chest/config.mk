@@ -27,6 +27,7 @@ export MACRO_PLACE_HALO = 1 1
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export PDN_TCL = $(PROJECT_DIR)/flow/scripts/top_pdn.tcl
+export POST_PDN_TCL = $(PROJECT_DIR)/flow/scripts/top_pdn_done.tcl
 export POST_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/scripts/scan_swap.tcl
 export POST_MACRO_PLACE_TCL = $(PROJECT_DIR)/flow/scripts/top_fence.tcl
 

@@ -18,7 +18,6 @@ export GDS_ALLOW_EMPTY = fake.*
 
 # constraints
 export SDC_FILE = $(PROJECT_DIR)/constraints/chest_lane.sdc
-export LANE_SDC_FILE = $(SDC_FILE)
 
 # floorplan: outline, pins and macros come from the floorplan generator
 -include $(FLOORPLAN_DIR)/floorplan.mk

@@ -3,6 +3,8 @@ include $(dir $(DESIGN_CONFIG))config.mk
 # clock tree
 export PRE_CTS_TCL = $(PROJECT_DIR)/flow/scripts/cts_prepare.tcl
 export POST_CTS_TCL = $(PROJECT_DIR)/flow/scripts/cts_repair.tcl
+export LAYOUT_SDC_FILE = $(SDC_FILE)
+export CTS_MEMORY_MASTERS = fakeram_256x128 fakeregfile_32x46
 export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_ARGS = -buf_list {BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL} -no_inverters -max_skew 25
 # The memories' inputs need 50 ps of hold, and hold at the top reads a few

@@ -14,7 +14,7 @@ foreach pin [all_registers -clock_pins] {
 }
 set ::memory_clock_pins {}
 foreach inst [[ord::get_db_block] getInsts] {
-  if {![[$inst getMaster] isBlock]} {
+  if {[lsearch -exact $::env(CTS_MEMORY_MASTERS) [[$inst getMaster] getName]] < 0} {
     continue
   }
   foreach iterm [$inst getITerms] {

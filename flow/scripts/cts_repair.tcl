@@ -106,7 +106,7 @@ detailed_placement
 
 # port budgets against the built tree
 set ::clock_tree_built 1
-source $::env(LANE_SDC_FILE)
+source $::env(LAYOUT_SDC_FILE)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_clock_skew -digits 1

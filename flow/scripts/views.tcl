@@ -4,7 +4,7 @@ foreach lib $::env(VIEW_LIB_FILES) {
 }
 read_db $::env(VIEW_ODB)
 
-# the lane constraints with every test path, and no port drivers, since the
+# the constraints with every test path, and no port drivers, since the
 # drivers would count into every arc of the view
 set ::env(SDC_FOR_VIEWS) 1
 read_sdc $::env(VIEW_SDC)
@@ -18,5 +18,6 @@ if {$::env(VIEW_PROPAGATED)} {
   set_propagated_clock [all_clocks]
 }
 
-write_timing_model -library_name chest_lane_$::env(VIEW_CORNER) $::env(VIEW_DIR)/chest_lane_$::env(VIEW_CORNER).lib
-write_abstract_lef -bloat_occupied_layers $::env(VIEW_DIR)/chest_lane.lef
+set name [[ord::get_db_block] getName]
+write_timing_model -library_name ${name}_$::env(VIEW_CORNER) $::env(VIEW_DIR)/${name}_$::env(VIEW_CORNER).lib
+write_abstract_lef -bloat_occupied_layers $::env(VIEW_DIR)/$name.lef

@@ -1,0 +1,108 @@
+# The top's registers must be clocked later than the lane clock pins by the
+# lanes' own insertion delay. One tree over both kinds of sink put most of
+# that delay into separate branches, where the derates turned it into 110 ps
+# of skew between top registers. Here the lane pins and the top's registers
+# get trees of their own under two root buffers at the clock port, and the
+# difference is made up by a chain of buffers ahead of the register tree's
+# root, which every top register shares.
+
+proc top_clock_roots {} {
+  set block [ord::get_db_block]
+  set units [$block getDbUnitsPerMicron]
+  set clock_net [$block findNet clk]
+  set root_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_SL]
+  set port_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
+  set x [expr {[[$block getCoreArea] xMin] + 2 * $units}]
+  set y [$port_box yMin]
+
+  set roots {}
+  foreach kind {lanes registers} {
+    set buffer [odb::dbInst_create $block $root_master clkbuf_${kind}_root]
+    set net [odb::dbNet_create $block clk_$kind]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $clock_net
+    [$buffer findITerm Y] connect $net
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    dict set roots $kind $net
+  }
+
+  set moved {lanes 0 registers 0}
+  foreach iterm [$clock_net getITerms] {
+    set inst [$iterm getInst]
+    if {[string match clkbuf_*_root [$inst getName]] || [$iterm isOutputSignal]} {
+      continue
+    }
+    set kind [expr {[[$inst getMaster] isBlock] ? "lanes" : "registers"}]
+    $iterm disconnect
+    $iterm connect [dict get $roots $kind]
+    dict incr moved $kind
+  }
+  puts "clock roots: [dict get $moved lanes] lane pins, [dict get $moved registers] register pins"
+}
+
+proc mean_clock_arrival {pins} {
+  set total 0.0
+  foreach pin $pins {
+    set total [expr {$total + [get_property $pin arrival_max_rise]}]
+  }
+  return [expr {$total / [llength $pins]}]
+}
+
+# the lane's own insertion delay, midway between the early and late clock
+# tree paths of its view at a sharp clock edge
+proc lane_insertion_delay {view} {
+  set file [open $view]
+  set text [read $file]
+  close $file
+  set middle {}
+  foreach kind {min max} {
+    set start [string first "timing_type : ${kind}_clock_tree_path" $text]
+    if {$start < 0 || ![regexp -start $start {values\("([^"]*)"\)} $text match values]} {
+      error "no ${kind}_clock_tree_path in $view"
+    }
+    lappend middle [lindex [split $values ,] 1]
+  }
+  return [expr {([lindex $middle 0] + [lindex $middle 1]) / 2.0}]
+}
+
+proc top_clock_delay {lane_insertion} {
+  set block [ord::get_db_block]
+  set units [$block getDbUnitsPerMicron]
+  set root [$block findInst clkbuf_registers_root]
+  set delay_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_SL]
+  lassign [$root getLocation] x y
+
+  set lane_pins [get_pins u_lane*/clk]
+  set register_pins {}
+  foreach pin [all_registers -clock_pins -clock clk] {
+    if {![string match u_lane* [get_full_name $pin]]} {
+      lappend register_pins $pin
+    }
+  }
+
+  set count 0
+  while {1} {
+    estimate_parasitics -placement
+    set lanes [mean_clock_arrival $lane_pins]
+    set registers [mean_clock_arrival $register_pins]
+    set missing [expr {$lanes + $lane_insertion - $registers}]
+    puts [format "clock delay: lane pins %.1f ps, lane insertion %.1f ps, top registers %.1f ps, %.1f ps to add" \
+      $lanes $lane_insertion $registers $missing]
+    if {$missing < 8.0 || $count >= 40} {
+      break
+    }
+    set feed [[$root findITerm A] getNet]
+    set buffer [odb::dbInst_create $block $delay_master clkbuf_registers_delay_$count]
+    set net [odb::dbNet_create $block clk_registers_delay_$count]
+    $net setSigType CLOCK
+    [$root findITerm A] disconnect
+    [$buffer findITerm A] connect $feed
+    [$buffer findITerm Y] connect $net
+    [$root findITerm A] connect $net
+    $buffer setLocation [expr {$x + ($count + 1) * 2 * $units}] $y
+    $buffer setPlacementStatus PLACED
+    incr count
+  }
+  puts "clock delay: $count buffers ahead of the register tree"
+}
