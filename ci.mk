@@ -57,7 +57,8 @@ CI_STEP = bash scripts/ci_step.sh $(CI_DIR)
 CI_MAKE = $(MAKE) --no-print-directory -j1
 CI_STEPS := model $(addprefix unit-,$(UNIT_BENCHES)) unit-case signoff-lane signoff-top \
   synth-lane floorplan-lane global-place-lane place-lane check-placement-lane check-placement-case \
-  check-floorplan-lane check-floorplan-case equiv-lane early-lane views-lane synth-top early-top
+  check-floorplan-lane check-floorplan-case equiv-lane early-lane cts-lane route-lane final-lane views-lane \
+  synth-top early-top
 
 .PHONY: ci ci-steps $(addprefix ci-,$(CI_STEPS))
 ci:
@@ -84,11 +85,11 @@ ci-unit-case:
 
 # sign-off of the sources
 ci-signoff-lane:
-	@$(CI_STEP) signoff-lane --show 14 -- signoff run signoff/chest_lane.toml --only lock,design,bench,mutants \
+	@$(CI_STEP) signoff-lane --show 14 -- signoff run signoff/chest_lane.toml --only lock,design,bench,coverage,mutants \
 	  -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/ci-chest_lane
 
 ci-signoff-top:
-	@$(CI_STEP) signoff-top --show 14 -- signoff run signoff/chest.toml --only lock,design,bench,mutants \
+	@$(CI_STEP) signoff-top --show 14 -- signoff run signoff/chest.toml --only lock,design,bench,coverage,mutants \
 	  -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/ci-chest
 
 # lane flow through placement
@@ -123,9 +124,19 @@ ci-early-lane: ci-place-lane
 	@$(CI_STEP) early-lane --after place-lane --show 14 -- signoff run signoff/chest_lane.toml \
 	  --early $(LANE_RESULTS)/3_place.def -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/ci-chest_lane.early
 
-# the top is synthesized on the placed lane's views, and not placed
-ci-views-lane: ci-place-lane
-	@$(CI_STEP) views-lane --after place-lane -- $(CI_MAKE) views-lane
+# the lane's clock tree, routing and GDS
+ci-cts-lane: ci-place-lane
+	@$(CI_STEP) cts-lane --after place-lane -- $(CI_MAKE) cts-lane
+
+ci-route-lane: ci-cts-lane
+	@$(CI_STEP) route-lane --after cts-lane -- $(CI_MAKE) route-lane
+
+ci-final-lane: ci-route-lane
+	@$(CI_STEP) final-lane --after route-lane -- $(CI_MAKE) final-lane
+
+# the top is synthesized on the routed lane's views, and not placed
+ci-views-lane: ci-final-lane
+	@$(CI_STEP) views-lane --after final-lane -- $(CI_MAKE) views-lane
 
 ci-synth-top: ci-views-lane
 	@$(CI_STEP) synth-top --after views-lane -- $(CI_MAKE) synth-top
