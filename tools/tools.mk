@@ -15,3 +15,6 @@ EQUIV = python3 tools/equiv.py
 
 # four-state simulation of a file list: $(SIM_RUN) FILELIST TOP LOG
 SIM_RUN = bash tools/sim.sh
+
+# two-state compiled simulation, random start: $(SIM_COMPILED_RUN) FILELIST TOP LOG
+SIM_COMPILED_RUN = bash tools/sim_compiled.sh
