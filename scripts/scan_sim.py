@@ -9,7 +9,142 @@ from pathlib import Path
 SHIFT_MARGIN = 16
 WALK_BITS = 64
 
+# hold repair can put tens of buffers in a row on a scan path
+BUFFER_RUN = 200
+
 TOKEN = re.compile(r"\\\S+|[A-Za-z_][A-Za-z0-9_$]*|\d+'[bBhHdDoO][0-9a-fA-FxXzZ_]+|\d+|\S")
+
+FOUR_STATE_JUDGE = """
+  int known_at [CHAINS];
+  int mismatches [CHAINS];
+  int early [CHAINS];
+
+  initial begin
+    for (int chain = 0; chain < CHAINS; chain++) begin
+      random[chain] = 32'h9e3779b9 * (chain + 1);
+      known_at[chain] = -1;
+      mismatches[chain] = 0;
+      early[chain] = 0;
+    end
+
+    for (int cycle = 0; cycle < CYCLES; cycle++) begin
+      #1;
+      for (int chain = 0; chain < CHAINS; chain++) begin
+        sent[chain][cycle] = pattern_bit(chain, cycle);
+        scan_in[chain] = sent[chain][cycle];
+      end
+      #3;
+
+      // scan_out just before the edge holds the bit sent LENGTH cycles ago
+      for (int chain = 0; chain < CHAINS; chain++) begin
+        if (cycle < LENGTH[chain]) begin
+          if (!$isunknown(scan_out[chain])) begin
+            early[chain]++;
+            if (known_at[chain] < 0) begin
+              known_at[chain] = cycle;
+            end
+          end
+        end else begin
+          if (known_at[chain] < 0 && !$isunknown(scan_out[chain])) begin
+            known_at[chain] = cycle;
+          end
+          if (scan_out[chain] !== (sent[chain][cycle - LENGTH[chain]] ^ INVERTED[chain])) begin
+            mismatches[chain]++;
+          end
+        end
+      end
+      @(negedge clock);
+    end
+
+    for (int chain = 0; chain < CHAINS; chain++) begin
+      if (mismatches[chain] == 0 && early[chain] == 0 && known_at[chain] == LENGTH[chain]) begin
+        $display("chain %0d: length %0d, %0d bits compared, PASS", chain, LENGTH[chain], CYCLES - LENGTH[chain]);
+      end else begin
+        failed = 1'b1;
+        $display("chain %0d: length %0d, first known bit at cycle %0d, %0d mismatches, FAIL",
+                 chain, LENGTH[chain], known_at[chain], mismatches[chain] + early[chain]);
+      end
+    end
+    if (failed) begin
+      $display("SCAN FAIL");
+      $error("scan shift failed");
+    end else begin
+      $display("SCAN PASS");
+    end
+    $finish;
+  end
+"""
+
+# Without unknowns the first LENGTH bits out of a chain are its start state,
+# so a chain's length shows only as the offset at which the streams agree.
+TWO_STATE_JUDGE = """
+  localparam int SEARCH = 64;
+
+  logic received [CHAINS][CYCLES];
+
+  function automatic int mismatches(int chain, int length, logic invert);
+    int count = 0;
+    for (int cycle = length; cycle < CYCLES; cycle++) begin
+      count += int'(received[chain][cycle] != (sent[chain][cycle - length] ^ invert));
+    end
+    return count;
+  endfunction
+
+  initial begin
+    for (int chain = 0; chain < CHAINS; chain++) begin
+      random[chain] = 32'h9e3779b9 * (chain + 1);
+    end
+
+    for (int cycle = 0; cycle < CYCLES; cycle++) begin
+      #1;
+      for (int chain = 0; chain < CHAINS; chain++) begin
+        sent[chain][cycle] = pattern_bit(chain, cycle);
+        scan_in[chain] = sent[chain][cycle];
+      end
+      #3;
+      for (int chain = 0; chain < CHAINS; chain++) begin
+        received[chain][cycle] = scan_out[chain];
+      end
+      @(negedge clock);
+    end
+
+    for (int chain = 0; chain < CHAINS; chain++) begin
+      int count;
+      int found;
+      logic invert;
+      count = mismatches(chain, LENGTH[chain], INVERTED[chain]);
+      if (count == 0) begin
+        $display("chain %0d: length %0d, %0d bits compared, PASS", chain, LENGTH[chain], CYCLES - LENGTH[chain]);
+      end else begin
+        failed = 1'b1;
+        found = -1;
+        invert = INVERTED[chain];
+        for (int length = LENGTH[chain] - SEARCH; length <= LENGTH[chain] + SEARCH && found < 0; length++) begin
+          for (int polarity = 0; polarity < 2 && found < 0; polarity++) begin
+            if (length > 0 && mismatches(chain, length, logic'(polarity)) == 0) begin
+              found = length;
+              invert = logic'(polarity);
+            end
+          end
+        end
+        if (found < 0) begin
+          $display("chain %0d: length %0d, %0d mismatches, no length within %0d fits, FAIL",
+                   chain, LENGTH[chain], count, SEARCH);
+        end else begin
+          $display("chain %0d: length %0d, %0d mismatches, shifts as %0d flops%s, FAIL",
+                   chain, LENGTH[chain], count, found, invert ? " inverting" : " non-inverting");
+        end
+      end
+    end
+    if (failed) begin
+      $display("SCAN FAIL");
+      $error("scan shift failed");
+    end else begin
+      $display("SCAN PASS");
+    end
+    $finish;
+  end
+"""
 
 
 class Module:
@@ -184,7 +319,7 @@ class Chains:
         found = []
         if net in outputs:
             found.append(("port", outputs[net], None, inverted))
-        if depth > 8:
+        if depth > BUFFER_RUN:
             return found
         for master, instance, pin, position, pins in loads.get(net, []):
             kind = role(master)
@@ -312,6 +447,7 @@ def write_bench(options):
     lines[-1] = lines[-1].rstrip(",")
     connections = "\n".join(lines)
 
+    judge = TWO_STATE_JUDGE if options.two_state else FOUR_STATE_JUDGE
     bench = Path(options.out)
     bench.mkdir(parents=True, exist_ok=True)
     with open(bench / "scan_shift_tb.sv", "w") as handle:
@@ -330,9 +466,6 @@ def write_bench(options):
   wire [CHAINS-1:0] scan_out;
   logic sent [CHAINS][CYCLES];
   logic [31:0] random [CHAINS];
-  int known_at [CHAINS];
-  int mismatches [CHAINS];
-  int early [CHAINS];
   bit failed = 1'b0;
 
   {options.top} dut (
@@ -351,62 +484,7 @@ def write_bench(options):
     random[chain] = random[chain] ^ (random[chain] << 5);
     return random[chain][0];
   endfunction
-
-  initial begin
-    for (int chain = 0; chain < CHAINS; chain++) begin
-      random[chain] = 32'h9e3779b9 * (chain + 1);
-      known_at[chain] = -1;
-      mismatches[chain] = 0;
-      early[chain] = 0;
-    end
-
-    for (int cycle = 0; cycle < CYCLES; cycle++) begin
-      #1;
-      for (int chain = 0; chain < CHAINS; chain++) begin
-        sent[chain][cycle] = pattern_bit(chain, cycle);
-        scan_in[chain] = sent[chain][cycle];
-      end
-      #3;
-
-      // scan_out just before the edge holds the bit sent LENGTH cycles ago
-      for (int chain = 0; chain < CHAINS; chain++) begin
-        if (cycle < LENGTH[chain]) begin
-          if (!$isunknown(scan_out[chain])) begin
-            early[chain]++;
-            if (known_at[chain] < 0) begin
-              known_at[chain] = cycle;
-            end
-          end
-        end else begin
-          if (known_at[chain] < 0 && !$isunknown(scan_out[chain])) begin
-            known_at[chain] = cycle;
-          end
-          if (scan_out[chain] !== (sent[chain][cycle - LENGTH[chain]] ^ INVERTED[chain])) begin
-            mismatches[chain]++;
-          end
-        end
-      end
-      @(negedge clock);
-    end
-
-    for (int chain = 0; chain < CHAINS; chain++) begin
-      if (mismatches[chain] == 0 && early[chain] == 0 && known_at[chain] == LENGTH[chain]) begin
-        $display("chain %0d: length %0d, %0d bits compared, PASS", chain, LENGTH[chain], CYCLES - LENGTH[chain]);
-      end else begin
-        failed = 1'b1;
-        $display("chain %0d: length %0d, first known bit at cycle %0d, %0d mismatches, FAIL",
-                 chain, LENGTH[chain], known_at[chain], mismatches[chain] + early[chain]);
-      end
-    end
-    if (failed) begin
-      $display("SCAN FAIL");
-      $error("scan shift failed");
-    end else begin
-      $display("SCAN PASS");
-    end
-    $finish;
-  end
-
+{judge}
 endmodule
 """)
     files = [str(Path(path).resolve()) for path in options.netlist + options.model]
@@ -415,7 +493,7 @@ endmodule
 
 
 def break_chain(options):
-    modules = parse([options.netlist])
+    modules = parse(options.netlist)
     chains = Chains(modules).trace(options.top)
     order = chains[options.chain]["order"]
     middle = len(order) // 2
@@ -424,7 +502,7 @@ def break_chain(options):
     print(f"chain {options.chain}: {victim} now shifts from the input of {order[middle - 1][0]}")
 
     # point the victim's SI at the net that fed the flop before it, so one flop drops out
-    text = Path(options.netlist).read_text()
+    text = Path(options.netlist[0]).read_text()
     escaped = re.escape(victim)
     pattern = re.compile(r"(\s" + escaped + r"\s*\((?:[^;]*?))\.SI\(([^)]*)\)", re.S)
     changed, count = pattern.subn(lambda match: f"{match.group(1)}.SI({skipped_input} )", text, count=1)
@@ -447,9 +525,10 @@ def main():
     bench.add_argument("--model", nargs="*", default=[])
     bench.add_argument("--top", required=True)
     bench.add_argument("--out", required=True)
+    bench.add_argument("--two-state", action="store_true")
 
     damage = commands.add_parser("break")
-    damage.add_argument("--netlist", required=True)
+    damage.add_argument("--netlist", nargs="+", required=True)
     damage.add_argument("--top", required=True)
     damage.add_argument("--chain", type=int, default=2)
     damage.add_argument("--out", required=True)
