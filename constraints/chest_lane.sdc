@@ -32,7 +32,9 @@ if {$mode eq "func"} {
 if {![info exists ::env(SDC_FOR_VIEWS)]} {
   set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
 }
-set_load 4 [all_outputs]
+# A north lane's outputs drive 165 um of M7 over the south lane and up to
+# 120 um more in the strip, with no room for a buffer on the way, about 45 fF.
+set_load 45 [all_outputs]
 
 # derates
 set_timing_derate -early -cell_delay 0.95

@@ -29,7 +29,7 @@ modes = ["func"]
 input_ns = [0.0, 0.58]
 output_ns = [0.0, 0.58]
 driver = "BUFx4_ASAP7_75t_L"
-load_ff = 4
+load_ff = 45
 
 [[timing.port]]
 name = "*"
@@ -37,7 +37,7 @@ modes = ["shift"]
 input_ns = [0.0, 2.0]
 output_ns = [0.0, 2.0]
 driver = "BUFx4_ASAP7_75t_L"
-load_ff = 4
+load_ff = 45
 
 # scan flip-flops and chains are added after synthesis
 [[inserted]]

@@ -23,6 +23,6 @@ add_pdn_connect -grid memories -layers {M4 M5}
 # its M4 bars are fed at one point. Straps of its own every 1.35 um feed them
 # along their length.
 define_pdn_grid -name banks -voltage_domains CORE -macro -cells fakeregfile_32x46 -halo {1.5 1.5 1.5 1.5}
-add_pdn_stripe -grid banks -layer M5 -width 0.12 -spacing 0.072 -pitch 1.35 -offset 0.4
+add_pdn_stripe -grid banks -layer M5 -width 0.312 -spacing 0.072 -pitch 1.35 -offset 0.4
 add_pdn_connect -grid banks -layers {M4 M5}
 add_pdn_connect -grid banks -layers {M5 M6}
