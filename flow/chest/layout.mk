@@ -18,6 +18,7 @@ export SETUP_SLACK_MARGIN = 0
 
 # routing
 export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/scripts/top_grt_prepare.tcl
+export PRE_FILLCELL_TCL = $(PROJECT_DIR)/flow/scripts/top_fill_prepare.tcl
 export MIN_CLK_ROUTING_LAYER = M4
 # the kit has no antenna rules
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1

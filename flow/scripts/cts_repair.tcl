@@ -88,13 +88,50 @@ foreach bterm [$block getBTerms] {
   if {!$loads} {
     continue
   }
+  # the port keeps its net, whose name parasitics are read by
   set box [[lindex [$bterm getBPins] 0] getBBox]
   set buffer [odb::dbInst_create $block $port_buffer port_buffer_$index]
-  set port_net [odb::dbNet_create $block port_net_$index]
-  $bterm disconnect
-  $bterm connect $port_net
+  set logic_net [odb::dbNet_create $block port_net_$index]
+  foreach iterm [$net getITerms] {
+    $iterm disconnect
+    $iterm connect $logic_net
+  }
+  [$buffer findITerm A] connect $logic_net
+  [$buffer findITerm Y] connect $net
+  $buffer setLocation [$box xMin] [$box yMin]
+  $buffer setPlacementStatus PLACED
+  puts "[$bterm getName] by [$buffer getName]"
+  incr index
+}
+
+# input ports that meet logic
+# The chains are stitched after the ports were buffered, so a scan input can
+# reach its first flip-flop with no buffer of its own.
+set index 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+    continue
+  }
+  set unbuffered 0
+  foreach iterm [$net getITerms] {
+    if {![string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+      set unbuffered 1
+    }
+  }
+  if {!$unbuffered} {
+    continue
+  }
+  # the port keeps its net, whose name parasitics are read by
+  set box [[lindex [$bterm getBPins] 0] getBBox]
+  set buffer [odb::dbInst_create $block $port_buffer input_port_buffer_$index]
+  set load_net [odb::dbNet_create $block input_port_net_$index]
+  foreach iterm [$net getITerms] {
+    $iterm disconnect
+    $iterm connect $load_net
+  }
   [$buffer findITerm A] connect $net
-  [$buffer findITerm Y] connect $port_net
+  [$buffer findITerm Y] connect $load_net
   $buffer setLocation [$box xMin] [$box yMin]
   $buffer setPlacementStatus PLACED
   puts "[$bterm getName] by [$buffer getName]"

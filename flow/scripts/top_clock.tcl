@@ -106,3 +106,52 @@ proc top_clock_delay {lane_insertion} {
   }
   puts "clock delay: $count buffers ahead of the register tree"
 }
+
+# The axil_clk registers are top registers too. Their tree alone is short,
+# and in shift mode, where one clock drives both ports, the outputs they
+# launch missed hold by 390 ps against budgets counted from the mean of all
+# registers. A chain at the axil_clk port brings them to the clk registers.
+proc top_axil_delay {} {
+  set block [ord::get_db_block]
+  set units [$block getDbUnitsPerMicron]
+  set port [$block findBTerm axil_clk]
+  set port_net [$port getNet]
+  set delay_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_SL]
+  set port_box [[lindex [$port getBPins] 0] getBBox]
+  set x [expr {[[$block getCoreArea] xMin] + 4 * $units}]
+  set y [$port_box yMin]
+
+  set axil_pins [all_registers -clock_pins -clock axil_clk]
+  set clk_pins {}
+  foreach pin [all_registers -clock_pins -clock clk] {
+    if {![string match u_lane* [get_full_name $pin]]} {
+      lappend clk_pins $pin
+    }
+  }
+
+  set count 0
+  while {1} {
+    estimate_parasitics -placement
+    set axil [mean_clock_arrival $axil_pins]
+    set core [mean_clock_arrival $clk_pins]
+    set missing [expr {$core - $axil}]
+    puts [format "axil_clk delay: axil_clk registers %.1f ps, clk registers %.1f ps, %.1f ps to add" \
+      $axil $core $missing]
+    if {$missing < 12.0 || $count >= 40} {
+      break
+    }
+    set buffer [odb::dbInst_create $block $delay_master clkbuf_axil_delay_$count]
+    set net [odb::dbNet_create $block axil_clk_delay_$count]
+    $net setSigType CLOCK
+    foreach iterm [$port_net getITerms] {
+      $iterm disconnect
+      $iterm connect $net
+    }
+    [$buffer findITerm A] connect $port_net
+    [$buffer findITerm Y] connect $net
+    $buffer setLocation [expr {$x + $count * 2 * $units}] $y
+    $buffer setPlacementStatus PLACED
+    incr count
+  }
+  puts "axil_clk delay: $count buffers at the port"
+}
