@@ -1,6 +1,9 @@
 include = ["signoff/chest.limits.toml", "signoff/chest.bumps.toml"]
 design = "designs/chest.json"
 patience = 3
+# axil_clk is divided from clk outside the block and rises with every second
+# edge of clk, so paths between the two are timed together
+related_clocks = [["clk", "axil_clk"]]
 
 [files]
 synth = "build/chest/results/asap7/chest/base/1_2_yosys.v"
@@ -51,3 +54,42 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "flip-flops are swapped for scan flip-flops after the floorplan and stitched after global placement, through the lanes' chains"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_0"]
+reason = "lockup latch where top chain 0 passes from axil_clk registers to clk registers, added with the scan chains"
+
+[[allow]]
+what = "constant_output"
+names = ["s_axil_bresp[0]", "s_axil_bresp[1]", "s_axil_rresp[0]", "s_axil_rresp[1]"]
+reason = "every AXI4-Lite access completes with OKAY, as the interface specification states"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axil_araddr[0]", "s_axil_araddr[1]", "s_axil_awaddr[0]", "s_axil_awaddr[1]"]
+reason = "registers are 32-bit words, so the byte offset within a word is not decoded"
+
+# each reset enters through a two-stage synchronizer of its own domain
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_reset_sync.u_core_sync.sync_stage1", "u_reset_sync.u_core_sync.sync_stage2"]
+modes = ["func"]
+reason = "asynchronous reset input, released through two clk stages"
+
+[[crossing]]
+scheme = "reset"
+from = ["axil_rst_n"]
+to = ["u_reset_sync.u_axil_sync.sync_stage1", "u_reset_sync.u_axil_sync.sync_stage2"]
+modes = ["func"]
+reason = "asynchronous reset input, released through two axil_clk stages"
+
+# Synthesis shares and re-encodes registers of the solver and the phase fit,
+# which the register-by-register comparison with the RTL can't pair. The
+# equivalence checker proves the final netlist equal to the RTL with the
+# registers free (functional mode, lanes compared at their pins, the lanes'
+# scan inputs tied as in the RTL).
+[[retimed]]
+registers = ["u_solver.*", "u_phase_fit.*", "grant_lane", "slv_grant"]
+reason = "synthesis merges and re-encodes solver and phase fit registers; the equivalence checker proves the final netlist equal to the RTL with registers not paired"
