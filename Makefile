@@ -279,7 +279,7 @@ route-top: cts-top
 final-top: route-top
 	$(STAGE) --stamp $(TOP)/stamps/final \
 	  $(addprefix --input ,$(TOP_RESULTS)/5_2_route.odb $(TOP_RESULTS)/5_1_grt.sdc $(TOP_LAYOUT_FILES) \
-	    $(LANE_RESULTS)/6_final.gds flow/scripts/upper_layer_rc.tcl) -- \
+	    $(LANE_RESULTS)/6_final.gds flow/scripts/upper_layer_rc.tcl flow/scripts/top_fill_prepare.tcl) -- \
 	  sh -c "$(TOP_LAYOUT_ORFS) do-5_3_fillcell do-5_route do-5_route.sdc do-6_1_fill do-6_1_fill.sdc \
 	    do-6_final.sdc do-6_report do-gds"
 
@@ -323,6 +323,32 @@ handoff: views-lane views-top
 bump-map: floorplan-top
 	python3 flow/power/bump_map.py --def $(TOP_RESULTS)/2_floorplan.def --out signoff/chest.bumps.toml
 
+# pictures of the routed levels from their GDS
+GDS_PICTURE = $(PYTHON_EXE) flow/scripts/gds_picture.py --layers $(PLATFORM_DIR)/KLayout/asap7.lyp --width 1200
+.PHONY: picture-routed
+picture-routed: final-lane final-top
+	$(GDS_PICTURE) --gds $(LANE_RESULTS)/6_final.gds --show M2 M4 M5 M6 BOUNDARY --out doc/images/lane_routed.png
+	$(GDS_PICTURE) --gds $(TOP_RESULTS)/6_final.gds --show M2 M4 M7 BOUNDARY --out doc/images/top_routed.png
+
+# sign-off: both levels rebuilt, one whole run of the command at a time, then
+# the project's own checks. Every step runs, only SIGNOFF PASS counts as
+# signed off, and the target fails if any step failed.
+SIGNOFF_JOBS ?= 6
+SIGNOFF_RUN = signoff run signoff/$(1).toml -j $(SIGNOFF_JOBS) --record > $(BUILD)/signoff-$(1).log 2>&1; \
+  status=$$?; tail -n 3 $(BUILD)/signoff-$(1).log; [ $$status -eq 0 ] && tail -n 1 $(BUILD)/signoff-$(1).log | grep -q "^SIGNOFF PASS"
+OWN_STEPS := equiv-top signoff-own checks-own flat-timing
+.PHONY: signoff
+signoff: handoff
+	@failed=; \
+	( $(call SIGNOFF_RUN,chest_lane) ) || failed="$$failed chest_lane"; \
+	( $(call SIGNOFF_RUN,chest) ) || failed="$$failed chest"; \
+	for step in $(OWN_STEPS); do \
+	  $(MAKE) --no-print-directory -j1 $$step || failed="$$failed $$step"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "sign-off: not passed:$$failed"; exit 1; fi; \
+	echo "sign-off: every level and check passed"
+
 include ci.mk
 include own.mk
 include checks.mk
+include flat.mk

@@ -156,5 +156,5 @@ check-ir-split-case:
 	@echo "IR split check refused the cases"
 
 # the top joins with its routed layout and its sign-off run
-checks-own: check-utilization-lane check-utilization-case check-slvt-case check-clock-lane check-clock-lane-case \
-  check-ir-split-case
+checks-own: check-utilization-lane check-utilization-case check-slvt check-slvt-case check-clock-lane \
+  check-clock-lane-case check-clock-top check-clock-top-case check-ir-split check-ir-split-case

@@ -9,6 +9,24 @@ equiv-lane: place-lane
 	  --stages $(LANE_RESULTS)/stages --clock clk --constant scan_en=0 --remove-port scan_out \
 	  --threads $(NUM_CORES) --lib $(SLOW_CELL_LIBS) $(MACRO_LIBS) $(addprefix --define ,$(LANE_DEFINES)) -- $(LANE_RTL)
 
+# Equivalence of the routed top with its RTL, the lanes compared at their
+# pins. The lanes' scan inputs are tied in the RTL and driven by the chains in
+# the netlist, so a copy of the netlist ties them too.
+TOP_EQUIV := $(abspath $(BUILD))/chest/equiv
+TOP_EQUIV_RTL := $(filter-out rtl/chest_lane% rtl/chest_sram% rtl/chest_regfile%,$(TOP_RTL))
+.PHONY: equiv-top
+equiv-top: final-top
+	mkdir -p $(TOP_EQUIV)
+	NETLIST_ODB=$(TOP_RESULTS)/6_final.odb NETLIST_FILE=$(TOP_EQUIV)/chest_routed.v NETLIST_DROP_PORTS='scan_out*' \
+	  NETLIST_REMOVE_CELLS='TAPCELL* FILLER* DECAP*' $(PNR_EXE) -exit -no_splash -threads $(NUM_CORES) \
+	  flow/scripts/write_netlist.tcl
+	python3 scripts/tie_block_pins.py --netlist $(TOP_EQUIV)/chest_routed.v --pin scan_in --width 4 --count 8 \
+	  --out $(TOP_EQUIV)/chest.v
+	$(EQUIV) --work $(TOP_EQUIV)/check --top chest --netlist $(TOP_EQUIV)/chest.v \
+	  --stages $(TOP_RESULTS)/stages --clock clk --clock axil_clk --constant scan_en=0 --constant test_mode=0 \
+	  --remove-port scan_out --threads $(NUM_CORES) --wall 1200 \
+	  --lib $(SLOW_CELL_LIBS) $(LANE_VIEWS)/chest_lane_slow.lib -- $(TOP_EQUIV_RTL)
+
 # placed lanes with known faults, which the placement checks must refuse
 PLACEMENT_CASE := tests/cases/placement_bad
 PLACEMENT_CASE_OUT := $(abspath $(BUILD))/placement_case

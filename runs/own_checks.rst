@@ -485,3 +485,272 @@ The routed top has no ``6_final`` yet, so ``check-slvt``,
 ``check-clock-top``, ``check-clock-top-case`` and ``check-ir-split`` have not
 passed on the design.
 The top's clock figures above rest on estimated wires after the tree.
+
+Flat timing
+===========
+
+Sign-off times each level alone: the lane against its port budgets, and the
+top against the lane's timing views.
+``make flat-timing`` times the routed chip in one piece, with the top's
+netlist and the lane's netlist in each of the eight copies, every copy
+annotated with its own parasitics.
+The lanes' clock trees then hang under the top's tree, the memories inside
+the lanes are timed where they stand, and every path across a lane edge runs
+through the real wires on both sides.
+The script is ``flow/scripts/flat_timing.tcl``, run by the place and route
+tool, and its targets stand in ``flat.mk``.
+
+Inputs
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - input
+     - source
+     - target
+   * - lane netlist
+     - ``build/chest_lane/results/asap7/chest_lane/base/6_final.odb``,
+       written without fill, tap and decap cells
+     - ``flat-timing``
+   * - top netlist
+     - ``build/chest/results/asap7/chest/base/6_final.odb`` (the stage is
+       ``FLAT_TOP_STAGE``), written the same way
+     - ``flat-timing``
+   * - lane SPEF, slow and fast
+     - extracted from the lane's ``6_final.odb``
+     - ``spef-lane``
+   * - top SPEF, slow and fast
+     - extracted from the top's ``6_final.odb``
+     - ``spef-top``
+   * - Liberty
+     - the kit's SS or FF cells (LVT, RVT and SLVT) and the memories'
+       typical views
+     -
+   * - constraints
+     - ``constraints/chest.sdc`` in ``func`` and ``shift``
+     -
+
+``flow/scripts/extract_spef.tcl`` extracts as the flow's final report does:
+``extract_parasitics`` with the platform's ``rcx_patterns.rules``, in a
+session for each corner.
+The rules hold one model, so the slow and fast files are the same and the
+corners differ by their Liberty alone.
+
+Each corner and mode runs in a session of its own, because delays of several
+corners loaded together mix.
+The session links ``chest`` with its hierarchy (37,608 cells of the top and
+57,619 in each lane), reads the lane's SPEF for each copy with
+``read_spef -path`` and the top's SPEF last, reads the constraints with the
+clock tree taken as built and propagates the clocks.
+Setup and hold are both timed at both corners.
+A session takes about 30 s on 4 threads and 2.4 GB, and the four take two
+minutes.
+
+The port budgets count from the mean clock arrival at the registers, and the
+helper that the constraints source takes every register it finds.
+Sign-off of the top sees the lanes as macros and counts the top's own
+registers only, so the script hides the lanes' registers from the helper
+while the constraints are read.
+With them the mean rose by about 20 ps, and ``est_data`` missed hold at the
+fast corner by up to 12.6 ps on the ports alone.
+
+A session fails on any of these:
+
+- a negative setup or hold slack
+- an unconstrained endpoint or another warning of ``check_setup``, except an
+  input without a delay where an exception bounds every path from it
+  (``rst_n`` and ``axil_rst_n``, by ``set_max_delay``), and an input port
+  that drives nothing
+- a lane copy or the top with a loaded driver that has no parasitics, or
+  whose loads are not all joined to it
+- a missing or empty input
+
+Each session writes ``summary.txt`` with the figures below, and reports of
+the worst paths, the paths across the lane edge, the memories, the clocks,
+``check_setup`` and the annotation, under
+``build/flat/timing/6_final/MODE_CORNER/``.
+
+Results
+-------
+
+The run read the two routed databases named above.
+The figures at the memories rest on their typical views with the 10%
+derate, so they are estimates.
+
+.. list-table:: Whole chip, slack in ps
+   :header-rows: 1
+
+   * - mode
+     - corner
+     - setup WNS
+     - setup TNS
+     - hold WNS
+     - hold TNS
+     - failing endpoints
+     - result
+   * - ``func``
+     - SS
+     - +18.4
+     - 0
+     - +9.7
+     - 0
+     - 0
+     - pass
+   * - ``func``
+     - FF
+     - +236.6
+     - 0
+     - +0.4
+     - 0
+     - 0
+     - pass
+   * - ``shift``
+     - SS
+     - +901.4
+     - 0
+     - -389.9
+     - -12,904.2
+     - 37 (hold)
+     - fail
+   * - ``shift``
+     - FF
+     - +904.7
+     - 0
+     - -273.5
+     - -9,581.0
+     - 40 (hold)
+     - fail
+
+Every lane copy and the top were annotated, with no driver left unjoined.
+No endpoint is unconstrained.
+The four low address bits ``s_axil_araddr[1:0]`` and ``s_axil_awaddr[1:0]``
+drive nothing, and ``check_setup`` lists them as endpoints once the top's
+SPEF is read, so they are passed by name in the summary.
+
+The worst setup path in ``func`` at SS lies inside a lane and equals the
+lane's own figure.
+A session of the lane alone, with the same netlist, SPEF and
+``constraints/chest_lane.sdc``, gave +18.4 ps of setup at SS and +8.5 ps of
+hold at FF, and the lanes inside the flat run give the same, since the
+top's tree only feeds the common part of the lane's tree.
+The tightest hold in ``func`` at FF is a port path, from ``dsc_data[5]`` to
+``u_dispatch.nprb_q[5]``.
+
+.. list-table:: Across the lane edge, ``func``, worst slack in ps
+   :header-rows: 1
+
+   * - check
+     - corner
+     - top to lane
+     - lane to top
+   * - setup
+     - SS
+     - +89.4
+     - +72.0
+   * - setup
+     - FF
+     - +410.3
+     - +362.1
+   * - hold
+     - SS
+     - +154.3
+     - +74.9
+   * - hold
+     - FF
+     - +68.5
+     - +36.7
+
+The worst setup path into a lane runs from ``u_dispatch.lane_dsc_data[4]``,
+clocked at 584.6 ps, to ``u_lane7/dsc_data_q[4]``, clocked at 481.3 ps
+(late and early derates included), so the early tree of lane 7 costs that
+path 103 ps.
+The worst hold path out of a lane at FF runs from
+``u_lane1/u_covariance.cov_rd_data[17]``, clocked at 360.4 ps, to
+``lane_cov[63]``, clocked at 386.2 ps.
+At the memories the worst setup is +58.6 ps at SS, from the read data of a
+covariance bank to its own write data (the accumulate loop, whose reserve
+is 40 ps), and the worst hold +8.5 ps at FF, at the write data of a
+pilot-buffer macro, both as in the lane alone.
+
+.. list-table:: Late clock arrival at the register clock pins, ``func``, mean in ps
+   :header-rows: 1
+
+   * - registers
+     - SS
+     - FF
+   * - top, ``clk``
+     - 582.9
+     - 381.9
+   * - lanes, ``clk``, lowest lane mean (``u_lane7``)
+     - 553.8
+     - 381.3
+   * - lanes, ``clk``, highest lane mean (``u_lane3``)
+     - 615.4
+     - 415.2
+   * - top, ``axil_clk``
+     - 90.0
+     - 57.1
+
+The lanes' own means spread over 62 ps at SS, and the top's ``clk``
+registers sit within them.
+The ``axil_clk`` registers are clocked about 490 ps before the ``clk``
+registers at SS.
+In ``func`` the transfers between the two clocks still meet, with +240.5 ps
+of hold at SS and +44.2 ps at FF from ``axil_clk`` to ``clk`` and +77.3 ps
+of setup at SS from ``clk`` to ``axil_clk``.
+
+In ``shift`` one clock drives both clock ports, and the output budget counts
+from the mean arrival of all the top's registers (573.2 ps at SS).
+The AXI4-Lite outputs launched from the early ``axil_clk`` registers then
+miss hold by up to 389.9 ps at SS and 273.5 ps at FF, on
+``s_axil_rdata[31:0]``, ``s_axil_rvalid``, ``s_axil_bvalid`` and the three
+readies.
+At FF the early registers also pull the mean down by 6 ps, and three
+``dsc_data`` paths to ``u_dispatch.nprb_q`` and ``u_dispatch.prb_left`` miss
+hold by up to 4.8 ps.
+Sign-off of the top counts from the same mean and should show the same
+misses, which need an ``axil_clk`` tree at the ``clk`` insertion delay or
+another budget for these ports in ``shift``.
+
+Cases
+-----
+
+``make flat-timing-case`` runs the script on three bad inputs and expects
+each to fail with its own line:
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - line in the summary
+   * - ``tests/cases/flat_timing/short_clock.sed`` applied to a copy of
+       ``constraints/chest.sdc``, with ``clk`` at 800 ps and ``axil_clk`` at
+       1,600 ps, ``func`` at SS
+     - ``FAIL setup: negative slack at slow in func, worst -90.6 ps over 8463 endpoints``
+   * - no SPEF read for ``u_lane7`` (``FLAT_LANE_COPIES``), ``func`` at FF
+     - ``FAIL u_lane7: not annotated, 62768 loaded drivers without parasitics and 161 with part of them``
+   * - a lane SPEF that does not exist, ``shift`` at SS
+     - ``FAIL missing input: .../case/absent.spef``
+
+The first figure is the SS setup slack of +18.4 ps less the 109 ps cut from
+the period.
+
+Placed top
+----------
+
+``make flat-timing FLAT_TOP_STAGE=3_place`` reads the placed top without a
+SPEF, which the script accepts only for a placement stage, and every summary
+then says that the top's wires are not annotated.
+The placed top has no clock tree, so its figures show only that the inputs
+fit together.
+The default target never does this.
+
+Not covered
+-----------
+
+Couplings are taken as grounded capacitance, so crosstalk is not timed.
+Each level is extracted alone, so the top's M7 wires over a lane and the
+lane's wires under them do not see each other.
+The kit's rules have one model, so no corner has its own RC.
+The memories have typical views only.
