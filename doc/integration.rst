@@ -61,3 +61,22 @@ The block has one supply pair, ``VDD`` and ``VSS``, on the M8 and M9 mesh.
 The static drop inside the block is held at the slow corner to the limit
 given in Channel estimator specification, Floorplan, which also gives its
 split between the levels and the memory power it assumes.
+The drop analysis feeds the mesh at the bump map of that section, one bump
+a rail every 43.2 um in a checkerboard, each over an M9 strap of its rail.
+The chip's bumps must be at least as dense, or the block's share of the
+drop must be analysed again with the chip's own map.
+
+The block's clock insertion delay at the slow corner is about 570 ps at the
+top's ``clk`` registers, 595 ps at its ``axil_clk`` registers and 545 to
+630 ps at the registers of the eight lanes.
+The chip's clock tree should reach the two clock pins with the same skew
+that it keeps between its own register groups.
+
+Hand-off views
+--------------
+
+``make handoff`` collects, for the block and for one lane, the GDS, the
+LEF abstract, a timing view for each of the slow, fast and typical corners
+(each written in a session of its own, from constraints without a driving
+cell), the netlist, the SPEF and the constraints as the flow wrote them.
+The lane's views are only needed to time the block flat.

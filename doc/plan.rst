@@ -400,11 +400,13 @@ Lane utilization is the standard-cell area (logic, buffers, clock cells and
 taps, no fill) over the core area less the macros, with a target of 52% on
 the final layout.
 
-The lane core is 159.57 x 148.77 um (die 161.73 x 150.93 um).
-It is derived from the area of synthesis at ``TAPS`` = 3, which is 7,464 um2
-of cells, with 814 um2 more for the scan flip-flops and 10% for the tree,
+The lane core is 159.52 x 148.50 um (die 161.68 x 150.66 um).
+It is derived from the area of synthesis at ``TAPS`` = 3, which is 7,367 um2
+of cells, with 814 um2 more for the scan flip-flops and 11.2% for the tree,
 buffers and hold repair, at 52% beside 5,924 um2 of macros and with the
 core about 11 um wider than tall.
+The growth of 11.2% is the one measured from the netlist with its scan
+flip-flops to the routed lane, where it was 10% in the first estimate.
 Its four pilot-buffer macros (16.72 x 84 um each) fill the northern 84 um
 as two facing pairs.
 Side A has macro 0 mirrored with its pins to the east
@@ -417,17 +419,47 @@ output registers and every lane pin on the south edge.
 Banks 0 and 1 stand back to back, and bank 2 faces the pins of bank 1 across
 a 16 um column.
 
-The top core is 690.93 x 358.02 um (die 693.09 x 360.18 um), a rectangle
-of 1.93:1 with its long edge to the south.
+The top core is 690.71 x 358.02 um (die 692.87 x 360.18 um), a rectangle
+of 1.92:1 with its long edge to the south.
 Lanes 0 to 3 form the south row from west to east and lanes 4 to 7 the
 north row, all unrotated.
 Plain channels of 12 um separate the columns and the rows and carry only
 top wires.
-A strip 42.12 um tall along the south edge holds the top logic: the
+A strip 42.66 um tall along the south edge holds the top logic: the
 estimate register row under its pins, the dispatcher, solver and phase fit
 in the middle, and the AXI4-Lite block at the west end next to its pins.
 The strip takes all the height that the outline leaves below the lanes, less
 a margin of 2 um north of them.
+
+Outline at RTL freeze
+~~~~~~~~~~~~~~~~~~~~~
+
+The outline was fixed at RTL freeze from the areas of the routed lane, as
+the run record RTL freeze gives them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - lane standard cells, routed (logic, buffers, clock cells, taps)
+     - 9,306 um2 (60,047 cells)
+   * - lane macros
+     - 5,924 um2 (four 256x128, three 32x46)
+   * - lane core at 52% (cells over core less macros), 11 um wider than tall
+     - 159.9 x 148.9 um, 23,821 um2
+   * - lane core as built, on the site and row grid
+     - 159.52 x 148.50 um, 23,688 um2, 52.4%
+   * - lane die
+     - 161.68 x 150.66 um, 24,358 um2
+   * - top die and core
+     - 692.87 x 360.18 um and 690.71 x 358.02 um, 1.92:1
+   * - top strip and channels
+     - 42.66 um and 11.93 um
+
+The built lane core lies 0.4 um under the 52% outline in each direction,
+because the outline follows the area of synthesis and the growth factor
+before the lane is built.
 The lanes close M1 to M6, M7 runs north and south, and M8 and M9 carry
 power, so every signal between a lane and the top runs east and west only in
 the strip and in the row channel.
@@ -437,12 +469,25 @@ north lanes reach the strip over the south lanes on M7.
 Lanes route on M1 to M6 and the top on M1 to M7, with M8 and M9 for power.
 The lane grid has M1 and M2 rails with M5 and M6 straps, reaches the
 macros' M4 supply pins and brings the lane's supply pins out on M6.
+The core straps stand 5.4 um apart and cross each pilot memory many times,
+but a 6.08 um covariance bank only once, so each bank has M5 straps of its
+own every 1.35 um that feed its M4 bars along their length.
 The top grid adds an M8 and M9 mesh with via stacks through M7 to the
 lanes' M6 straps.
 The static drop limit of 3% per rail is shared as 1.0% in the lane and
 2.0% at the top, because the drops of the two levels add.
 It is computed with 3.5 mW per 256x128 macro and 1.0 mW per 32x46 macro,
 and the top takes each lane's power from the lane's own analysis.
+
+The top is fed from flip-chip bumps in a checkerboard on a 21.6 um grid,
+VDD and VSS alternating, so that each rail has a bump every 43.2 um in both
+directions (128 bumps a rail on the die).
+Each bump stands over an M9 strap of its own rail, and its 16 um pad meets
+that strap along 16 um.
+The drop analysis takes the points where the pads meet the straps as the
+supplies' sources.
+The lane's analysis feeds its grid at its M6 supply pins, so the two drops
+add at the lane's pins.
 
 Clock structure
 ---------------
@@ -451,6 +496,29 @@ The top's clock tree drives the eight lane clock pins with arrivals matched
 to 10 ps, and clocks the top's own registers at the lanes' internal
 insertion delay, so paths between the levels see little skew.
 The SRAM clock pins join the register tree.
+
+At the top, ``clk`` feeds two root buffers beside its port.
+One drives a tree over the eight lane clock pins alone, the other a tree
+over the top's registers, and a chain of buffers ahead of the register
+tree's root delays it until the mean register arrival lies the lane's own
+insertion delay after the mean lane pin arrival.
+That insertion delay is read from the lane's slow view, midway between its
+early and late clock paths (about 181 ps).
+The chain is shared by every top register, so the derates on it cancel
+between them, while a single tree over both kinds of sink put the delay
+into separate branches and left 110 ps of skew between top registers.
+The ``axil_clk`` registers are top registers too, and a second chain at the
+``axil_clk`` port brings their tree to the ``clk`` registers.
+Without it the AXI4-Lite outputs missed hold by 338 ps in ``shift`` mode,
+where one clock drives both ports and the budgets count from the mean
+arrival of all registers.
+The north lanes' clock pins face the row channel, which has no rows, so a
+wire from the strip reached them with 305 ps of slew, over the pin's limit
+of 300 ps.
+Twelve short rows under each of these pins (clock islands) give the lane
+tree room for a buffer there.
+They get rails while the power grid is built, and come back with taps when
+the clock tree is built, so that placement puts nothing there.
 
 Budgets
 -------

@@ -461,3 +461,38 @@ The testbench itself takes under 2% of each run.
      - 7,793
      - 0.6 s
      -
+
+Checks of the layout
+--------------------
+
+Beside the sign-off command, ``make signoff`` runs the project's own checks
+of what the command does not judge, each with a case target that must see
+it fail on a bad input:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - what it reads
+     - bad input it must refuse
+   * - scan shift of every chain (``scan-sim-lane``, ``scan-sim-top``)
+     - the routed netlists, four-state for the lane, compiled two-state for
+       the top with all eight lane netlists
+     - one flip-flop bypassed in lane chain 2 and in top chain 5
+   * - four-state reset simulation (``xprop-sim``)
+     - the RTL from an unknown state, each reset at its minimum length
+     - ``pil_ready`` without its reset
+   * - flat timing (``flat-timing``)
+     - both routed netlists, each lane copy with its own parasitics, SS and
+       FF, ``func`` and ``shift``
+     - a shorter clock, and a lane copy without parasitics
+   * - equivalence of the routed top with the RTL (``equiv-top``)
+     - the routed netlist, lanes compared at their pins
+     - the same netlist with the lanes' scan inputs left on the chains,
+       which it found not equivalent at ``u_lane0.scan_in[1]`` (run once,
+       not a case target)
+   * - lane utilization, SLVT share, clock arrivals, drop split
+       (``checks-own``)
+     - the routed layouts and both levels' sign-off reports
+     - a lane without buffers, a lane all SLVT, a delayed clock pin, top
+       reports over their share or unreadable

@@ -14,10 +14,10 @@ Four steps run at a time, and every tool is held to four threads
 Sign-off writes to its own folders under ``build/signoff/`` (``ci-chest_lane``,
 ``ci-chest``, ``ci-chest_lane.early`` and ``ci-chest.early``).
 
-The run below was made on the lane at three taps, in a fresh clone beside a
-copy of the locked limits, with an empty ``HOME``, while other runs shared the
-15 cores.
-It took 15 min 34 s, and all 25 steps passed.
+The run below was made at commit 5ff4837, in a fresh clone beside a copy
+of the locked limits, with an empty ``HOME``, while a whole sign-off run of
+the lane shared the 15 cores.
+It took 17 min 27 s, and all 28 steps passed.
 
 .. list-table::
    :header-rows: 1
@@ -28,59 +28,63 @@ It took 15 min 34 s, and all 25 steps passed.
      - result
    * - model
      - pytest on the reference model (85 passed, 3 expected failures)
-     - 9
+     - 12
      - pass
    * - unit (8 steps)
      - every unit testbench in ``tests/unit``
-     - 12 to 29 each
+     - 25 to 51 each
      - pass
    * - unit-case
      - ``check-unit-case``
-     - 73
+     - 98
      - pass
    * - signoff-lane
-     - lock, design, bench and mutants of ``chest_lane``
-     - 303
+     - lock, design, bench, coverage and mutants of ``chest_lane``
+     - 476
      - pass (PARTIAL)
    * - signoff-top
-     - lock, design, bench and mutants of ``chest``
-     - 932
+     - lock, design, bench, coverage and mutants of ``chest``
+     - 1,047
      - pass (PARTIAL)
    * - synth-lane to place-lane
      - synthesis, floorplan, global and detailed placement of the lane
-     - 48, 19, 30, 39
+     - 134, 31, 47, 61
      - pass
    * - check-placement-lane
      - constraints, macros and supplies of the placed lane in both modes
-     - 5
+     - 9
      - pass
    * - check-placement-case
      - ``check-placement-case``
-     - 15
+     - 22
      - pass
    * - check-floorplan-lane
      - floorplan and scan targets of the placed lane
-     - 6
+     - 9
      - pass
    * - check-floorplan-case
      - ``check-floorplan-case``
-     - 0
+     - 1
      - pass
    * - equiv-lane
      - equivalence of the placed lane's netlist with its RTL
-     - 49
+     - 64
      - pass
    * - early-lane
      - early sign-off of the placed lane's DEF
-     - 315
+     - 312
      - pass (PARTIAL)
+   * - cts-lane, route-lane, final-lane
+     - the lane's clock tree, routing and GDS
+     - 70, 71, 35
+     - pass
    * - views-lane, synth-top
-     - the lane's views, then synthesis of the top on them
-     - 25, 69
+     - the routed lane's views, then synthesis of the top on them
+     - 42, 74
      - pass
    * - early-top
      - early sign-off of the top's synthesized netlist
-     - 89
+     - 77
      - pass (PARTIAL)
 
 The top's mutants set the length of the run.
@@ -167,5 +171,6 @@ Early sign-off of the lane failed its ``sdc`` check, and that of the top could
 not read the lane's views, until the sign-off configurations gave the lane's
 typical view and the ports' budgets, drivers and loads (``[[timing.port]]``).
 
-Coverage, gate-level simulation, the top's placement and every stage after
-placement, and equivalence of the top are not run in CI.
+Gate-level simulation, the top's placement and every stage after it, the
+top's equivalence, the project's own layout checks and the whole sign-off
+runs are not run in CI; ``make signoff`` runs them.

@@ -7,7 +7,7 @@ with an ideal clock unless the stage says otherwise.
 Hold before the clock tree is only indicative.
 Overflow is the global placement overflow, or the global route's tracks
 over capacity where the route was tried.
-Only the lane has reached detailed routing.
+Both levels have reached GDS and sign-off.
 
 .. list-table::
    :header-rows: 1
@@ -75,3 +75,21 @@ Only the lane has reached detailed routing.
      - 0 gcell edges over their whole tracks, 9 into the reserve
      - 0
      - 159.57 x 148.77 um
+   * - Top, first clock tree, route and GDS
+     - top
+     - GDS, whole sign-off run stopped in drc
+     - +39.4 ps (flow's final report)
+     - 0
+     - +0.8 ps (flow's final report)
+     - 0 gcell edges over their whole tracks, 28 into the reserve
+     - 0
+     - 690.93 x 358.02 um
+   * - Both levels, first full pass to GDS and sign-off (second round)
+     - both
+     - GDS, whole sign-off run of each level
+     - flat +19.0 ps
+     - 0
+     - flat +3.2 ps at FF
+     - 0 over their whole tracks; lane 2, top 159 edges into the reserve
+     - 0 at both levels
+     - lane 159.52 x 148.50 um, top 690.71 x 358.02 um
