@@ -50,10 +50,10 @@ load_ff = 4
 
 # scan flip-flops and chains are added after synthesis
 [[inserted]]
-hold = { scan_en = 0, test_mode = 0 }
+hold = { scan_en = 0, test_mode = 0, "u_lane*/scan_in*" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "flip-flops are swapped for scan flip-flops after the floorplan and stitched after global placement, through the lanes' chains"
+reason = "flip-flops are swapped for scan flip-flops after the floorplan and stitched after global placement, through the lanes' chains, whose scan inputs the RTL ties to 0"
 
 [[allow]]
 what = "latch"
