@@ -472,8 +472,8 @@ macros' M4 supply pins and brings the lane's supply pins out on M6.
 The core straps stand 5.4 um apart and cross each pilot memory many times,
 but a 6.08 um covariance bank only once, so each bank has M5 straps of its
 own every 1.35 um that feed its M4 bars along their length.
-The top grid adds an M8 and M9 mesh with via stacks through M7 to the
-lanes' M6 straps.
+The top grid adds an M8 and M9 mesh, straps of 1.6 um every 5.4 um on
+each layer, with via stacks through M7 to the lanes' M6 straps.
 The static drop limit of 3% per rail is shared as 1.0% in the lane and
 2.0% at the top, because the drops of the two levels add.
 It is computed with 3.5 mW per 256x128 macro and 1.0 mW per 32x46 macro,
