@@ -39,7 +39,8 @@ LANE := $(abspath $(BUILD))/chest_lane
 LANE_RESULTS := $(LANE)/results/asap7/chest_lane/base
 LANE_REPORTS := $(LANE)/reports/asap7/chest_lane/base
 LANE_ORFS = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/chest_lane/config.mk WORK_HOME=$(LANE) FLOORPLAN_DIR=$(LANE)/floorplan
-LANE_FLOW_FILES := flow/chest_lane/config.mk flow/scripts/lane_pdn.tcl flow/scripts/scan_swap.tcl \
+LANE_FLOW_FILES := flow/chest_lane/config.mk flow/scripts/lane_pdn.tcl flow/scripts/lane_pdn_done.tcl \
+  flow/scripts/scan_swap.tcl \
   flow/scripts/scan_stitch.tcl flow/scripts/place_repair.tcl
 
 .PHONY: synth-lane floorplan-lane global-place-lane place-lane timing-lane

@@ -28,6 +28,7 @@ export MACRO_ROWS_HALO_Y = 1.5
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M6
 export PDN_TCL = $(PROJECT_DIR)/flow/scripts/lane_pdn.tcl
+export POST_PDN_TCL = $(PROJECT_DIR)/flow/scripts/lane_pdn_done.tcl
 export POST_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/scripts/scan_swap.tcl
 
 # placement
