@@ -91,11 +91,20 @@ LANE_VIEW_ROUTED := $(filter 6_%,$(LANE_VIEW_STAGE))
 LANE_VIEW_RUN = VIEW_ODB=$(LANE_RESULTS)/$(LANE_VIEW_STAGE).odb VIEW_SDC=constraints/chest_lane.sdc \
   VIEW_DIR=$(LANE_VIEWS) VIEW_PROPAGATED=$(if $(filter 3_%,$(LANE_VIEW_STAGE)),0,1) PLATFORM_DIR=$(PLATFORM_DIR) \
   $(if $(LANE_VIEW_ROUTED),VIEW_SPEF=$(LANE_RESULTS)/6_final.spef)
+# The lanes' internal insertion delay for the top's tree: the mean clock
+# arrival at the lane's port registers, with the views' constraints, which
+# leave the driver of the clock port to the top. The session also judges the
+# lane's own port registers; only its insertion figure is taken here.
+LANE_INSERTION_SPEF := $(if $(LANE_VIEW_ROUTED),$(LANE_RESULTS)/6_final.spef)
+LANE_INSERTION_RUN = SDC_FOR_VIEWS=1 $(call CLOCK_SESSION,lane,$(1),$(LANE_RESULTS)/$(LANE_VIEW_STAGE).odb,$(LANE_INSERTION_SPEF),constraints/chest_lane.sdc,$(2),$(LANE_VIEWS)/chest_lane_insertion_$(1).txt)
+LANE_INSERTION = { $(call LANE_INSERTION_RUN,$(1),$(2)) > $(LANE_VIEWS)/chest_lane_insertion_$(1).log 2>&1; \
+  grep '^insertion_ps' $(LANE_VIEWS)/chest_lane_insertion_$(1).txt; }
+LANE_INSERTION_FILES := $(LANE_VIEWS)/chest_lane_insertion_slow.txt $(LANE_VIEWS)/chest_lane_insertion_fast.txt
 .PHONY: views-lane
 views-lane: $(if $(LANE_VIEW_ROUTED),final-lane,place-lane)
 	$(STAGE) --stamp $(LANE)/stamps/views \
 	  $(addprefix --input ,$(LANE_RESULTS)/$(LANE_VIEW_STAGE).odb constraints/chest_lane.sdc flow/scripts/views.tcl) \
-	  $(if $(LANE_VIEW_ROUTED),--input $(LANE_RESULTS)/6_final.spef) \
+	  $(if $(LANE_VIEW_ROUTED),--input $(LANE_RESULTS)/6_final.spef) --input flow/scripts/clock_check.tcl \
 	  --setting '$(LANE_VIEW_STAGE) slow fast typical' -- \
 	  sh -c "mkdir -p $(LANE_VIEWS) && \
 	    $(LANE_VIEW_RUN) VIEW_CORNER=slow VIEW_LIB_FILES='$(SLOW_CELL_LIBS) $(MACRO_LIBS)' \
@@ -103,7 +112,8 @@ views-lane: $(if $(LANE_VIEW_ROUTED),final-lane,place-lane)
 	    $(LANE_VIEW_RUN) VIEW_CORNER=fast VIEW_LIB_FILES='$(FAST_CELL_LIBS) $(MACRO_LIBS)' \
 	      $(PNR_EXE) -exit -no_splash -threads $(NUM_CORES) flow/scripts/views.tcl && \
 	    $(LANE_VIEW_RUN) VIEW_CORNER=typical VIEW_LIB_FILES='$(TYPICAL_CELL_LIBS) $(MACRO_LIBS)' \
-	      $(PNR_EXE) -exit -no_splash -threads $(NUM_CORES) flow/scripts/views.tcl"
+	      $(PNR_EXE) -exit -no_splash -threads $(NUM_CORES) flow/scripts/views.tcl && \
+	    $(call LANE_INSERTION,slow,$(SLOW_LANE_LIBS)) && $(call LANE_INSERTION,fast,$(FAST_LANE_LIBS))"
 
 # top
 TOP := $(abspath $(BUILD))/chest
@@ -262,7 +272,7 @@ cts-top: place-top
 	$(STAGE) --stamp $(TOP)/stamps/cts \
 	  $(addprefix --input ,$(TOP_RESULTS)/3_place.odb $(TOP_RESULTS)/3_place.sdc $(TOP_LAYOUT_FILES) \
 	    flow/scripts/cts_prepare.tcl flow/scripts/cts_repair.tcl flow/scripts/top_cts_prepare.tcl \
-	    flow/scripts/top_cts_repair.tcl flow/scripts/top_clock.tcl) -- \
+	    flow/scripts/top_cts_repair.tcl flow/scripts/top_clock.tcl $(LANE_INSERTION_FILES)) -- \
 	  sh -c "$(TOP_LAYOUT_ORFS) do-4_1_cts do-4_cts"
 
 route-top: cts-top
@@ -280,7 +290,8 @@ route-top: cts-top
 final-top: route-top
 	$(STAGE) --stamp $(TOP)/stamps/final \
 	  $(addprefix --input ,$(TOP_RESULTS)/5_2_route.odb $(TOP_RESULTS)/5_1_grt.sdc $(TOP_LAYOUT_FILES) \
-	    $(LANE_RESULTS)/6_final.gds flow/scripts/upper_layer_rc.tcl flow/scripts/top_fill_prepare.tcl) -- \
+	    $(LANE_RESULTS)/6_final.gds flow/scripts/upper_layer_rc.tcl flow/scripts/top_fill_prepare.tcl \
+	    flow/scripts/top_clock.tcl flow/scripts/top_clock_balance.tcl $(LANE_INSERTION_FILES)) -- \
 	  sh -c "$(TOP_LAYOUT_ORFS) do-5_3_fillcell do-5_route do-5_route.sdc do-6_1_fill do-6_1_fill.sdc \
 	    do-6_final.sdc do-6_report do-gds"
 

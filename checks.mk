@@ -89,27 +89,23 @@ check-clock-lane-case:
 	@grep "^FAIL.*est_valid" $(CLOCK_CASE)/lane_slow.txt
 	@echo "clock check refused the case"
 
-# The lanes' insertion delay is measured on the routed lane at each corner,
-# whether or not the lane meets its own figures. The top's resets are
+# The lanes' insertion delay is the one that the lane's views record for the
+# top's tree (Makefile, LANE_INSERTION), measured on the routed lane at each
+# corner whether or not the lane meets its own figures. The top's resets are
 # asynchronous, so their synchronizers are left out.
 TOP_CLOCK_STAGE ?= 6_final
 TOP_CLOCK_ODB ?= $(TOP_RESULTS)/$(TOP_CLOCK_STAGE).odb
 SLOW_TOP_LIBS := $(SLOW_CELL_LIBS) $(LANE_VIEWS)/chest_lane_slow.lib
 FAST_TOP_LIBS := $(FAST_CELL_LIBS) $(LANE_VIEWS)/chest_lane_fast.lib
 TOP_CLOCK_SPEF ?= $(if $(filter 6_%,$(TOP_CLOCK_STAGE)),$(TOP_RESULTS)/$(TOP_CLOCK_STAGE).spef)
-TOP_CLOCK = CLOCK_LANE_INSERTION_PS=$$(sed -n 's/^insertion_ps //p' $(CHECKS)/insertion_$(1).txt) \
+TOP_CLOCK = CLOCK_LANE_INSERTION_PS=$$(sed -n 's/^insertion_ps //p' $(LANE_VIEWS)/chest_lane_insertion_$(1).txt) \
   $(call CLOCK_SESSION,top,$(1),$(2),$(TOP_CLOCK_SPEF),constraints/chest.sdc,$(3),$(4),rst_n axil_rst_n)
 
 lane-insertion:
-	mkdir -p $(CHECKS)
-	rm -f $(CHECKS)/insertion_slow.txt $(CHECKS)/insertion_fast.txt
-	@-$(call LANE_CLOCK,slow,$(LANE_FINAL).odb,$(SLOW_LANE_LIBS),$(CHECKS)/insertion_slow.txt) \
-	  > $(CHECKS)/insertion_slow.log 2>&1
-	@-$(call LANE_CLOCK,fast,$(LANE_FINAL).odb,$(FAST_LANE_LIBS),$(CHECKS)/insertion_fast.txt) \
-	  > $(CHECKS)/insertion_fast.log 2>&1
-	grep "^insertion_ps" $(CHECKS)/insertion_slow.txt $(CHECKS)/insertion_fast.txt
+	grep "^insertion_ps" $(LANE_INSERTION_FILES)
 
 check-clock-top: lane-insertion
+	mkdir -p $(CHECKS)
 	rm -f $(CHECKS)/clock_top_slow.txt $(CHECKS)/clock_top_fast.txt
 	@status=0; \
 	$(call TOP_CLOCK,slow,$(TOP_CLOCK_ODB),$(SLOW_TOP_LIBS),$(CHECKS)/clock_top_slow.txt) \

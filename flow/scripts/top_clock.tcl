@@ -49,21 +49,18 @@ proc mean_clock_arrival {pins} {
   return [expr {$total / [llength $pins]}]
 }
 
-# the lane's own insertion delay, midway between the early and late clock
-# tree paths of its view at a sharp clock edge
-proc lane_insertion_delay {view} {
-  set file [open $view]
-  set text [read $file]
-  close $file
-  set middle {}
-  foreach kind {min max} {
-    set start [string first "timing_type : ${kind}_clock_tree_path" $text]
-    if {$start < 0 || ![regexp -start $start {values\("([^"]*)"\)} $text match values]} {
-      error "no ${kind}_clock_tree_path in $view"
-    }
-    lappend middle [lindex [split $values ,] 1]
+# The lanes' internal insertion delay: the mean clock arrival at the lane's
+# port registers, measured on the routed lane with its views' constraints
+# (no driver at the clock port, which the top's tree replaces), one file a
+# corner beside the views.
+proc lane_insertion_delay {file} {
+  set handle [open $file]
+  set text [read $handle]
+  close $handle
+  if {![regexp -line {^insertion_ps ([0-9.]+)$} $text match value]} {
+    error "no insertion_ps in $file"
   }
-  return [expr {([lindex $middle 0] + [lindex $middle 1]) / 2.0}]
+  return $value
 }
 
 proc top_clock_delay {lane_insertion} {

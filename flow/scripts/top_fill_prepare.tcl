@@ -15,3 +15,13 @@ foreach blockage [$block getBlockages] {
   }
 }
 puts "clock islands opened to fill: $opened gaps"
+
+# The routed tree is evened out before fill (flow/scripts/top_clock_balance.tcl),
+# and the database is kept as it stands after that stage.
+source $::env(PROJECT_DIR)/flow/scripts/top_clock.tcl
+source $::env(PROJECT_DIR)/flow/scripts/top_clock_balance.tcl
+source $::env(PLATFORM_DIR)/fastroute.tcl
+set_propagated_clock [all_clocks]
+balance::run [list [lane_insertion_delay $::env(LANE_VIEWS)/chest_lane_insertion_slow.txt] \
+  [lane_insertion_delay $::env(LANE_VIEWS)/chest_lane_insertion_fast.txt]]
+write_db $::env(RESULTS_DIR)/5_2_route_balanced.odb
