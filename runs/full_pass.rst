@@ -157,5 +157,96 @@ lane-tree buffer in a clock island), and ``grid``, ``slack`` (setup
 +13.1 ps, hold +6.4 ps) and ``electrical`` passed.
 ``rtl`` passed alone on the second round's layout with the lanes' scan
 inputs held at 0 and the solver and phase fit listed as retimed.
-A whole run of the third round, with its ``drc`` of about three and a half
-hours and the ``levels`` check after it, has not been made.
+The whole run of the third round (built at 6 threads from commit
+``2f4173a``; the checkout stood at ``814b581``, which changed only
+documents) took 77 minutes on 12 cores, ``drc`` 45 of them, and ended in
+SIGNOFF FAIL with 27 checks passed:
+
+::
+
+  PASS  slack        42 of 42 items passed
+  PASS  electrical   13 of 13 items passed
+  PASS  equiv        6 of 6 items passed
+  PASS  rtl          7 of 7 items passed
+  PASS  ir           2 of 2 items passed
+  PASS  lvs          7 of 7 items passed
+  FAIL  drc          3 of 4 items passed, 4600 s
+          fail rule/M4.W.3: 628 of 'M4 vertical width may not be an even integer multiple
+          of its minimum width' at (203.40, 241.27) in chest, ... stock blocks have none
+          note: the deck ran on 518 of the die's 2590 windows; --seed draws others
+  FAIL  levels       0 of 1 items passed
+          fail chest_lane: no run of its own has judged this GDS
+  SIGNOFF FAIL chest (not signed off): 27 passed; failed: drc, levels
+
+Every M4.W.3 marker lies inside a lane, over the covariance banks: the vias
+from the banks' M5 straps to the register files' M4 supply bars take the
+bars' height of 0.096 um, an even multiple of the 0.024 um minimum, and
+the register files' own layouts are empty, so nothing else covers the bar.
+The lane's own run had drawn none of these windows. ``levels`` failed
+because the lane's passing run had been made in the second round's build
+folder, not on the GDS of this one. Figures of this run: setup +13.1 ps,
+hold +6.4 ps, 10.4 mW in the top's own cells.
+
+The own clock check on this layout found the lane clock pins 57.1 ps apart
+at SS and 31.4 ps at FF, and the top's registers on average 23 ps (SS) and
+35 ps (FF) before the lanes' mean pin arrival plus their insertion delay,
+once that delay was measured without the lane's clock port driver (the check
+had added 22 ps for it; figures from the balance stage's first
+measurement, fourth round).
+
+Fourth round: clock balance and the banks' vias
+-----------------------------------------------
+
+The lane's grid gives the banks' M4 supply vias an odd height (commit
+``8311098``), and a clock balance stage between detailed routing and fill
+evens out the routed top tree (commit ``0417a5a``,
+``flow/scripts/top_clock_balance.tcl``).
+Both levels were built at 6 threads from commit ``0417a5a``; the balance
+script then had only its header comment changed in the checkout.
+The top's placement, tree and routing are those of the third round; the
+stage added 7 buffers and moved 13 clock buffers to slower threshold
+voltages, and detailed routing stayed free of violations.
+
+Whole sign-off runs, one at a time, 12 cores:
+
+::
+
+  lane: SIGNOFF PASS chest_lane: 27 passed (35 minutes)
+        setup +24.9 ps, hold +2.3 ps, 57.1 mW, drop within the lane's 1.0%
+  top:  PASS  slack        42 of 42 items passed
+        PASS  drc          3 of 3 items passed, 4462 s
+        PASS  levels       1 of 1 items passed
+        FAIL  ir           0 of 2 items passed
+                fail drop/VDD: 2.5202 % (at most 2), 15.9 mV at u_lane4 (86.022, 281.157)
+                fail drop/VSS: 2.357 % (at most 2), 14.8 mV at u_lane4 (86.022, 280.773)
+        SIGNOFF FAIL chest (not signed off): 28 passed; failed: ir
+
+Top figures: setup +22.7 ps, hold +10.0 ps, 467.4 mW with the lanes.
+With ``levels`` passing, the lanes' power from their own run is counted in
+the top's drop analysis, which the third round's ``ir`` run alone had not
+done (0.85%/0.94% then); the drop is listed in ``signoff/pending``.
+
+Own checks on the fourth round (``make`` targets in the same build):
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - flat timing, four corner/mode runs
+     - pass: ``func`` setup +8.3 ps at SS, hold +3.2 ps at FF; ``shift``
+       setup +905.1 ps, hold +3.2 ps
+   * - lane clock pins (``check-clock-top``)
+     - pass: 8.8 ps apart at SS (416.8 to 425.6 ps), 8.7 ps at FF
+   * - top registers at lane pin plus insertion (188.9 ps SS, 124.0 ps FF)
+     - fail: mean offset of the 1,722 port registers +11.0 ps at SS and
+       -12.4 ps at FF (10 ps); single registers +21.3 ps and -22.5 ps
+   * - lane port registers (``check-clock-lane``)
+     - fail: within 14.4 ps of their mean at SS (10 ps)
+   * - clock check cases, utilization, SLVT, scan shift on the final
+       netlists, reset x-propagation, ``equiv-top``
+     - pass, each case refused
+
+The register offsets remain because the registers' tree scales by 1.54
+between the slow and fast corner and the lanes' pins plus insertion by
+1.47; the stage's buffers and threshold-voltage moves cannot remove that.

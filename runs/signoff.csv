@@ -1,4 +1,19 @@
 name,figure,value
+chest,bench_beam_layer_cycles,20480
+chest,bench_solve_cycles,78
+chest,cell_area_um2,4916.97
+chest,core_area_um2,140616
+chest,die_area_um2,249559
+chest,excepted_endpoints,16
+chest,exceptions,6
+chest,hold_slack_ns,0.010049
+chest,max_delays_ns,0.909
+chest,period_ns,0.909
+chest,power_mw,467.401
+chest,setup_slack_ns,0.022685
+chest,synth_cells,23121
+chest,timed_endpoints,20434
+chest,wire_length_um,902718
 chest_lane,bench_beam_layer_cycles,20480
 chest_lane,bench_solve_cycles,78
 chest_lane,cell_area_um2,9203.19

@@ -17,11 +17,11 @@ built in ASAP7 for a 1.1 GHz core clock.
 ## Targets and results
 
 Both levels have been built to GDS and signed off in rounds
-([runs/full_pass.rst](runs/full_pass.rst)). The lane's whole run ends in
-SIGNOFF PASS. The top's whole run of the second round passed 23 checks and
-was stopped in `drc`, which takes about three and a half hours at the top;
-its `ir` failure was mended in a third round (commit 2f4173a), whose
-checks were run one by one. No whole top run of the final layout exists yet.
+([runs/full_pass.rst](runs/full_pass.rst)). On the fourth round (commit
+0417a5a, built at 6 threads) the lane's whole run ends in SIGNOFF PASS
+(27 checks) and the top's whole run passes 28 checks, `drc` and `levels`
+among them, and fails only `ir` (2.52% VDD, 2.36% VSS against the top's
+2.0%), listed in `signoff/pending`.
 The RTL is frozen at commit aaf8d72 ([runs/rtl_freeze.rst](runs/rtl_freeze.rst)).
 "Flat" figures come from the project's own flat timing of the whole chip
 with every lane copy's parasitics. The memories have typical-only views,
@@ -29,20 +29,20 @@ so paths through them are estimates.
 
 | target | limit | measured | where from | status |
 |---|---|---|---|---|
-| core clock, setup at SS with OCV | 909 ps | lane +24.9 ps (whole run); top +13.1 ps (slack run alone, third round); flat +19.0 ps (second round) | sign-off, flat timing | lane signed off; top met, whole run open |
-| AXI4-Lite clock | 1,818 ps, synchronous | no failing path in the top's slack check | third round | met |
-| scan shift clock | 10 ns | flat `shift` setup +904.4 ps | second round | met in flat timing |
-| hold at SS and FF | 8 ps uncertainty | flat +3.2 ps at FF in both modes | second round | met in flat timing |
-| port budgets | 360 / 410 in, 340 out, 900 AXI | slack checks pass at both levels | lane whole run, top third round | met |
+| core clock, setup at SS with OCV | 909 ps | lane +24.9 ps, top +22.7 ps (whole runs, fourth round); flat +8.3 ps | sign-off, flat timing | met |
+| AXI4-Lite clock | 1,818 ps, synchronous | no failing path in the top's slack check | fourth round | met |
+| scan shift clock | 10 ns | flat `shift` setup +905.1 ps | fourth round | met in flat timing |
+| hold at SS and FF | 8 ps uncertainty | lane +2.3 ps, top +10.0 ps; flat +3.2 ps at FF in both modes | fourth round | met |
+| port budgets | 360 / 410 in, 340 out, 900 AXI | slack checks pass at both levels | whole runs, fourth round | met |
 | covariance loop reserve | 40 ps with the macro derate | +73.6 ps, flat at SS | second round | met |
 | lane utilization | 52% | 52.39% (own check) | second round | met |
 | outline | about 2:1, long edge south | 690.71 x 358.02 um core, 1.92:1 | second round | met |
 | channels between lanes | at most 12 um | 11.93 um | floorplan | met |
 | pin edges and order | south and west, interleaved estimates | floorplan check 35 of 35 at the top, 27 of 27 in the lane | placement checks | met |
 | SLVT share | at most 32% of cells | lane 17.1%, top 19.0%, whole chip 17.2% (own check) | second round | met |
-| static IR drop | 3% per rail (lane 1.0%, top 2.0%) | lane 0.67% VDD, 0.71% VSS; top 0.85% VDD, 0.94% VSS | lane whole run; top ir run alone, third round | met |
-| lane clock pins matched | 10 ps | 61.0 ps at SS, 33.7 ps at FF (own check) | second round | open |
-| top registers at the lanes' insertion delay | within 10 ps (own check) | mean offset -33.3 ps at SS | second round | open |
+| static IR drop | 3% per rail (lane 1.0%, top 2.0%) | lane within 1.0%; top 2.52% VDD, 2.36% VSS with the lanes' power counted | whole runs, fourth round | lane met; top open, pending |
+| lane clock pins matched | 10 ps | 8.8 ps at SS, 8.7 ps at FF (own check) | fourth round | met |
+| top registers at the lanes' insertion delay | within 10 ps (own check) | mean offset +11.0 ps at SS, -12.4 ps at FF | fourth round | open |
 | clock-path slew | no limit in the SDC | not measured | | not applicable |
 | fixed latency | at most 16 cycles | 14 cycles, held by an RTL assertion | bench | met in RTL |
 | lane throughput | at most 22,916 cycles a beam-layer | 20,480 (`beam_layer_cycles`) | sign-off bench | met |
@@ -54,20 +54,17 @@ so paths through them are estimates.
 
 ## Status
 
-The lane is signed off (SIGNOFF PASS, second round). The top is not: its
-final layout has passed `slack`, `electrical`, `grid` and `ir` in runs of
-their own, the second round's layout passed every other check but `drc`,
-which was stopped after 61 of 518 windows, and `levels`, which was not
-reached. `signoff/pending` is empty, since no check of either level is
-known to fail.
+The lane is signed off (SIGNOFF PASS, fourth round). The top is not: its
+whole run fails `ir` only, which `signoff/pending` lists with its figures.
 
 Open items:
 
-- The lane clock pins arrive 61 ps apart at SS after routing, where the
-  tree was built 7 ps apart on estimated wires; the top's registers sit
-  33 ps earlier than the lanes' insertion delay by the own check's measure.
-  Flat timing passes in both modes, but the architecture's 10 ps is not
-  met. A post-route balancing step on the routed top is the planned fix.
+- Top static drop 2.52% (VDD) and 2.36% (VSS) at lane 4, against the
+  top's 2.0% share, once the lanes' power counts in the top's analysis.
+- The top's registers sit +11.0 ps (SS) and -12.4 ps (FF) from the lanes'
+  mean pin plus insertion (own check, 10 ps); single registers up to 22 ps.
+  The lane pins themselves are matched within 8.8 ps at both corners by the
+  clock balance stage. Flat timing passes in both modes.
 - Inside the lane, the port registers lie up to 14.4 ps from their mean
   clock arrival (own check, 10 ps).
 - Estimates come out low where a subband holds few pilots (design review
@@ -122,5 +119,5 @@ Other targets: `make final-lane`, `make final-top` (each level to GDS),
 both levels in `build/handoff/`), `make picture-routed`, `make cases`
 (regenerates the testbench cases from the model).
 Flow targets take `NUM_CORES`; results repeat exactly only at the same
-count, and the second round was built at 6.
+count, and the fourth round was built at 6.
 `build/` holds every result and is never committed.
