@@ -73,3 +73,8 @@ max = 22916
 [[goal]]
 figure = "bench_solve_cycles"
 max = 80
+
+# outline at RTL freeze: eight lanes at 52%, 12 um channels and the south strip
+[[goal]]
+figure = "die_area_um2"
+max = 250000

@@ -25,3 +25,8 @@ name = "scan_clk"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.027]
+
+# outline at RTL freeze: the lane at 52% utilization of its routed cell area
+[[goal]]
+figure = "die_area_um2"
+max = 24490
