@@ -336,11 +336,13 @@ bump-map: floorplan-top
 	python3 flow/power/bump_map.py --def $(TOP_RESULTS)/2_floorplan.def --out signoff/chest.bumps.toml
 
 # pictures of the routed levels from their GDS
-GDS_PICTURE = $(PYTHON_EXE) flow/scripts/gds_picture.py --layers $(PLATFORM_DIR)/KLayout/asap7.lyp --width 1200
+GDS_PICTURE = $(PYTHON_EXE) flow/scripts/gds_picture.py --layers $(PLATFORM_DIR)/KLayout/asap7.lyp $(addprefix --lef ,$(MACRO_LEFS))
 .PHONY: picture-routed
 picture-routed: final-lane final-top
-	$(GDS_PICTURE) --gds $(LANE_RESULTS)/6_final.gds --show M2 M4 M5 M6 BOUNDARY --out doc/images/lane_routed.png
-	$(GDS_PICTURE) --gds $(TOP_RESULTS)/6_final.gds --show M2 M4 M7 BOUNDARY --out doc/images/top_routed.png
+	$(GDS_PICTURE) --gds $(LANE_RESULTS)/6_final.gds --def $(LANE_RESULTS)/6_final.def --width 800 \
+	  --show M2 M4 M5 M6 --out doc/images/lane_routed.png
+	$(GDS_PICTURE) --gds $(TOP_RESULTS)/6_final.gds --def $(TOP_RESULTS)/6_final.def --width 1200 \
+	  --show M2 M4 --top-layers M7 --out doc/images/top_routed.png
 
 # sign-off: both levels rebuilt, one whole run of the command at a time, then
 # the project's own checks. Every step runs, only SIGNOFF PASS counts as
