@@ -238,7 +238,8 @@ TOP_ROUTE_SETUP_FLOOR ?= -150
 cts-lane: place-lane
 	$(STAGE) --stamp $(LANE)/stamps/cts \
 	  $(addprefix --input ,$(LANE_RESULTS)/3_place.odb $(LANE_RESULTS)/3_place.sdc $(LANE_LAYOUT_FILES) \
-	    flow/scripts/cts_prepare.tcl flow/scripts/cts_repair.tcl) -- \
+	    flow/scripts/cts_prepare.tcl flow/scripts/cts_repair.tcl flow/scripts/lane_cts_prepare.tcl \
+	    flow/scripts/lane_cts_repair.tcl) -- \
 	  sh -c "$(LANE_LAYOUT_ORFS) do-4_1_cts do-4_cts"
 
 # detailed routing starts only from a global route without overflow and

@@ -1,8 +1,9 @@
 include $(dir $(DESIGN_CONFIG))config.mk
 
 # clock tree
-export PRE_CTS_TCL = $(PROJECT_DIR)/flow/scripts/cts_prepare.tcl
-export POST_CTS_TCL = $(PROJECT_DIR)/flow/scripts/cts_repair.tcl
+# The port registers get a branch of their own (flow/scripts/lane_cts_prepare.tcl).
+export PRE_CTS_TCL = $(PROJECT_DIR)/flow/scripts/lane_cts_prepare.tcl
+export POST_CTS_TCL = $(PROJECT_DIR)/flow/scripts/lane_cts_repair.tcl
 export LAYOUT_SDC_FILE = $(SDC_FILE)
 export CTS_MEMORY_MASTERS = fakeram_256x128 fakeregfile_32x46
 export SKIP_CTS_REPAIR_TIMING = 1

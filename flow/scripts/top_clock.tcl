@@ -63,32 +63,78 @@ proc lane_insertion_delay {file} {
   return $value
 }
 
-proc top_clock_delay {lane_insertion} {
+# late arrival of the rising clock at a pin, at each corner
+proc top_clock_arrivals {pin} {
+  set result {}
+  foreach scene {slow fast} {
+    sta::redirect_string_begin
+    report_arrival -scene $scene $pin
+    set text [sta::redirect_string_end]
+    if {![regexp {\^\) r [-0-9.]+:([-0-9.]+)} $text match value]} {
+      error "clock delay: no rising clock arrival at [get_full_name $pin] at $scene"
+    }
+    lappend result $value
+  }
+  return $result
+}
+
+proc top_clock_mean {pins} {
+  set slow 0.0
+  set fast 0.0
+  foreach pin $pins {
+    lassign [top_clock_arrivals $pin] s f
+    set slow [expr {$slow + $s}]
+    set fast [expr {$fast + $f}]
+  }
+  return [list [expr {$slow / [llength $pins]}] [expr {$fast / [llength $pins]}]]
+}
+
+# buffers ahead of the register tree's root until the registers sit at the
+# lanes' pins plus insertion, as close as one buffer allows at both corners
+proc top_clock_delay {insertion_slow insertion_fast} {
   set block [ord::get_db_block]
   set units [$block getDbUnitsPerMicron]
   set root [$block findInst clkbuf_registers_root]
-  set delay_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_SL]
+  set delay_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_SL]
   lassign [$root getLocation] x y
 
   set lane_pins [get_pins u_lane*/clk]
   set register_pins {}
+  set index 0
   foreach pin [all_registers -clock_pins -clock clk] {
-    if {![string match u_lane* [get_full_name $pin]]} {
+    if {![string match u_lane* [get_full_name $pin]] && [incr index] % 4 == 0} {
       lappend register_pins $pin
     }
   }
 
   set count 0
+  set last_error inf
   while {1} {
     estimate_parasitics -placement
-    set lanes [mean_clock_arrival $lane_pins]
-    set registers [mean_clock_arrival $register_pins]
-    set missing [expr {$lanes + $lane_insertion - $registers}]
-    puts [format "clock delay: lane pins %.1f ps, lane insertion %.1f ps, top registers %.1f ps, %.1f ps to add" \
-      $lanes $lane_insertion $registers $missing]
-    if {$missing < 8.0 || $count >= 40} {
+    lassign [top_clock_mean $lane_pins] lanes_slow lanes_fast
+    lassign [top_clock_mean $register_pins] registers_slow registers_fast
+    set missing_slow [expr {$lanes_slow + $insertion_slow - $registers_slow}]
+    set missing_fast [expr {$lanes_fast + $insertion_fast - $registers_fast}]
+    set error [expr {max(abs($missing_slow), abs($missing_fast))}]
+    puts [format "clock delay: lane pins %.1f / %.1f ps, top registers %.1f / %.1f ps, %.1f / %.1f ps to add (slow / fast)" \
+      $lanes_slow $lanes_fast $registers_slow $registers_fast $missing_slow $missing_fast]
+    if {$error > $last_error} {
+      # the last buffer overshot: take it out again
+      incr count -1
+      set buffer [$block findInst clkbuf_registers_delay_$count]
+      set feed [[$buffer findITerm A] getNet]
+      set net [[$buffer findITerm Y] getNet]
+      [$root findITerm A] disconnect
+      odb::dbInst_destroy $buffer
+      odb::dbNet_destroy $net
+      [$root findITerm A] connect $feed
+      estimate_parasitics -placement
       break
     }
+    if {$missing_slow < 0 || $missing_fast < 0 || $count >= 40} {
+      break
+    }
+    set last_error $error
     set feed [[$root findITerm A] getNet]
     set buffer [odb::dbInst_create $block $delay_master clkbuf_registers_delay_$count]
     set net [odb::dbNet_create $block clk_registers_delay_$count]
@@ -113,7 +159,7 @@ proc top_axil_delay {} {
   set units [$block getDbUnitsPerMicron]
   set port [$block findBTerm axil_clk]
   set port_net [$port getNet]
-  set delay_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_SL]
+  set delay_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_SL]
   set port_box [[lindex [$port getBPins] 0] getBBox]
   set x [expr {[[$block getCoreArea] xMin] + 4 * $units}]
   set y [$port_box yMin]

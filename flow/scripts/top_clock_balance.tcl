@@ -154,11 +154,23 @@ proc balance::insert_before {iterm master} {
   return $buffer
 }
 
-# whole buffers while a sink is early by a step or more at both corners
+# whole buffers, as many as leave the sink nearest to its target at the
+# worse corner; a sink that needs more at the fast corner than a buffer's
+# ratio gives takes the buffer and lets the others follow
 proc balance::coarse {missing entry master} {
   variable step_ps
-  set buffers [expr {int(floor(min([lindex $missing 0] / [lindex $step_ps 0], \
-    [lindex $missing 1] / [lindex $step_ps 1])))}]
+  lassign $missing slow fast
+  lassign $step_ps step_slow step_fast
+  set buffers 0
+  set best [expr {max(abs($slow), abs($fast))}]
+  for {set count 1} {$count <= 40} {incr count} {
+    set error [expr {max(abs($slow - $count * $step_slow), abs($fast - $count * $step_fast))}]
+    if {$error >= $best} {
+      break
+    }
+    set best $error
+    set buffers $count
+  }
   for {set i 0} {$i < $buffers} {incr i} {
     balance::insert_before $entry $master
   }

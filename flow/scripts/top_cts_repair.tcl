@@ -57,7 +57,9 @@ clock_island_rows_close
 
 # top registers behind the lanes by the lanes' insertion delay
 source $::env(PROJECT_DIR)/flow/scripts/top_clock.tcl
-top_clock_delay [lane_insertion_delay $::env(LANE_VIEWS)/chest_lane_insertion_slow.txt]
+set insertion_slow [lane_insertion_delay $::env(LANE_VIEWS)/chest_lane_insertion_slow.txt]
+set insertion_fast [lane_insertion_delay $::env(LANE_VIEWS)/chest_lane_insertion_fast.txt]
+top_clock_delay $insertion_slow $insertion_fast
 top_axil_delay
 detailed_placement
 

@@ -12,12 +12,16 @@ clock_island_rows 0
 # straps of 1 um and wider need 1 um of space on M8 and M9
 # M8 and M9 carry nothing else, and at 0.4 ohm a square, straps every 21.6 um
 # left 4.3% of drop at the lanes' pins; every 5.4 um they cover 60% of the die
+# The drop analysis puts a lane's current at the middle of each of its M6
+# supply straps, so the M6 between that point and the next M7 strap carried
+# most of the drop (1.6 of 2.5%) with M7 every 10.8 um. Every 3.6 um, M7
+# takes 30% of its tracks, which the wires to the north lanes can spare.
 define_pdn_grid -name top -voltage_domains CORE -pins M9
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
-add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.256 -pitch 10.8 -offset 1.0
+add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.256 -pitch 3.6 -offset 1.0
 add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 1.0 -pitch 5.4 -offset 2.0
 add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 1.0 -pitch 5.4 -offset 2.0
 add_pdn_connect -grid top -layers {M1 M2}
