@@ -80,3 +80,24 @@ LEF abstract, a timing view for each of the slow, fast and typical corners
 (each written in a session of its own, from constraints without a driving
 cell), the netlist, the SPEF and the constraints as the flow wrote them.
 The lane's views are only needed to time the block flat.
+
+Dwell revision
+--------------
+
+The two revisions have the same pins and outline.
+In the ``base`` revision descriptor bits 24:22 are ignored and may carry
+any value.
+In the ``dwell`` revision the scheduler must set bit 22 + m when DMRS
+symbol m of the beam-layer falls in a dwell transition of the beam-hopping
+schedule, and clear it otherwise (Interface, Allocation descriptor).
+The pilots of a marked symbol must still be sent, and the estimates keep
+their count, order and timing.
+A mark removes the symbol only from the covariance and the Doppler fit, as
+specified, so its pilots still feed the frequency interpolation
+and the time interpolation of the estimates, and with every symbol marked
+each estimate rests on marked pilots alone (Channel estimator
+specification, Dwell revision).
+The customer should confirm that this is intended before the ``dwell``
+revision is signed off.
+A mark can also narrow the Doppler range that the fit resolves, as that
+section shows.

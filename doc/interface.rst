@@ -151,7 +151,7 @@ Allocation descriptor
      - slot symbol of DMRS symbol 2
    * - 24:22
      - ``dwell``
-     - reserved for the dwell-transition mask, one bit per DMRS symbol, ignored by the base revision
+     - dwell-transition marks, bit 22 + m for DMRS symbol m, read by the ``dwell`` revision only
    * - 31:25
      - reserved
      - ignored
@@ -168,6 +168,15 @@ and the positions of the present symbols are strictly increasing and below 14.
 of 0 is taken as 1.
 Other invalid descriptors give unspecified estimates, but the lane still takes
 the pilot count below and does not stall.
+
+The two revisions read the same fields except ``dwell``.
+The ``base`` revision ignores it.
+The ``dwell`` revision leaves a marked symbol that is present out of the
+covariance and the phase fit, and ignores the bits of absent symbols
+(Channel estimator specification, Dwell revision).
+A marked symbol keeps its pilots on the pilot port, its place in the pilot
+count and its position among the DMRS symbols, so the estimates keep their
+count, order and timing.
 
 The pilot count of a beam-layer is P x ``dmrs_count`` with P = 6 x ``nprb``.
 Pilots arrive symbol by symbol, and within a symbol in subcarrier order.
@@ -309,7 +318,7 @@ The cycles below count at the lane pins.
    * - ``fit_present``, ``fit_pos``, ``fit_dwell``
      - out
      - 3, 12, 3
-     - presence flags, slot positions and dwell bits of the requested beam-layer's DMRS symbols
+     - presence flags from ``dmrs_count``, slot positions and ``dwell`` bits of the requested beam-layer's DMRS symbols, stable from the cycle before ``slv_req`` rises to the third cycle after ``slv_done``
    * - ``fit_wr``, ``fit_model``
      - in
      - 1, 48
@@ -318,6 +327,13 @@ The cycles below count at the lane pins.
      - out
      - 1, 32
      - estimates
+
+The lane's pins and its ``fit_present`` are the same in both revisions.
+In the ``dwell`` revision the phase fit uses DMRS symbol m only when bit m
+of ``fit_present`` is 1 and bit m of ``fit_dwell`` is 0, and the lane adds
+no product of a marked symbol to ``slv_cov``.
+The base revision's fit reads ``fit_present`` alone and leaves
+``fit_dwell`` unconnected.
 
 Registers
 ---------
