@@ -6,9 +6,11 @@ concrete cases through it.
 Each row is a fault that a case showed, with the fix taken into the
 specification and the test or run that shows that the fix holds.
 Rows R1 to R9 come from the review of the architecture, rows S1 to S6 from a
-second review of the specification, and rows A1 to A5 from the review of the changes
+second review of the specification, rows A1 to A5 from the review of the changes
 that followed the first synthesis and placement (three taps, lags within a
-subband, narrower lane buses).
+subband, narrower lane buses), rows D1 to D7 from the review of the dwell
+revision, and rows E1 to E7 from the review of the signal covariance that
+replaced design review A1.
 
 .. list-table::
    :header-rows: 1
@@ -136,11 +138,19 @@ subband, narrower lane buses).
        q(0) is then (n - 1)/n of the signal power, and a flat channel comes
        out 26% to 74% low wherever a subband holds two pilots (6 to 10
        PRBs, and the last subband of 17, 22 and 33 PRBs).
-     - Open. Scaling r(1) by n/(n - 1) removes the bias but clips q(0) at
-       r(0) whenever the noise is low, which cost 0.7 to 2.5 dB of the noise
-       reduction of large allocations in a model trial. A noise estimate
-       pooled over the beam-layer is the likely fix and is not made yet.
-     - Accuracy tests of 6 and 17 PRBs, listed as expected failures.
+     - The solver takes each subband's pilot count n from the clamped
+       ``nprb`` latched at the grant. A subband of 2 to 15 pilots uses
+       q(0) = min(r(0), m(r(1)) n/(n - 1)), and a subband of 16 pilots or
+       more keeps q(0) = min(r(0), m(r(1))), with m(z) = X + 3/8 Y as before.
+       The lags stay biased in every subband (rows E1 to E3). At 40 dB in a
+       flat channel the lowest level of 6 PRBs rose from 0.261 to 0.981 and
+       that of 17 PRBs from 0.262 to 0.981, and every size of 2 to 99 PRBs
+       in the level tests is within 4%. 106 PRBs are solved bit for bit as
+       before, so their level at K - 1 stays 0.946.
+     - Level tests of 1, 2, 6, 7, 10, 11, 17, 22, 26, 33, 81, 83 and 99
+       PRBs. The 106-PRB edge level test stays a listed expected failure.
+       Solver unit test with short, long, saturated and weak subbands,
+       cycle-exact compare of ``mixed``, ``workload1`` and ``workload3``.
    * - A2
      - medium
      - The planned lane outline of 138 x 127 um cannot hold 46,955 cells at
@@ -173,3 +183,159 @@ subband, narrower lane buses).
        takes the height below the lanes and holds every top cell.
      - Top global route at three taps, with 97 tracks over on 88 gcells, at most
        102%, down from 45% of the die.
+   * - D1
+     - medium
+     - The base phase fit only ever sees the presence patterns 001, 011
+       and 111. Marks give 000, 010, 100, 101 and 110, and the listed dwell
+       tests covered only 000 and 110, so a fit that took the symbol after
+       symbol 0 to be symbol 1 would have passed.
+     - The phase fit unit test drives every pattern at the DMRS positions
+       of real configurations and fails when a pattern is missing. The
+       dwell testbench runs keep one symbol alone, mark the middle and the
+       last symbol and mark absent symbols.
+     - Phase fit unit test, 1,310 fits on the base and the dwell RTL; a
+       fit changed to take symbol 1 second failed all 100 fits of pattern
+       101. Dwell runs ``dwell_one`` and ``dwell_most``.
+   * - D2
+     - medium
+     - The base top leaves the lanes' 24 ``fit_dwell`` pins unconnected,
+       so the top ECO must route 24 new nets of 150 to 500 um from the lanes
+       to the strip, which the 150-cell count did not include.
+     - The top ECO counts the new nets' buffers with its cells, and the
+       dwell sign-off records the top's route and the new paths' slack.
+     - Top ECO stage and the dwell revision's sign-off run.
+   * - D3
+     - low
+     - The interface said ``fit_dwell`` is stable from ``slv_req`` to
+       ``slv_done``, but the bits were taken to come from the descriptor
+       register, which reloads 71 cycles before ``slv_done``.
+     - The lane drives the fit fields from the solve slot's copy. The
+       interface gives the exact window, from the cycle before ``slv_req``
+       to the third cycle after ``slv_done``.
+     - A checker bound into the top testbench held the window over 116
+       solve slots and failed when the window was widened by one cycle.
+   * - D4
+     - low
+     - With the middle of three symbols marked (positions 2, 7 and 11) at
+       0.07 turn per symbol, the fit sees a step of 0.63 turn, which wraps,
+       and the slope takes the wrong sign.
+     - The specification gives the Doppler range that the used symbols
+       resolve, 7000/d Hz for a largest gap of d symbols.
+     - Dwell accuracy cases at 0.95 of the limit pass; at 1.05 they stand as
+       strict expected failures.
+   * - D5
+     - low
+     - Marked pilots still feed the frequency and time interpolation, so
+       with every symbol marked every estimate rests on marked pilots.
+     - None to the design, since the requirement drops marked pilots from
+       the covariance and the Doppler fit only. The integration notes ask
+       the customer to confirm it.
+     - Integration notes, dwell revision.
+   * - D6
+     - low
+     - "Present" meant both a symbol below ``dmrs_count`` and a symbol that
+       the fit uses, and one reference pointed to the wrong section.
+     - A present symbol without a mark is "used by the fit"; the reference
+       points to Solver arithmetic.
+     - Specification, Dwell revision.
+   * - D7
+     - low
+     - No sustained-workload run with marks was required, so the dwell
+       revision's ``beam_layer_cycles``, ``solve_cycles`` and cycle-exact
+       compare would come from runs where the skip never acts.
+     - The dwell testbench adds ``dwell_workload3``, eight mark patterns a
+       round at three DMRS symbols, with both figures.
+     - ``dwell_workload3``: 20,480 and 78 cycles.
+   * - E1
+     - high
+     - Lags scaled by n/(n - k) in subbands of 16 pilots or more make A
+       indefinite where a subband's edge pilots sit in a fade. With two
+       paths 1 us apart at 15 kHz, 106 PRBs and no noise, subband 1 gets
+       a pivot of -318 and 12 of the 32 subbands fall back. With 1 us rms
+       at 15 kHz and 40 dB, 97 of 512 subbands fell back and the pilot gain
+       was 25 dB below the old rule's.
+     - Lags are biased in every subband, and long subbands take q(0)
+       without the gain. Two other rules were measured in the model and
+       rejected. Biased lags with the gain in every subband lost 1.5 dB
+       on pilots at 106 PRBs and 20 dB (2.58 against 4.12 dB, flat, one
+       DMRS symbol). A fall-back to biased lags where a pivot fails needs a
+       second factorization, which does not fit the 80-cycle slot (59
+       cycles at four taps), and it still lost 22 dB on pilots at 1 us rms
+       and 30 dB, where A stays positive definite. With the chosen rule no subband falls back
+       in exponential profiles of 100 ns, 300 ns and 1 us rms or two paths
+       1 us apart, at 15 and 30 kHz and 20, 30 and 40 dB (512 subbands a
+       point, as with the old rule, against up to 97 and 173 at 15 kHz
+       with unbiased lags). 106-PRB gains equal the old rule's, for
+       example 4.12/4.05, 3.35/1.39 and 0.12/-6.04 dB (even/odd) flat at
+       20, 30 and 40 dB, and 4.44/4.09, 3.79/1.59 and 0.72/-5.62 dB with
+       the short delay spread of the model, at three DMRS symbols.
+     - Model tests of the two-path case (bins and pivots of subband 1 at
+       three to five taps) and of the fall-back count in the four profiles
+       at 15 and 30 kHz. Both fail with lags scaled by n/(n - k).
+   * - E2
+     - medium
+     - In a subband of two pilots at low SNR, abs(r(1)) carries a noise
+       bias that the gain of 2 doubles, so q(0) is too high and the taps
+       stay close to the raw estimate.
+     - No fix. The gain is needed for the level of 6 to 10 PRBs. At 6 PRBs,
+       one DMRS symbol and a flat channel, the gain averaged over both
+       positions is 2.26 dB against 4.07 dB with the old rule at -5 dB and
+       1.97 against 2.95 dB at 0 dB. It is better from 10 dB on (1.52
+       against 0.59 dB, and 1.33 against -7.18 dB at 20 dB). At 11 and
+       17 PRBs the loss at -5 and 0 dB is 0.4 to 0.6 dB. The low-SNR loss
+       of two-pilot subbands remains.
+     - Model test at 6 PRBs and -5 and 0 dB, with a floor on the gain.
+   * - E3
+     - medium
+     - In subbands of 5 to 15 pilots the gain lifts q(0) above the biased
+       lags of A, and the taps of a pilot position lose noise reduction at
+       10 to 20 dB against the old rule.
+     - No fix. Averaged over both positions, at one DMRS symbol and a flat
+       channel, 50 PRBs (10 pilots) get 3.49 and 2.29 dB against 4.33 and
+       3.41 dB at 10 and 20 dB, and 22 to 74 PRBs lose 0.3 to 1.2 dB at
+       10 to 20 dB. At 30 dB the chosen rule gains 1.1 to 5.2 dB there and
+       at 40 dB 7.7 to 13.6 dB, because the old rule's level loss of 1/n
+       then dominates. The loss at 10 to 20 dB remains. Allocations of 81
+       PRBs and more are within 0.2 dB of the old rule, since only their
+       last subband is short.
+     - The same model sweep, 12 to 16 channel draws a point.
+   * - E4
+     - low
+     - With r(0) = 1 and r(1) = (-2, -2) in a subband of two pilots, the
+       scaled lag 1 normalizes to -2^17 in both parts, and a wrapping
+       absolute value would make q(0) negative.
+     - The magnitudes X and Y are 18-bit unsigned, so abs(-2^17) = 2^17 and
+       q(0) lies in [0, n(0)]. The solver already took them so. Such a
+       subband also has abs(n(1)) above the loaded diagonal, fails the
+       pivot test and writes the interpolation taps.
+     - Model test of those bins. Solver unit job ``weak``, 6 PRBs with
+       lag 1 of -2 in one or both parts.
+   * - E5
+     - low
+     - The specification did not say that the pilot count comes from the
+       clamped ``nprb``. With 120 PRBs unclamped, the last subband would
+       count 7 pilots instead of 16.
+     - The solver takes ``nprb`` from the dispatcher's descriptor bus,
+       which carries the clamped value (0 as 1, above 106 as 106), and the
+       specification says so.
+     - ``mixed`` holds descriptors with ``nprb`` of 0 and 120, compared
+       cycle by cycle.
+   * - E6
+     - low
+     - The schedule text at five taps put the first tap write in the cycle
+       after the solve, but the slot gives it two cycles later (127 after a
+       solve ending in 125).
+     - The rule now reads that the first write comes at least two cycles
+       after the last solve cycle, and the five-tap figures are 13 to 125
+       for the solve, 127 to 132 for the writes and a slot of 134 cycles.
+     - Five-tap solver unit test, ``SOLVE_MAX`` 132.
+   * - E7
+     - low
+     - No test offered a lane's next descriptor, with another ``nprb``,
+       while its beam-layer was still in the solver, so a count read after
+       the grant would have passed.
+     - The count stays latched at the grant. The solver unit test now
+       offers the descriptor of 17 PRBs to lane 4 in the middle of the
+       lane's 106-PRB service.
+     - Solver unit test. With the count re-read from the lane's stored
+       ``nprb`` after the grant, the test failed with 32 tap writes wrong.

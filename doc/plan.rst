@@ -134,6 +134,7 @@ with a and b in units of 2^-16 turn, c a signed 16-bit value in units of
 The fit takes a presence flag and slot position per DMRS symbol.
 In the base revision the flags are those of the descriptor's
 ``dmrs_count``.
+The dwell revision clears the flags of marked symbols (`Dwell revision`_).
 With no flag set the model is zero (a = b = c = 0).
 With one present symbol the model is that symbol's phase (b = c = 0).
 With two it is a line through both phases, and with three a parabola
@@ -187,26 +188,55 @@ Solve
 
 For each subband the solver builds the Hermitian Toeplitz matrix
 
-  A[i][j] = r(i - j) for i, j = 0 to ``TAPS`` - 1,  r(-k) = conj(r(k)),
+  A[i][i] = r(0) + (r(0) >> ``load_shift``),  A[i][j] = q(i - j) for i != j,
 
-from the subband's bins r(k), with diagonal loading r(0) >> ``load_shift``
-added to the diagonal (``load_shift`` from the register ``SOLVER_CFG``,
-default 6).
+for i, j = 0 to ``TAPS`` - 1, from the subband's bins r(k) and the lags q(k)
+below (``load_shift`` from the register ``SOLVER_CFG``, default 6).
 It factors A once, and for each target position t = u/2 below
 ``TAPS`` - 1/2 that the subband needs (both centred positions always, and the
 edge positions in subbands 0 and S - 1) it solves A x = b with
 
   b_i = q(i - t),
 
-where q is the covariance of the signal without noise:
+where q is the covariance of the signal without noise.
 
-- q(0) = min(r(0), m(r(1))), with m(z) = max(abs(re), abs(im)) + 3/8 min(abs(re), abs(im)),
-  because the measured r(0) holds the noise power and r(1) does not.
+A subband holds n = w pilots of each symbol, except subband S - 1, which
+holds n = P - w (S - 1), with P and w from the clamped ``nprb``.
+Lag k of the subband sums n - k products per symbol against n in lag 0, so
+r(k) holds only (n - k)/n of the signal covariance.
+The lags are used as measured, and q(0) is formed from r(1) with a gain g
+that depends on n:
+
+- q(0) = min(r(0), m(r(1)) x g), with g = n/(n - 1) in a short subband
+  (2 to 15 pilots) and g = 1 in a long subband (16 pilots and more), and
+  m(z) = X + 3/8 Y, where X and Y are the larger and the smaller of
+  abs(re) and abs(im). The bound by r(0) is needed because the measured
+  r(0) holds the noise power and r(1) does not.
 - q(0) = r(0) instead where both parts of r(1) are zero, which is the case
   in a subband of one pilot (every subband of an allocation of 1 to 5
-  PRBs).
-- q(k) = r(k) for k = 1 to ``TAPS`` - 1, and q(-tau) = conj(q(tau)).
-- q(k + 1/2) = (q(k) + q(k + 1)) / 2 for k = 0 to ``TAPS`` - 2.
+  PRBs, and the last subband of 26, 34, 57 and 88 PRBs).
+- q(k) = r(k) for k = 1 to ``TAPS`` - 1.
+- q(-tau) = conj(q(tau)), and q(k + 1/2) = (q(k) + q(k + 1)) / 2 for
+  k = 0 to ``TAPS`` - 2.
+
+The measured lags form a biased estimate, which keeps A positive
+semidefinite in every channel.
+Lags scaled by n/(n - k) were rejected for that reason.
+They exceed r(0) where a subband's edge pilots sit in a fade.
+At 15 kHz and 20 to 40 dB they made 7 to 19% of the subbands of a 106-PRB
+allocation fail the pivot test in exponential profiles of 300 ns and 1 us
+rms, and 23 to 34% with two paths 1 us apart.
+Without the gain, q(0) is low by (n - 1)/n, which halves the level of the
+estimates in a subband of two pilots.
+With the gain, q(0) exceeds the lags of A near zero, and the taps of a
+pilot position stay close to the raw estimate.
+At 20 dB this costs about 1 dB in noise reduction (averaged over both
+positions) in subbands of 5 to 15 pilots, while at 30 dB and above the gain
+wins by 2 dB and more, because the level loss then dominates.
+Long subbands lose only about 1/n of the level without the gain (1.5/n at
+the extrapolated last edge set), so they keep q(0) without it, and a
+106-PRB allocation is solved exactly as before the gain was introduced.
+The figures are given in the design review table (rows A1 and E1 to E3).
 
 The taps are c(t) = conj(x).
 The last edge position t = ``TAPS`` - 1/2 is not solved.
@@ -718,8 +748,17 @@ where the table says otherwise.
    * - quantity
      - bits
      - unit
-   * - normalized lags n(k), q, matrix entries M, pivots d_j, factor L
+   * - gain g
+     - 16 unsigned
+     - 2^-14
+   * - lag 1 scaled by g
+     - 25
+     - units of the bins
+   * - normalized lags n(k) and n'(1), q, matrix entries M, pivots d_j, factor L
      - 18
+     - 2^-15
+   * - magnitudes X and Y of the parts of n'(1)
+     - 18 unsigned
      - 2^-15
    * - right-hand sides and solutions B
      - 20
@@ -731,18 +770,41 @@ where the table says otherwise.
      - 16
      - 2^-14
 
+**Gain.** The solver keeps the ``nprb`` of the last descriptor that
+the dispatcher passed to each lane.
+This is the clamped value (0 taken as 1, values above 106 as 106), the
+same that the lane works with.
+At the grant it latches the granted lane's ``nprb`` and forms w and the
+pilot count of the last subband from it and S, so that every subband has
+its pilot count n of `Solve`_.
+The count must be latched at the grant and not read later.
+A lane takes its next descriptor only after the last covariance read of
+the beam-layer in its solve slot (`Cycle timing`_), which can be before the
+last subband is scaled.
+The gain of a subband is
+
+  g = round(2^14 n / (n - 1)) for n = 2 to 15, and g = 2^14 otherwise.
+
+Each part x of the bin of lag 1 is scaled to floor((x g + 2^13) / 2^14)
+for n'(1).
+The other lags, and lag 1 of the matrix, are not scaled.
+
 **Normalization.** With e the position of the leading one of r(0) (the real
-part of bin 0), every part of every bin is shifted left by 15 - e, or right
-by e - 15 rounding towards minus infinity, and saturated to 18 bits.
-This gives n(k), with n(0) in [2^15, 2^16).
+part of bin 0), r(0), every part of every bin and the scaled lag 1 are shifted left by
+15 - e, or right by e - 15 rounding towards minus infinity, and saturated to
+18 bits.
+This gives n(0) in [2^15, 2^16), n(k) from the bins and n'(1) from lag 1
+scaled by g.
 A subband with r(0) <= 0 is empty.
 The loaded diagonal is n(0) + (n(0) >>> ``load_shift``) and the pivot
 threshold is n(0) >>> ``pivot_shift``.
 
 **Signal covariance.** q(0) = min(n(0), X + ((3 Y) >> 3)), where X and Y are
-the larger and the smaller of abs(Re n(1)) and abs(Im n(1)).
-When both parts of the bin r(1), before normalization, are zero, q(0) is
-n(0).
+the larger and the smaller of abs(Re n'(1)) and abs(Im n'(1)), taken as 18-bit
+unsigned values, so abs(-2^17) = 2^17 (a 2-pilot subband reaches -2^17 with
+r(0) = 1 and r(1) = -2).
+The sum has 20 bits, and q(0) lies in [0, n(0)].
+When both parts of the bin r(1), before scaling, are zero, q(0) is n(0).
 q(k) = n(k) for k = 1 to ``TAPS`` - 1, and q(-k) = conj(q(k)), where negating
 -2^17 gives 2^17 - 1.
 
@@ -830,7 +892,7 @@ below are the same at the solver and at the lane pins.
    * - bin of lag k at the solver
      - slot cycle 5 + k
    * - solve
-     - slot cycles 10 to 49
+     - slot cycles 11 to 50
    * - tap writes, one set per cycle
      - from slot cycle 75
    * - ``slv_done``
@@ -842,19 +904,25 @@ A subband writes sets 2s and 2s + 1, then the lower edge sets in subband 0
 or the upper edge sets in subband S - 1, in increasing order.
 The writes start in a fixed slot cycle, chosen so that the subband with the
 most edge sets writes its last set in the last cycle but one of the slot
-(slot cycle 78), or in the cycle after the solve ends if that is later.
-The write cycles therefore do not move when the solve time changes.
+(slot cycle 78).
+The first write must come at least two cycles after the last solve cycle,
+and at ``TAPS`` = 3 and 4 it comes later than that, so the write cycles do
+not move when the solve time changes.
 The solve time that ``SOLVE_MAX`` holds is the slot cycle of a subband's
 last tap write, which counts its read cycle as 1.
 It is 76 for a subband without edge sets and 78 for subbands 0 and S - 1.
 Requests are queued as given in `Cycle timing`_.
-The solver collects the lags of a subband over ``TAPS`` cycles and
-normalizes them in the next, so the solve starts in slot cycle
-``TAPS`` + 7.
-At ``TAPS`` = 4 the solve takes 59 cycles (slot cycles 11 to 69) and the
+The solver collects the lags of a subband over ``TAPS`` cycles, scales
+lag 1 by g in the cycle after its arrival and normalizes the lags one
+cycle after the last has arrived and been scaled, so the solve starts in
+slot cycle ``TAPS`` + 8.
+At ``TAPS`` = 4 the solve takes 59 cycles (slot cycles 12 to 70) and the
 writes start at slot cycle 73.
-At ``TAPS`` = 5 the slot grows to 133 cycles, beyond the 80-cycle budget,
-and the solve of 113 cycles sets the first write to slot cycle 126.
+At ``TAPS`` = 5 the solve of 113 cycles takes slot cycles 13 to 125, so the
+first write cannot come before slot cycle 127.
+The slot then grows to 134 cycles, beyond the 80-cycle budget, so that the
+six writes of subbands 0 and S - 1 take slot cycles 127 to 132 and
+``SOLVE_MAX`` reads 132.
 
 Output arithmetic
 -----------------
@@ -1083,3 +1151,176 @@ the solver's arbiter by these rules:
 
 In the sustained workload the solver is never idle, and every lane repeats
 at the interval derived in `Throughput`_.
+
+Dwell revision
+--------------
+
+The block is delivered in two revisions, ``base`` and ``dwell``.
+Everything above describes both, except where this section changes it.
+In the ``dwell`` revision a DMRS symbol that the beam-hopping schedule
+places in a dwell transition is left out of the covariance and out of the
+phase fit.
+
+Descriptor bit 22 + m (``dwell``, Interface, Allocation descriptor) marks
+DMRS symbol m, for m = 0 to 2.
+A mark applies only to a present symbol, that is m below ``dmrs_count``
+after ``dmrs_count`` of 0 is taken as 1, and the bits of absent symbols
+have no effect.
+The base revision ignores all three bits.
+A present symbol without a mark is used by the fit.
+Present keeps the meaning above everywhere, `Output arithmetic`_ included,
+except in `Phase fit`_ and `Phase fit arithmetic`_, where a present symbol
+is one whose fit flag is set, so in this revision a symbol used by the fit.
+
+.. list-table:: Effect of a marked symbol
+   :header-rows: 1
+
+   * - function
+     - marked symbol
+   * - pilot port, pilot count, LS estimate, pilot buffer
+     - as in the base revision
+   * - covariance
+     - adds no product to any bin, and the products of the other symbols
+       are added as in the base revision
+   * - symbol sum C_m
+     - formed and sent on ``fit_sum`` as in the base revision
+   * - phase fit
+     - the symbol is not used, so its fit flag is
+       (m < ``dmrs_count``) and not ``dwell`` bit m
+   * - frequency FIR, time weighting, rotation
+     - as in the base revision, so the symbol stays a DMRS symbol whose
+       FIR value f_m is de-rotated at phi(l_m) and weighted like the others
+   * - estimates
+     - the same 12 x ``nprb`` x (14 - N) estimates in the same order and
+       cycles, rotated by the model of the unmarked symbols
+   * - ``sts_sat`` and ``SAT_FLAGS``
+     - set only by the sums of unmarked symbols
+
+N in this table is still the descriptor's ``dmrs_count``.
+A marked symbol, like every DMRS symbol, has no estimates of its own, and
+the data symbols around it are estimated as in the base revision with the taps and
+the phase model of the unmarked symbols.
+No cycle figure of `Cycle timing`_ changes, because a marked pilot still
+takes its cycle in the intake, the pilot buffer and the covariance pipeline.
+
+**Every symbol marked.**
+The banks receive nothing, so every bin of the beam-layer reads zero.
+Each subband then has r(0) = 0, and the solver writes the interpolation
+taps of `Solve`_ into every tap set, the edge sets included.
+No fit flag is set, so the model is zero (a = b = c = 0) and every
+derotation and rotation phasor is the unit phasor.
+The estimates are the FIR values of the interpolation taps, weighted in
+time as usual.
+
+**A subband without pilots.**
+Every used subband holds at least one pilot of each symbol, so a subband
+is left without pilots only when every present symbol is marked.
+It is then empty by the rule of `Solver arithmetic`_ (r(0) <= 0) and gets the
+interpolation taps.
+Every other subband keeps the rules of the base revision, q(0) = r(0) in a
+subband of one pilot included.
+
+**One unmarked symbol.**
+The bins hold the products of that symbol alone, and the model is its phase
+with b = c = 0.
+Every phasor is then the same, so the time weighting interpolates the FIR
+values without Doppler correction.
+With two unmarked symbols the model is the line through them.
+With only symbol 0 of three marked, symbol 1 is the first symbol used by
+the fit, and the model passes exactly through its phase at ``dmrs_pos1``.
+
+**Doppler range.**
+The fit wraps each phase step between consecutive used symbols to half a
+turn (`Phase fit arithmetic`_).
+A residual Doppler f_D turns the phase by f_D x d x T between used symbols
+d slot symbols apart, with T = 1/14 ms, so the fit resolves it only while
+that step is below half a turn:
+
+  abs(f_D) < 1 / (2 x d x T) = 7000 / d Hz, or 1 / (2 x d) turn per symbol,
+
+where d is the largest gap between consecutive used symbols.
+With a drift rate the same bound holds for each step of the true phase.
+Beyond it the step wraps, the slope b aliases, often with the wrong sign,
+and data symbols away from the used ones are rotated by the wrong phase.
+With one used symbol b is 0 and no Doppler is corrected.
+Marks change d, so they change the range.
+
+.. list-table:: Doppler range with DMRS symbols at 2, 7 and 11
+   :header-rows: 1
+
+   * - ``dwell`` (bit 2 first)
+     - used positions
+     - d
+     - limit
+   * - 000
+     - 2, 7, 11
+     - 5
+     - 1,400 Hz (0.1 turn per symbol)
+   * - 001
+     - 7, 11
+     - 4
+     - 1,750 Hz
+   * - 010
+     - 2, 11
+     - 9
+     - 778 Hz (1/18 turn per symbol)
+   * - 100
+     - 2, 7
+     - 5
+     - 1,400 Hz
+
+At 0.07 turn per symbol (980 Hz) with the middle symbol marked, the step
+from position 2 to 11 is 0.63 turn, which the fit reads as -0.37 turn, so
+b comes out as -0.041 turn per symbol where the base revision resolves it.
+The model tests of the revision run each two-symbol row at 0.95 and 1.05 of
+its limit, and keep the cases at 1.05 as expected failures.
+
+**Clearing (design review R5).**
+The solver clears each bin as it reads it, and the lane clears every bin
+after reset, so the banks start every beam-layer at zero whichever symbols
+are marked.
+The symbol sums are cleared when the intake of a beam-layer starts.
+A marked symbol 0, or a beam-layer with every symbol marked, therefore
+leaves nothing of an earlier beam-layer in the bins, the sums or the model.
+The zero model and the interpolation taps of an empty subband are rules of
+the base revision, but the marks give the fit flag sets that the base
+revision never gives it.
+Written with bit 2 first, the base gives only 001, 011 and 111, and the
+marks add 000, 010, 100, 101 and 110.
+The phase fit is the same RTL in both revisions, and its unit testbench
+must compare it with the model on all eight flag sets, on the DMRS
+positions of single-symbol PUSCH configurations of up to three symbols.
+The revision's top-level tests must include a beam-layer with every symbol
+marked, one with symbol 0 of three marked, one with the middle symbol of
+three marked, one with the last symbol marked, one with marks on absent
+symbols, and a beam-layer on the same lane after each.
+
+**Implementation.**
+For the intake the lane's descriptor register holds the three bits until
+the lane takes its next descriptor, which is after the intake has ended.
+The bit of the symbol that the intake reports with each LS estimate
+(``ls_sym``) is its skip flag, and the covariance takes a skipped estimate
+as an empty slot of its pipeline.
+Its forward select, bank select and write enable are decided a cycle ahead
+of the accumulation loop from that slot's valid, so they neither select
+nor write it, and the one-cycle path of `Covariance loop budget`_ gains no
+gate.
+The pilot history still shifts, which is harmless because the offset of
+the next symbol's first pilot is 0 and the rule o(j) >= k holds back its
+lag products until the history holds its own pilots.
+
+The fit's marks do not come from the descriptor register, because it can
+already hold the next beam-layer's descriptor while this one is solved.
+When a beam-layer leaves the intake, the lane copies its presence flags,
+positions and marks into its solve slot, and drives ``fit_present``,
+``fit_pos`` and ``fit_dwell`` from that copy through one register.
+At the lane pins the three fields are therefore stable from the cycle
+before ``slv_req`` rises to the third cycle after ``slv_done``.
+At the top the presence flags of each lane are masked with its
+``fit_dwell`` bits as they enter the register that carries them to the
+phase fit.
+The change adds no flip-flop, about five gates in the lane (the symbol
+select of the skip flag and its gate on the first valid of the covariance)
+and one gate for each of the 24 presence flags at the top.
+It is made on the routed databases of the base revision, whose clock tree,
+macros, pins and lane outline are frozen.

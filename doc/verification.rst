@@ -77,9 +77,114 @@ Cases
    * - ``workload1``
      - the same with one DMRS symbol
    * - ``mixed``
-     - mixed allocations from 1 to 106 PRBs, one to three DMRS symbols, a one-symbol beam-layer after a three-symbol one on the same lane, the cover code, pilots near full scale that saturate the covariance sums, gaps between pilots and between descriptors, a 17-PRB beam-layer on lane 0 whose last subband holds two pilots and whose last pilot of each symbol comes after a pause of 3 cycles, and a 26-PRB beam-layer whose last subband holds one pilot and whose subband 12 lies in a deep fade that leaves a kept pivot below 2^8
+     - mixed allocations from 1 to 106 PRBs, one to three DMRS symbols, a one-symbol beam-layer after a three-symbol one on the same lane, the cover code, pilots near full scale that saturate the covariance sums, gaps between pilots and between descriptors, a 17-PRB beam-layer on lane 0 whose last subband holds two pilots and whose last pilot of each symbol comes after a pause of 3 cycles, a 26-PRB beam-layer whose last subband holds one pilot and whose subband 12 lies in a deep fade that leaves a kept pivot below 2^8, descriptors with ``nprb`` of 0 and 120, an 83-PRB beam-layer whose subbands of 16 pilots end on one of two, and a 90-PRB beam-layer whose pilots near full scale put r(0) of 18 of its 31 subbands at the rail
    * - ``small``
      - a few short beam-layers on every lane, for the reset and register runs
+
+Estimator accuracy
+------------------
+
+The model tests in ``tests/model/test_accuracy.py`` hold the fixed-point
+solver and the whole estimate path against the true channel of the
+channel generator.
+A figure is the error of the FIR values on pilot subcarriers (even) or
+between pilots (odd), relative to the error of the raw LS estimates on the
+pilots, averaged over seeds 0 to 3.
+A level is the mean of abs(estimate) / abs(channel) of one subcarrier over
+its data symbols and the seeds, on a flat channel at 40 dB SNR and half of
+full scale.
+
+.. list-table::
+   :header-rows: 1
+
+   * - test
+     - case
+     - pass when
+   * - ``test_flat_channel_noise_reduction``
+     - 106 PRBs, flat, 10 dB
+     - no fallback, the pilot gain within -0.5 and +1.0 dB of
+       10 log10(``TAPS``), the odd gain above it less 0.5 dB, the taps
+       within 0.1 dB of the floating-point solve
+   * - ``test_delay_spread``
+     - 106 PRBs, four paths, 10, 20 and 30 dB
+     - fixed point within 0.3 dB of floating point, odd error below twice the
+       LS error, pilot error below the LS error at 10 dB
+   * - ``test_wide_allocation_at_high_snr``
+     - 106 PRBs, flat and four paths, 20 and 30 dB
+     - no fallback, pilot gain above 4 dB, odd gain above 3 dB. Listed as
+       an expected failure at 30 dB, where the odd gain is 1.30 dB (flat)
+   * - ``test_one_symbol_small_allocation``
+     - 6, 17 and 106 PRBs, one DMRS symbol, flat, 20 dB
+     - pilot gain above 0 dB, odd gain above 2 dB
+   * - ``test_two_pilot_subbands_at_low_snr``
+     - 6 PRBs, one DMRS symbol, flat, -5 and 0 dB
+     - no fallback, pilot gain above 0.5 dB, odd gain above 2 dB
+   * - ``test_two_paths_one_microsecond_apart``
+     - 106 PRBs, one DMRS symbol, pilots 8192 (1 + 0.9 exp(-j 2 pi k 15 kHz 1 us)), no noise, three to five taps
+     - bins of subband 1 as computed by hand, no fallback, every pivot of
+       subband 1 above 20 times the threshold
+   * - ``test_delay_spread_keeps_every_subband``
+     - 106 PRBs, one DMRS symbol, exponential profiles of 100 ns, 300 ns and 1 us rms and two paths 1 us apart, 15 and 30 kHz, 20, 30 and 40 dB
+     - no fallback
+   * - ``test_wide_allocation_edges_keep_level``
+     - 106 PRBs
+     - every level within 5% of 1. Listed as an expected failure, the level
+       at K - 1 is 0.946
+   * - ``test_small_allocation_keeps_level``, ``test_short_last_subband_keeps_level``
+     - 6 and 17 PRBs (two pilots in every or in the last subband)
+     - every level within 10% of 1
+   * - ``test_every_subband_size_keeps_level``
+     - 2, 7, 10, 11, 22, 26, 33, 81, 83 and 99 PRBs
+     - every level within 5% of 1
+   * - ``test_one_prb_edges_not_halved``
+     - 1 PRB
+     - every level within 10% of 1
+   * - ``test_rank_one_bins``
+     - one tone in subbands of 2, 3, 8 and 15 pilots
+     - tone response within 0.06 of 1 up to the last edge set, 0.2 there
+   * - ``test_rank_one_bins_long_subband``
+     - one tone in subbands of 16 and 20 pilots
+     - tone response within 0.06 + 1/n of 1 up to the last edge set,
+       0.2 + 1.5/n there
+   * - ``test_saturated_bins``, ``test_empty_subband_gives_interpolation``
+     - bins at the rails, empty bins
+     - the rules of Channel estimator specification, Solve
+
+Subbands of 16 pilots and more take q(0) without the gain, so a 106-PRB
+allocation gives the same taps as before the gain was introduced.
+Gains in dB at 106 PRBs and three DMRS symbols, as printed by
+``python3 -m pytest -s tests/model/test_accuracy.py``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - channel, SNR
+     - even
+     - odd
+   * - flat, 10 dB
+     - 4.75
+     - 4.68
+   * - flat, 20 dB
+     - 4.12
+     - 4.01
+   * - flat, 30 dB
+     - 3.32
+     - 1.30
+   * - four paths, 10 dB
+     - 4.94
+     - 4.88
+   * - four paths, 20 dB
+     - 4.49
+     - 4.10
+   * - four paths, 30 dB
+     - 3.84
+     - 1.58
+
+The lowest levels are 0.981 for 6 PRBs, 0.982 at the upper edge of 17 PRBs
+and 0.946 at the upper edge of 106 PRBs.
+The comparison with the other rules that were considered, and the losses
+that remain at low SNR and in subbands of 5 to 15 pilots, are in the design
+review (rows A1 and E1 to E3).
 
 Testbench
 ---------
@@ -359,7 +464,7 @@ Subband 12 of the 26-PRB beam-layer in ``mixed`` holds weak pilots of about
 Its pivots are 33,280, 28,239 and 137 against a threshold of 128, and the
 solver keeps the subband.
 The generator checks that such a pivot is present.
-The other subbands of the cases give pivots from 2^8 to above 2^16.
+The other subbands of the cases give pivots from 367 to above 2^16.
 
 **End of intake.**
 The intake stands at the last index of the last symbol while it waits for

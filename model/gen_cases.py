@@ -50,7 +50,7 @@ class Case:
 def smallest_pivot(desc, words):
     desc = desc.clamped()
     bins, _ = covariance.covariance_bins(desc, intake.ls_estimates(desc, words))
-    kept = [solver.solve_subband(bins[:, s, :]) for s in range(desc.S)]
+    kept = [solver.solve_subband(bins[:, s, :], n) for s, n in enumerate(solver.pilot_counts(desc))]
     return min((min(k.pivots) for k in kept if not k.fallback), default=None)
 
 
@@ -105,6 +105,11 @@ def mixed():
     pivot = smallest_pivot(case.descs[-1], case.pilots[-1])
     if pivot is None or pivot >= 256:
         raise AssertionError(f"mixed: the faded subband keeps no pivot below 256 ({pivot})")
+
+    # fourth round: long subbands of 16 pilots before a last one of two, and
+    # pilots near full scale that put r(0) of long subbands at the rail
+    case.add(Descriptor(83, 0, 3, [2, 7, 11], tag=0x112), seed=19)
+    case.add(Descriptor(90, 1, 2, [2, 11, 0], tag=0x113), seed=20, level=0.9, snr_db=25.0)
     return case
 
 

@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 """Writes the solver unit vectors into tests/cases/unit/chest_solver/tapsN."""
 
+import argparse
 import pathlib
 import sys
 
@@ -20,9 +21,9 @@ BIN_MIN = -(1 << 22)
 # lane, pin cycle of the request (None: right after the lane's last done),
 # bins kind, nprb, load_shift, pivot_shift
 JOBS = [
-    (0, 0, "channel", 106, 6, 8),
-    (3, 0, "mixed", 50, 6, 8),
-    (1, 0, "mixed", 1, 6, 8),
+    (0, 8, "channel", 106, 6, 8),
+    (3, 8, "mixed", 50, 6, 8),
+    (1, 8, "mixed", 1, 6, 8),
     (7, 40, "empty", 17, 6, 8),
     (2, 41, "rank", 33, 6, 8),
     (5, 100, "saturated", 8, 6, 8),
@@ -32,7 +33,17 @@ JOBS = [
     (1, None, "channel", 106, 15, 15),
     (3, None, "mixed", 90, 0, 0),
     (2, None, "channel", 12, 6, 8),
+    (6, None, "saturated", 106, 6, 8),
+    (5, None, "rank", 83, 6, 8),
+    (7, None, "mixed", 98, 6, 8),
+    (4, None, "channel", 17, 6, 8),
+    (0, None, "weak", 6, 6, 8),
 ]
+
+# jobs whose descriptor reaches the solver in the middle of the lane's
+# previous service, earlier than a lane can take it, so that a pilot count
+# read after the grant would change the later subbands of that service
+EARLY_DESCRIPTOR = {15}
 
 
 def bins_channel(rng, desc, taps):
@@ -68,6 +79,12 @@ def subband_kind(rng, kind, taps):
         for k in range(1, taps):
             b[k] = rng.normal(0.0, 0.2 * power, size=2).astype(np.int64)
         return np.clip(b, BIN_MIN, BIN_MAX)
+    if kind == "weak":
+        # lag 1 of -2 doubles and normalizes to -2^17 in a subband of two pilots
+        b = np.zeros((taps, 2), dtype=np.int64)
+        b[0, 0] = int(rng.integers(1, 3))
+        b[1] = [[-2, -2], [-2, 1], [1, -2], [-2, 0]][int(rng.integers(4))]
+        return b
     if kind == "small":
         b = np.zeros((taps, 2), dtype=np.int64)
         b[0, 0] = int(rng.integers(1, 40))
@@ -91,9 +108,9 @@ def job_bins(rng, kind, desc, taps):
     return bins
 
 
-def generate(taps):
+def generate(taps, root=OUT):
     rng = np.random.default_rng(1100 + taps)
-    out = OUT / f"taps{taps}"
+    out = root / f"taps{taps}"
     out.mkdir(parents=True, exist_ok=True)
 
     descs = [Descriptor(nprb=nprb) for _, _, _, nprb, _, _ in JOBS]
@@ -116,6 +133,17 @@ def generate(taps):
         if later:
             assert requests[later[0]][0] > grants[n] + solver.service_cycles(nsb[n], taps)
 
+    # the descriptors share one bus, so requests of one cycle get theirs in
+    # the cycles just before
+    dsc_at = []
+    for n, (at, lane) in enumerate(requests):
+        dsc_at.append(at - 1 - sum(1 for m in range(n) if requests[m][0] == at))
+    for n in EARLY_DESCRIPTOR:
+        m = max(m for m in range(n) if JOBS[m][0] == JOBS[n][0])
+        assert descs[m].prbs != descs[n].prbs
+        dsc_at[n] = grants[m] + solver.slot_cycles(taps) * (nsb[m] // 2) + 10
+    assert len(set(dsc_at)) == len(dsc_at) and min(dsc_at) >= 0
+
     job_lines = []
     bin_lines = []
     write_lines = []
@@ -127,8 +155,9 @@ def generate(taps):
         bins = job_bins(rng, kind, desc, taps)
         sets = {}
         fallbacks = 0
+        counts = solver.pilot_counts(desc)
         for s in range(desc.S):
-            solve = solver.SubbandSolve(bins[:, s, :], cfg, taps)
+            solve = solver.SubbandSolve(bins[:, s, :], counts[s], cfg, taps)
             fallbacks += solve.fallback
             word = 0
             for k in range(taps):
@@ -145,7 +174,7 @@ def generate(taps):
             worst = max(worst, solver.subband_cycles(s, desc.S, taps))
         assert sets.keys() == solver.solve_beam_layer(desc, bins, cfg, taps).keys()
         job_lines += [lane, desc.S, load_shift | (pivot_shift << 4), requests[n][0], grants[n],
-                      len(bin_lines) - desc.S]
+                      len(bin_lines) - desc.S, desc.prbs, dsc_at[n]]
         end = max(end, grants[n] + solver.service_cycles(desc.S, taps))
         print(f"taps {taps} job {n} lane {lane} {kind:9s} S {desc.S:2d} grant {grants[n]:6d} "
               f"fallback subbands {fallbacks}")
@@ -162,8 +191,11 @@ def generate(taps):
 
 
 def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--out", type=pathlib.Path, default=OUT)
+    args = parser.parse_args()
     for taps in (3, 4, 5):
-        generate(taps)
+        generate(taps, args.out)
 
 
 if __name__ == "__main__":

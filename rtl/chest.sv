@@ -429,6 +429,8 @@ module chest
     .lane_req        (lane_req),
     .lane_nsb        (lane_nsb),
     .lane_cov        (lane_cov),
+    .dsc_valid       (lane_dsc_valid),
+    .dsc_nprb        (lane_dsc_data[DSC_NPRB_LSB +: NPRB_BITS]),
     .slv_grant       (slv_grant),
     .slv_rd          (slv_rd),
     .slv_rd_addr     (slv_rd_addr),

@@ -11,6 +11,10 @@ module chest_solver #(
   input  logic [LANES-1:0][5:0]         lane_nsb,
   input  logic [LANES-1:0][45:0]        lane_cov,
 
+  // descriptors as the dispatcher passes them to the lanes
+  input  logic [LANES-1:0]              dsc_valid,
+  input  logic [6:0]                    dsc_nprb,
+
   // to the lane pins
   output logic [LANES-1:0]              slv_grant,
   output logic [LANES-1:0]              slv_rd,
@@ -35,11 +39,12 @@ module chest_solver #(
   // a subband owns a slot of SLOT cycles: the bins are read in its cycle 1,
   // and lag 0 arrives COV_LATENCY cycles later, after the lane and the top
   // registers, followed by one lag a cycle
-  localparam int SLOT = (TAPS <= 4) ? 80 : 133;
+  localparam int SLOT = (TAPS <= 4) ? 80 : 134;
   localparam int SLOT_BITS = $clog2(SLOT);
   localparam int COV_LATENCY = 4;
   localparam int CAPTURE = 1 + COV_LATENCY;
-  localparam int INIT = CAPTURE + TAPS + 1;
+  localparam int INIT = CAPTURE + TAPS + 2;
+  localparam int LONG_SUBBAND = 16;
   localparam int U0 = 2 * ((TAPS - 1) / 2);
   localparam int MAX_WRITES = 2 + ((U0 > 2 * TAPS - 2 - U0) ? U0 : 2 * TAPS - 2 - U0);
   localparam int WRITE = SLOT - 1 - MAX_WRITES;
@@ -118,6 +123,52 @@ module chest_solver #(
     end
   end
 
+  // pilot counts, from the clamped nprb that the dispatcher passes. A lane
+  // takes its next descriptor only after the last read of the beam-layer in
+  // service, so the count must be latched at the grant and not read later.
+  logic [LANES-1:0][6:0] lane_nprb;
+  logic [6:0]            nprb;
+  logic [9:0]            pilots;
+  logic [4:0]            width;
+  logic [9:0]            last_count;
+  logic [4:0]            count;
+
+  always_ff @(posedge clk) begin
+    for (int l = 0; l < LANES; l++) begin
+      if (dsc_valid[l]) begin
+        lane_nprb[l] <= dsc_nprb;
+      end
+    end
+    if (start) begin
+      nprb <= lane_nprb[head_index];
+    end
+  end
+
+  // valid from slot cycle 3 of the first subband, whose lag 1 is scaled in slot cycle 7
+  always_ff @(posedge clk) begin
+    pilots <= 10'(nprb) * 10'd6;
+    width <= 5'((pilots + 10'd31) >> 5);
+    last_count <= pilots - 10'(width) * 10'(subbands - 6'd1);
+  end
+
+  assign count = (6'(subband) == subbands - 6'd1) ? 5'(last_count) : width;
+
+  // q(0) gain of the subband, round(2^14 n / (n - 1)) below LONG_SUBBAND pilots
+  function automatic logic [15:0] ratio(int pilot_count);
+    return 16'(((pilot_count << 15) + pilot_count - 1) / (2 * (pilot_count - 1)));
+  endfunction
+
+  logic [15:0] gain;
+
+  always_ff @(posedge clk) begin
+    gain <= 16'd16384;
+    for (int c = 2; c < LONG_SUBBAND; c++) begin
+      if (count == 5'(c)) begin
+        gain <= ratio(c);
+      end
+    end
+  end
+
   // lane strobes
   logic read;
   logic done;
@@ -170,18 +221,19 @@ module chest_solver #(
     .TAPS  (TAPS),
     .LANES (LANES)
   ) u_front (
-    .clk         (clk),
-    .capture     (busy && slot == SLOT_BITS'(CAPTURE)),
-    .lane_select (lane_select),
-    .lane_cov    (lane_cov),
-    .load_shift  (load_shift),
-    .pivot_shift (pivot_shift),
-    .empty       (empty),
-    .diagonal    (diagonal),
-    .threshold   (threshold),
-    .lag_re      (lag_re),
-    .lag_im      (lag_im),
-    .q0          (q0)
+    .clk          (clk),
+    .capture      (busy && slot == SLOT_BITS'(CAPTURE)),
+    .lane_select  (lane_select),
+    .lane_cov     (lane_cov),
+    .load_shift   (load_shift),
+    .pivot_shift  (pivot_shift),
+    .gain         (gain),
+    .empty        (empty),
+    .diagonal     (diagonal),
+    .threshold    (threshold),
+    .lag_re       (lag_re),
+    .lag_im       (lag_im),
+    .q0           (q0)
   );
 
   logic               solved;

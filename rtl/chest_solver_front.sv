@@ -9,6 +9,7 @@ module chest_solver_front #(
   input  logic [LANES-1:0][45:0]           lane_cov,
   input  logic [3:0]                       load_shift,
   input  logic [3:0]                       pivot_shift,
+  input  logic [15:0]                      gain,
 
   output logic                             empty,
   output logic signed [17:0]               diagonal,
@@ -47,6 +48,25 @@ module chest_solver_front #(
     end
   end
 
+  // lag 1 scaled by the gain for q(0), in the cycle after its capture
+  logic               gain_take;
+  logic signed [24:0] gained_re;
+  logic signed [24:0] gained_im;
+
+  function automatic logic signed [24:0] scale(logic signed [22:0] value, logic [15:0] factor);
+    logic signed [39:0] wide;
+    wide = 40'(value) * $signed({1'b0, factor}) + 40'sd8192;
+    return 25'(wide >>> 14);
+  endfunction
+
+  always_ff @(posedge clk) begin
+    gain_take <= take[1];
+    if (gain_take) begin
+      gained_re <= scale(cov_bins[46 +: 23], gain);
+      gained_im <= scale(cov_bins[69 +: 23], gain);
+    end
+  end
+
   // normalization: r(0) gets its leading one at bit 15
   logic signed [22:0] r0;
   logic [4:0]         lead;
@@ -65,12 +85,12 @@ module chest_solver_front #(
     end
   end
 
-  function automatic logic signed [17:0] normalize(logic signed [22:0] value, logic [4:0] position);
-    logic signed [37:0] wide;
-    wide = (38'(value) <<< 15) >>> position;
-    if (wide > 38'sd131071) begin
+  function automatic logic signed [17:0] normalize(logic signed [24:0] value, logic [4:0] position);
+    logic signed [40:0] wide;
+    wide = (41'(value) <<< 15) >>> position;
+    if (wide > 41'sd131071) begin
       return 18'sd131071;
-    end else if (wide < -38'sd131072) begin
+    end else if (wide < -41'sd131072) begin
       return -18'sd131072;
     end else begin
       return 18'(wide);
@@ -80,15 +100,19 @@ module chest_solver_front #(
   logic signed [17:0] r0n;
   logic signed [17:0] norm_re [1:TAPS-1];
   logic signed [17:0] norm_im [1:TAPS-1];
+  logic signed [17:0] gain_re;
+  logic signed [17:0] gain_im;
   logic               norm_empty;
   logic               lag1_zero;
 
   always_ff @(posedge clk) begin
-    r0n <= normalize(r0, lead);
+    r0n <= normalize(25'(r0), lead);
     for (int k = 1; k < TAPS; k++) begin
-      norm_re[k] <= normalize(cov_bins[46*k +: 23], lead);
-      norm_im[k] <= normalize(cov_bins[46*k + 23 +: 23], lead);
+      norm_re[k] <= normalize(25'(signed'(cov_bins[46*k +: 23])), lead);
+      norm_im[k] <= normalize(25'(signed'(cov_bins[46*k + 23 +: 23])), lead);
     end
+    gain_re <= normalize(gained_re, lead);
+    gain_im <= normalize(gained_im, lead);
     norm_empty <= r0 <= 23'sd0;
     lag1_zero <= cov_bins[46 +: 46] == '0;
   end
@@ -103,8 +127,8 @@ module chest_solver_front #(
   assign diagonal = r0n + (r0n >>> load_shift);
   assign threshold = r0n >>> pivot_shift;
 
-  assign abs_re = norm_re[1][17] ? 18'(-norm_re[1]) : 18'(norm_re[1]);
-  assign abs_im = norm_im[1][17] ? 18'(-norm_im[1]) : 18'(norm_im[1]);
+  assign abs_re = gain_re[17] ? 18'(-gain_re) : 18'(gain_re);
+  assign abs_im = gain_im[17] ? 18'(-gain_im) : 18'(gain_im);
   assign major = (abs_re > abs_im) ? abs_re : abs_im;
   assign minor = (abs_re > abs_im) ? abs_im : abs_re;
   assign magnitude = 20'(major) + ((20'(minor) * 20'd3) >> 3);

@@ -9,6 +9,15 @@ FULL_SCALE = 32768
 # a short delay spread, delays in ns and powers in dB
 DEFAULT_PATHS = ((0.0, 0.0), (110.0, -3.0), (285.0, -8.0), (520.0, -15.0))
 
+# two paths 1 us apart, the second at 0.9 of the first's amplitude
+TWO_PATHS = ((0.0, 0.0), (1000.0, 20.0 * np.log10(0.9)))
+
+
+def exponential_paths(rms_ns, count=24):
+    """an exponential power-delay profile of that rms delay spread, cut at 6 rms"""
+    step = 6.0 * rms_ns / count
+    return tuple((i * step, -10.0 * np.log10(np.e) * i * step / rms_ns) for i in range(count))
+
 
 @dataclass
 class Channel:
@@ -32,7 +41,7 @@ class Channel:
 
 def generate(nprb, dmrs_count=3, pos=(2, 7, 11), occ=0, *, seed=0, paths=DEFAULT_PATHS,
              snr_db=20.0, level=0.25, doppler_hz=0.0, doppler_rate_hz_s=0.0,
-             path_doppler_hz=0.0, phase_offset=None):
+             path_doppler_hz=0.0, phase_offset=None, subcarrier_hz=SUBCARRIER_HZ):
     """Draw one beam-layer.
 
     nprb, dmrs_count, pos and occ are the descriptor fields (already clamped).
@@ -54,7 +63,7 @@ def generate(nprb, dmrs_count=3, pos=(2, 7, 11), occ=0, *, seed=0, paths=DEFAULT
     gains = np.sqrt(powers / 2) * (rng.standard_normal(len(paths)) + 1j * rng.standard_normal(len(paths)))
     spread = rng.uniform(-1.0, 1.0, len(paths)) * path_doppler_hz
 
-    response = np.exp(-2j * np.pi * np.outer(delays, k) * SUBCARRIER_HZ)
+    response = np.exp(-2j * np.pi * np.outer(delays, k) * subcarrier_hz)
     rotation = np.exp(2j * np.pi * np.outer(t, spread))
     h = (rotation * gains[None, :]) @ response
 

@@ -14,6 +14,13 @@ BIN_BITS = 23
 # 1 in units of 2^-14
 TAP_ONE = 1 << 14
 
+# q(0) gain, 16 bits unsigned in units of 2^-14
+GAIN_FRACTION = 14
+GAIN_ONE = 1 << GAIN_FRACTION
+
+# subbands of this many pilots and more take q(0) from r(1) without the gain
+LONG_SUBBAND = 16
+
 # reciprocal seed, entry i = round(2^26 / (2^16 + 2^9 i + 2^8))
 SEED_BITS = 7
 RECIPROCAL_SEED = tuple(
@@ -28,6 +35,7 @@ GRANT_LATENCY = 3
 GRANT_GAP = 1
 READ_OFFSET = 1
 COV_LATENCY = 4
+SCALE_LATENCY = 1
 FMA_LATENCY = 4
 RECIPROCAL_LATENCY = 3
 
@@ -99,6 +107,23 @@ def reciprocal(d):
     return y, p
 
 
+def pilot_counts(desc):
+    """pilots of one symbol in each subband"""
+    S, w = int(desc.S), int(desc.w)
+    return [w] * (S - 1) + [int(desc.P) - w * (S - 1)]
+
+
+def gain(pilots):
+    """round(2^14 n / (n - 1)) in a subband of 2 to LONG_SUBBAND - 1 pilots, else 1"""
+    if pilots < 2 or pilots >= LONG_SUBBAND:
+        return GAIN_ONE
+    return ((pilots << (GAIN_FRACTION + 1)) + pilots - 1) // (2 * (pilots - 1))
+
+
+def scale(value, factor):
+    return (value * factor + (1 << (GAIN_FRACTION - 1))) >> GAIN_FRACTION
+
+
 def magnitude(re, im):
     big = max(abs(re), abs(im))
     small = min(abs(re), abs(im))
@@ -126,13 +151,18 @@ def fms(c, a, b, shift, bits, conj_a=False, conj_b=False, real=False):
 class SubbandSolve:
     """fixed-point solve of one subband, kept whole for inspection"""
 
-    def __init__(self, bins, cfg=None, taps=TAPS):
+    def __init__(self, bins, pilots, cfg=None, taps=TAPS):
         cfg = cfg or SolverConfig()
         self.taps = taps
         T = taps
         bins = [(int(bins[k][0]), int(bins[k][1])) for k in range(T)]
         r0 = bins[0][0]
         self.empty = r0 <= 0
+
+        # lag 1 scaled for q(0) by the pilot count
+        self.pilots = pilots
+        self.gain = gain(pilots)
+        gained = (scale(bins[1][0], self.gain), scale(bins[1][1], self.gain))
 
         # normalization
         lead = r0.bit_length() - 1 if r0 > 0 else 0
@@ -144,6 +174,7 @@ class SubbandSolve:
 
         n = [(normalize(re), normalize(im)) for re, im in bins]
         self.n = n
+        self.gained = (normalize(gained[0]), normalize(gained[1]))
         r0n = n[0][0]
         self.diagonal = r0n + (r0n >> cfg.load_shift)
         self.threshold = r0n >> cfg.pivot_shift
@@ -153,7 +184,7 @@ class SubbandSolve:
         if bins[1] == (0, 0):
             q0 = r0n
         else:
-            q0 = min(r0n, magnitude(*n[1]))
+            q0 = min(r0n, magnitude(*self.gained))
 
         def q(k):
             if k == 0:
@@ -241,8 +272,8 @@ class SubbandSolve:
         return c
 
 
-def solve_subband(bins, cfg=None, taps=TAPS):
-    return SubbandSolve(bins, cfg, taps)
+def solve_subband(bins, pilots, cfg=None, taps=TAPS):
+    return SubbandSolve(bins, pilots, cfg, taps)
 
 
 def solve_beam_layer(desc, bins, cfg=None, taps=TAPS):
@@ -250,9 +281,10 @@ def solve_beam_layer(desc, bins, cfg=None, taps=TAPS):
     cfg = cfg or SolverConfig()
     bins = np.asarray(bins, dtype=np.int64)
     S = int(desc.S)
+    counts = pilot_counts(desc)
     sets = {}
     for s in range(S):
-        solve = SubbandSolve(bins[:, s, :], cfg, taps)
+        solve = SubbandSolve(bins[:, s, :], counts[s], cfg, taps)
         for index, u in subband_writes(s, S, taps):
             sets[index] = solve.taps_for(u)
     return sets
@@ -260,12 +292,12 @@ def solve_beam_layer(desc, bins, cfg=None, taps=TAPS):
 
 def slot_cycles(taps=TAPS):
     """cycles per subband, from one read to the next"""
-    return 80 if taps <= 4 else 133
+    return 80 if taps <= 4 else 134
 
 
 def init_offset(taps=TAPS):
-    """slot cycle in which the solve starts: every lag captured, then normalized"""
-    return READ_OFFSET + COV_LATENCY + taps + 1
+    """slot cycle before the first solve cycle: every lag captured, scaled and normalized"""
+    return READ_OFFSET + COV_LATENCY + taps + SCALE_LATENCY + 1
 
 
 def _programs(taps):

@@ -16,17 +16,18 @@ def float_tapsets(desc, bins, cfg, taps):
     """Wiener taps of every set in floating point, straight from the plan's formulas"""
     sets = {}
     S = desc.S
-    for s in range(S):
+    for s, n in enumerate(solver.pilot_counts(desc)):
         r = [complex(bins[k, s, 0], bins[k, s, 1]) for k in range(taps)]
         r0 = r[0].real
-        A = np.array([[r[i - j] if i >= j else np.conj(r[j - i]) for j in range(taps)]
-                      for i in range(taps)])
-        A += np.eye(taps) * r0 * 2.0 ** -cfg.load_shift
         major = max(abs(r[1].real), abs(r[1].imag))
         minor = min(abs(r[1].real), abs(r[1].imag))
-        q = {0.0: r0 if r[1] == 0 else min(r0, major + 0.375 * minor)}
+        gain = n / (n - 1) if 1 < n < solver.LONG_SUBBAND else 1.0
+        q = {0.0: r0 if r[1] == 0 else min(r0, (major + 0.375 * minor) * gain)}
         for k in range(1, taps):
             q[float(k)] = r[k]
+        A = np.array([[q[float(i - j)] if i > j else np.conj(q[float(j - i)]) for j in range(taps)]
+                      for i in range(taps)])
+        A[np.diag_indices(taps)] = r0 * (1 + 2.0 ** -cfg.load_shift)
         for k in range(taps - 1):
             q[k + 0.5] = (q[float(k)] + q[float(k + 1)]) / 2
 
@@ -117,7 +118,8 @@ def run(nprb, paths, snr_db, seed, cfg=None, level=0.25, count=3, pos=(2, 7, 11)
     data = ch.h[desc.data_symbols].T
     errors["estimate", "even"] = np.mean(np.abs(estimate[0::2] - data[0::2]) ** 2)
     errors["estimate", "odd"] = np.mean(np.abs(estimate[1::2] - data[1::2]) ** 2)
-    fallbacks = sum(solver.SubbandSolve(bins[:, s, :], cfg, TAPS).fallback for s in range(desc.S))
+    counts = solver.pilot_counts(desc)
+    fallbacks = sum(solver.SubbandSolve(bins[:, s, :], counts[s], cfg, TAPS).fallback for s in range(desc.S))
     return errors, fallbacks
 
 
@@ -169,31 +171,45 @@ def tone_response(c, omega, t):
     return np.sum(c * np.exp(1j * omega * (np.arange(len(c)) - t)))
 
 
-def rank_one_solves(trials=200):
+def rank_one_solves(pilots, trials=200):
+    """a single tone in a subband of that many pilots, whose lag k sums
+    pilots - k products of the pilots' power"""
     rng = np.random.default_rng(7)
     for _ in range(trials):
         power = int(rng.integers(200, (1 << 22) - 1))
         omega = rng.uniform(-0.6, 0.6)
-        bins = [(int(power * np.cos(omega * k)), int(power * np.sin(omega * k))) for k in range(TAPS)]
-        yield omega, solver.SubbandSolve(bins, None, TAPS)
+        share = [max(pilots - k, 0) / pilots for k in range(TAPS)]
+        bins = [(int(power * share[k] * np.cos(omega * k)), int(power * share[k] * np.sin(omega * k)))
+                for k in range(TAPS)]
+        yield omega, solver.SubbandSolve(bins, pilots, None, TAPS)
 
 
-def test_rank_one_bins():
-    """a single tone passes every set up to the last edge set"""
+def tone_errors(pilots):
     worst = np.zeros(2 * TAPS)
-    for omega, solve in rank_one_solves():
+    for omega, solve in rank_one_solves(pilots):
         assert not solve.fallback
         for u in range(2 * TAPS):
             worst[u] = max(worst[u], abs(tone_response(solve.taps_for(u), omega, u / 2) - 1.0))
-    print(f"\nrank-one bins: worst tone response error by position u {np.round(worst, 3)}")
+    print(f"\nrank-one bins, {pilots} pilots: worst tone response error by position u {np.round(worst, 3)}")
+    return worst
+
+
+@pytest.mark.parametrize("pilots", [2, 3, 8, 15])
+def test_rank_one_bins(pilots):
+    """a single tone passes every set up to the last edge set in a short subband"""
+    worst = tone_errors(pilots)
     # half positions lose cos(omega / 2) through the interpolated lags
     assert worst[:-1].max() < 0.06
+    assert worst[-1] < 0.2
 
 
-def test_rank_one_last_edge():
-    worst = max(abs(tone_response(solve.taps_for(2 * TAPS - 1), omega, TAPS - 0.5) - 1.0)
-                for omega, solve in rank_one_solves())
-    assert worst < 0.2
+@pytest.mark.parametrize("pilots", [16, 20])
+def test_rank_one_bins_long_subband(pilots):
+    """a long subband takes q(0) from r(1) without the gain, so a tone loses
+    about 1/n of its level, and 1.5/n at the last edge"""
+    worst = tone_errors(pilots)
+    assert worst[:-1].max() < 0.06 + 1.0 / pilots
+    assert worst[-1] < 0.2 + 1.5 / pilots
 
 
 def test_saturated_bins():
@@ -206,26 +222,29 @@ def test_saturated_bins():
         "rail at r(0) only": ([(top, 0)] + [(0, 0)] * (TAPS - 1), None),
         "rail at r(0), lags of one LSB": ([(top, 0)] + [(1, -1)] * (TAPS - 1), None),
     }
-    for name, (bins, omega) in cases.items():
-        solve = solver.SubbandSolve(bins, None, TAPS)
-        taps = [np.asarray(solve.taps_for(u)) for u in range(2 * TAPS)]
-        print(f"\n{name}: fallback {solve.fallback}, largest tap {max(np.abs(c).max() for c in taps)}")
-        if solve.fallback or omega is None:
-            continue
-        for u in range(2 * TAPS - 1):
-            expected = 1.0 if u % 2 == 0 else np.cos(omega / 2)
-            assert abs(tone_response(taps[u], omega, u / 2) - expected) < 0.06
-    uncorrelated = solver.SubbandSolve(cases["rail at r(0), lags of one LSB"][0], None, TAPS)
-    assert all(not np.asarray(uncorrelated.taps_for(u)).any() for u in range(2 * TAPS))
+    for pilots in (2, 20):
+        for name, (bins, omega) in cases.items():
+            solve = solver.SubbandSolve(bins, pilots, None, TAPS)
+            taps = [np.asarray(solve.taps_for(u)) for u in range(2 * TAPS)]
+            print(f"\n{name}, {pilots} pilots: fallback {solve.fallback}, "
+                  f"largest tap {max(np.abs(c).max() for c in taps)}")
+            assert solve.n[1:] == [solver.SubbandSolve(bins, 2, None, TAPS).n[k] for k in range(1, TAPS)]
+            if solve.fallback or omega is None:
+                continue
+            for u in range(2 * TAPS - 1):
+                expected = 1.0 if u % 2 == 0 else np.cos(omega / 2)
+                assert abs(tone_response(taps[u], omega, u / 2) - expected) < 0.06
+        uncorrelated = solver.SubbandSolve(cases["rail at r(0), lags of one LSB"][0], pilots, None, TAPS)
+        assert all(not np.asarray(uncorrelated.taps_for(u)).any() for u in range(2 * TAPS))
 
-    # without lag-1 products q(0) stays r(0), so every set passes a flat channel
-    single = solver.SubbandSolve(cases["rail at r(0) only"][0], None, TAPS)
-    for u in range(2 * TAPS):
-        assert abs(tone_response(single.taps_for(u), 0.0, u / 2) - 1.0) < 0.03
+        # without lag-1 products q(0) stays r(0), so every set passes a flat channel
+        single = solver.SubbandSolve(cases["rail at r(0) only"][0], pilots, None, TAPS)
+        for u in range(2 * TAPS):
+            assert abs(tone_response(single.taps_for(u), 0.0, u / 2) - 1.0) < 0.03
 
 
 def test_empty_subband_gives_interpolation():
-    solve = solver.SubbandSolve([(0, 0)] * TAPS, None, TAPS)
+    solve = solver.SubbandSolve([(0, 0)] * TAPS, 20, None, TAPS)
     assert solve.fallback
     for u in range(2 * TAPS):
         assert abs(tone_response(solve.taps_for(u), 0.0, u / 2) - 1.0) < 1e-9
@@ -246,9 +265,9 @@ def edge_levels(nprb):
     return np.mean(ratios, axis=0)
 
 
-@pytest.mark.xfail(strict=True, reason="lags are summed over pilot pairs inside one subband, so q(0) taken from "
-                                       "r(1) is low by (n - 1)/n for n pilots a subband, and the extrapolated "
-                                       "last edge set carries 1.5 times that loss (0.946 at K - 1)")
+@pytest.mark.xfail(strict=True, reason="subbands of 16 pilots and more take q(0) from r(1) without the gain, "
+                                       "which is low by (n - 1)/n, and the extrapolated last edge set carries "
+                                       "1.5 times that loss (0.946 at K - 1)")
 def test_wide_allocation_edges_keep_level():
     level = edge_levels(106)
     print(f"\n106 PRB, flat channel: level at subcarriers 0, 1, K-2, K-1 {np.round(level[[0, 1, -2, -1]], 3)}")
@@ -261,17 +280,110 @@ def test_one_prb_edges_not_halved():
     assert np.all(np.abs(level - 1.0) < 0.1)
 
 
-@pytest.mark.xfail(strict=True, reason="with two pilots a subband (6 to 10 PRBs) q(0) is half of r(0), and the "
-                                       "level of every estimate falls to about 0.84, and to 0.26 at the edges")
 def test_small_allocation_keeps_level():
     level = edge_levels(6)
     print(f"\n6 PRB, flat channel: level by subcarrier, lowest {level.min():.3f}, mean {level.mean():.3f}")
     assert np.all(np.abs(level - 1.0) < 0.1)
 
 
-@pytest.mark.xfail(strict=True, reason="the last subband of a 17-PRB allocation holds two pilots, so q(0) is half "
-                                       "of r(0) there and the upper edge falls to about half")
 def test_short_last_subband_keeps_level():
     level = edge_levels(17)
     print(f"\n17 PRB, flat channel: level at the last four subcarriers {np.round(level[-4:], 3)}")
     assert np.all(np.abs(level - 1.0) < 0.1)
+
+
+@pytest.mark.parametrize("nprb", [2, 7, 10, 11, 22, 26, 33, 81, 83, 99])
+def test_every_subband_size_keeps_level(nprb):
+    """subbands of 1 to 20 pilots, long ones with a short last subband among them"""
+    level = edge_levels(nprb)
+    counts = sorted(set(solver.pilot_counts(Descriptor(nprb=nprb))))
+    print(f"\n{nprb} PRB, pilots a subband {counts}: lowest level {level.min():.3f}, highest {level.max():.3f}")
+    assert np.all(np.abs(level - 1.0) < 0.05)
+
+
+@pytest.mark.parametrize("snr_db", [
+    20.0,
+    pytest.param(30.0, marks=pytest.mark.xfail(strict=True, reason="the level loss of long subbands limits the odd "
+                                                                     "positions to about 1.4 dB at 30 dB")),
+])
+def test_wide_allocation_at_high_snr(snr_db):
+    """long subbands keep their noise reduction at high SNR"""
+    for paths in (FLAT, channel.DEFAULT_PATHS):
+        errors, fallbacks = averaged(106, paths, snr_db)
+        report(f"{len(paths)} paths, {snr_db:.0f} dB SNR", errors, fallbacks)
+        assert fallbacks == 0
+        assert -db(errors["fixed", "even"] / errors["ls"]) > 4.0
+        assert -db(errors["fixed", "odd"] / errors["ls"]) > 3.0
+
+
+def test_one_symbol_small_allocation():
+    """a beam-layer of one DMRS symbol keeps its level and gains on pilots"""
+    for nprb in (6, 17, 106):
+        errors, fallbacks = averaged(nprb, FLAT, 20.0, count=1, pos=(2, 0, 0))
+        report(f"{nprb} PRB, one DMRS symbol, flat channel, 20 dB SNR", errors, fallbacks)
+        assert -db(errors["fixed", "even"] / errors["ls"]) > 0.0
+        assert -db(errors["fixed", "odd"] / errors["ls"]) > 2.0
+
+
+def pilot_words(gains_and_delays, nprb, amplitude):
+    """noise-free pilots of one DMRS symbol from paths of fixed gain and delay (s)"""
+    k = np.arange(0, 12 * nprb, 2)
+    H = sum(g * np.exp(-2j * np.pi * k * channel.SUBCARRIER_HZ * d) for g, d in gains_and_delays)
+    return channel.quantize(amplitude * H)
+
+
+def test_two_paths_one_microsecond_apart():
+    """subband edges in the fade of a two-path channel keep a positive definite A"""
+    desc = Descriptor(nprb=106, dmrs_count=1, pos=[2, 0, 0])
+    words = pilot_words([(1.0, 0.0), (0.9, 1e-6)], 106, 8192)
+    h = intake.ls_estimates(desc, words)
+    counts = solver.pilot_counts(desc)
+    for taps in (3, 4, 5):
+        bins, _ = covariance.covariance_bins(desc, h, taps)
+        assert bins[:3, 1].tolist() == [[816663, 0], [787367, -68849], [746099, -131650]]
+        solves = [solver.SubbandSolve(bins[:, s, :], counts[s], None, taps) for s in range(desc.S)]
+        print(f"\ntwo paths, TAPS {taps}: subband 1 pivots {solves[1].pivots}, threshold {solves[1].threshold}")
+        assert not any(solve.fallback for solve in solves)
+        assert min(solves[1].pivots) > 20 * solves[1].threshold
+
+
+def fallback_count(paths, snr_db, subcarrier_hz, seeds=SEEDS):
+    fallbacks = 0
+    for seed in seeds:
+        desc = Descriptor(nprb=106, dmrs_count=1, pos=[2, 0, 0])
+        ch = channel.generate(106, 1, (2, 0, 0), 0, seed=seed, paths=paths, snr_db=snr_db,
+                              subcarrier_hz=subcarrier_hz)
+        bins, _ = covariance.covariance_bins(desc, intake.ls_estimates(desc, ch.pilots), TAPS)
+        counts = solver.pilot_counts(desc)
+        fallbacks += sum(solver.SubbandSolve(bins[:, s, :], counts[s], None, TAPS).fallback
+                         for s in range(desc.S))
+    return fallbacks
+
+
+DELAY_PROFILES = {
+    "100 ns rms": channel.exponential_paths(100.0),
+    "300 ns rms": channel.exponential_paths(300.0),
+    "1 us rms": channel.exponential_paths(1000.0),
+    "two paths 1 us apart": channel.TWO_PATHS,
+}
+
+
+@pytest.mark.parametrize("subcarrier_hz", [15e3, 30e3])
+@pytest.mark.parametrize("profile", DELAY_PROFILES)
+def test_delay_spread_keeps_every_subband(profile, subcarrier_hz):
+    """no subband of a wide allocation falls back in a frequency-selective channel"""
+    for snr_db in (20.0, 30.0, 40.0):
+        fallbacks = fallback_count(DELAY_PROFILES[profile], snr_db, subcarrier_hz)
+        print(f"\n{profile}, {subcarrier_hz / 1e3:.0f} kHz, {snr_db:.0f} dB: {fallbacks} fallback subbands")
+        assert fallbacks == 0
+
+
+def test_two_pilot_subbands_at_low_snr():
+    """6 PRBs hold two pilots a subband, where the gain costs 1 to 2 dB against
+    the old rule at -5 and 0 dB but the taps still gain on the raw estimate"""
+    for snr_db in (-5.0, 0.0):
+        errors, fallbacks = averaged(6, FLAT, snr_db, count=1, pos=(2, 0, 0))
+        report(f"6 PRB, one DMRS symbol, flat channel, {snr_db:.0f} dB SNR", errors, fallbacks)
+        assert fallbacks == 0
+        assert -db(errors["fixed", "even"] / errors["ls"]) > 0.5
+        assert -db(errors["fixed", "odd"] / errors["ls"]) > 2.0

@@ -9,6 +9,7 @@ GENERATORS = {
     "chest_lane_covariance": "gen_unit_covariance.py",
     "chest_lane_intake": "gen_unit_intake.py",
     "chest_phase_fit": "gen_unit_phase_fit.py",
+    "chest_solver": "gen_unit_solver.py",
 }
 
 

@@ -19,6 +19,8 @@ module chest_solver_tb;
   logic [LANES-1:0]              lane_req;
   logic [LANES-1:0][5:0]         lane_nsb;
   logic [LANES-1:0][45:0]        lane_cov;
+  logic [LANES-1:0]              dsc_valid;
+  logic [6:0]                    dsc_nprb;
   logic [LANES-1:0]              slv_grant;
   logic [LANES-1:0]              slv_rd;
   logic [4:0]                    slv_rd_addr;
@@ -39,7 +41,7 @@ module chest_solver_tb;
   ) dut (.*);
 
   logic [31:0]          meta [8];
-  logic [31:0]          jobs [6 * MAX_JOBS];
+  logic [31:0]          jobs [8 * MAX_JOBS];
   logic [TAPS*46-1:0]   bin_words [MAX_BINS];
   logic [WRITE_W-1:0]   writes [MAX_WRITES];
 
@@ -51,6 +53,8 @@ module chest_solver_tb;
   int errors = 0;
   int write_index = 0;
   int cycle = 0;
+  logic [7:0] solve_max_seen = '0;
+  logic       clear_before = 1'b0;
 
   // lane pins: request from the job's cycle until two cycles after its grant
   logic [LANES-1:0]       req_pin;
@@ -81,7 +85,7 @@ module chest_solver_tb;
   endtask
 
   function automatic int job_field(int n, int field);
-    return int'(jobs[6 * n + field]);
+    return int'(jobs[8 * n + field]);
   endfunction
 
   initial begin
@@ -145,6 +149,8 @@ module chest_solver_tb;
     lane_req = '0;
     lane_nsb = '0;
     lane_cov = '0;
+    dsc_valid = '0;
+    dsc_nprb = '0;
     req_pin = '0;
     nsb_pin = '0;
     cfg_load_shift = 4'd6;
@@ -167,6 +173,12 @@ module chest_solver_tb;
       if (solve_max != 8'd0 && cycle <= int'(writes[0][WRITE_W-1 -: 32])) begin
         fail($sformatf("solve_max %0d before any solve", solve_max));
       end
+
+      // a shorter solve after a longer one must not lower the maximum
+      if (!clear_before && solve_max < solve_max_seen) begin
+        fail($sformatf("solve_max fell from %0d to %0d", solve_max_seen, solve_max));
+      end
+      solve_max_seen = solve_max;
 
       // arbiter and service strobes
       if (slv_grant != expect_grant) begin
@@ -231,7 +243,14 @@ module chest_solver_tb;
           req_pin[l] = 1'b0;
         end
       end
+      // descriptors in the cycles that the case gives, noise in the others
+      dsc_valid = '0;
+      dsc_nprb = 7'($urandom);
       for (int n = 0; n < job_count; n++) begin
+        if (job_field(n, 7) == cycle) begin
+          dsc_valid[job_field(n, 0)] = 1'b1;
+          dsc_nprb = 7'(job_field(n, 6));
+        end
         if (job_field(n, 3) == cycle) begin
           lane_job[job_field(n, 0)] = n;
           req_pin[job_field(n, 0)] = 1'b1;
@@ -262,6 +281,7 @@ module chest_solver_tb;
       cfg_pivot_shift = expect_pivot;
 
       solve_max_clear = cycle == 200;
+      clear_before = solve_max_clear;
       if (cycle == 202 && solve_max != 8'd0) begin
         fail("solve_max not cleared");
       end
