@@ -85,11 +85,18 @@ to = ["u_reset_sync.u_axil_sync.sync_stage1", "u_reset_sync.u_axil_sync.sync_sta
 modes = ["func"]
 reason = "asynchronous reset input, released through two axil_clk stages"
 
-# Synthesis shares and re-encodes registers of the solver and the phase fit,
-# which the register-by-register comparison with the RTL can't pair. The
-# equivalence checker proves the final netlist equal to the RTL with the
-# registers free (functional mode, lanes compared at their pins, the lanes'
-# scan inputs tied as in the RTL).
+# Synthesis re-encodes the control registers of the solver and the phase
+# fit's request registers, whose next states then differ from the RTL's
+# outside the states that the design reaches: 198 registers in the closure
+# trial's register-by-register comparison (runs/closure.rst). The solver's
+# front end is listed whole, since its registers follow the estimator. The
+# equivalence checker proves the final netlist equal to the RTL with
+# registers free (make equiv-top).
 [[retimed]]
-registers = ["u_solver.*", "u_phase_fit.*", "grant_lane", "slv_grant"]
-reason = "synthesis merges and re-encodes solver and phase fit registers; the equivalence checker proves the final netlist equal to the RTL with registers not paired"
+registers = ["u_solver.u_front.*", "u_solver.u_arbiter.*", "u_solver.busy", "u_solver.grant", "u_solver.lane_select",
+  "u_solver.slot*", "u_solver.slv_done*", "u_solver.slv_rd*", "u_solver.subband*", "u_solver.u_core.b_ok*",
+  "u_solver.u_core.s_i*", "u_solver.u_core.s_j*", "u_solver.u_core.s_phase*", "u_solver.u_core.s_r",
+  "u_solver.u_core.s_run", "u_solver.u_core.u_multiply.op_valid", "u_solver.u_writer.final_write",
+  "u_solver.u_writer.run", "u_solver.u_writer.slv_wr*", "u_solver.u_writer.u*", "u_phase_fit.lane*",
+  "u_phase_fit.pos*", "u_phase_fit.present*", "grant_lane", "slv_grant"]
+reason = "198 solver and phase fit registers, re-encoded by synthesis, whose next states differ from the RTL's only outside the reachable states; the equivalence checker proves the netlist equal to the RTL"
