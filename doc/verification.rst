@@ -410,7 +410,8 @@ Sign-off draws mutants from the RTL of the top and of the lane and
 simulates every run on each of them.
 A survivor is answered with a test that fails on it, or with the reason
 why no input that this specification allows can show it.
-The survivors of the current draws and their answers are listed below.
+The survivors of the current draws and of earlier ones, with their answers,
+are listed below.
 
 .. list-table::
    :header-rows: 1
@@ -437,6 +438,12 @@ The survivors of the current draws and their answers are listed below.
    * - top
      - ``chest_lane_time_interp`` of lane 0, with ``alpha_valid`` not reset
      - no test possible
+   * - top
+     - ``chest_solver``, with the compare that keeps the longest solve in
+       ``SOLVE_MAX`` stuck at 1
+     - caught by the solver unit test, which reads ``SOLVE_MAX`` between
+       services; the chip testbench reads it only at the end, when the last
+       solve is as long as the longest
    * - lane
      - ``chest_lane_time_interp``, with ``v_valid`` not reset
      - no test possible

@@ -23,3 +23,18 @@ Known weaknesses that are frozen with the RTL and stay open:
 
 The outline that the final lane utilization gives is recorded in the
 specification (Floorplan).
+
+Changes after the freeze
+------------------------
+
+Commit ``c252079`` changes the solver (``chest_solver``,
+``chest_solver_front``) and passes each lane's ``nprb`` from the dispatcher
+to it (``chest``).
+Its reason is design review A1 and the three accuracy tests that stood as
+strict expected failures: the solver now scales q(0) by the subband's
+pilot count in subbands of 2 to 15 pilots.
+Two of the three tests pass as plain tests; the 106-PRB edge level test
+stays an expected failure, since 106 PRBs are solved as before (design
+review E1 to E3).
+The lanes' RTL is unchanged.
+The dwell revision's RTL stands apart as a patch (``eco/dwell``).
