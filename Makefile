@@ -367,3 +367,4 @@ include ci.mk
 include own.mk
 include checks.mk
 include flat.mk
+include eco.mk
