@@ -16,8 +16,8 @@ gds = "build/dwell/chest/results/asap7/chest/dwell/6_final.gds"
 [frozen]
 start = "build/chest/results/asap7/chest/base/6_final.def"
 keep = ["clock_tree", "pins", "pin_order", "outline", "placement"]
-except = ["hold*", "rebuffer*"]
-reason = "the presence flags reach lane_present through the new mask gates, which leaves some hold and repair buffers of their old paths without loads, and they are removed"
+except = ["hold*", "rebuffer*", "load_slew*"]
+reason = "the presence flags reach lane_present through the new mask gates, which leaves some hold, repair and slew buffers of their old paths without loads, and they are removed or moved a site by legalization"
 
 # at most 150 cells added or moved, as the architecture allows the top
 [[goal]]

@@ -38,6 +38,10 @@ export SCAN_LANE_MASTER = chest_lane
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/scripts/scan_stitch.tcl
 export POST_RESIZE_TCL = $(PROJECT_DIR)/flow/scripts/place_repair.tcl
 export PLACE_DENSITY = 0.60
+# Buffering is done once, after placement (top_grt_prepare.tcl), so it keeps
+# a fifth of the slew limit in hand for what the routed wires add: one strip
+# wire of 170 um read 0.346 ns against 0.32 ns at sign-off without it.
+export SLEW_MARGIN = 20
 export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 1
 export TNS_END_PERCENT = 100
 
