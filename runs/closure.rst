@@ -168,3 +168,76 @@ A sign-off run with ``--only ir`` leaves the lanes' power out, because
 The same analysis repeated with each lane's 57.1 mW gave 1.46% (VDD) and
 1.68% (VSS), against the top's 2.0%, so the pending rows of ``ir`` were
 taken out.
+
+Release run
+-----------
+
+Commit ``dcaa851``, ``make signoff`` in a fresh clone with an empty build
+folder, 6 threads for the flow and 10 for the sign-off command, from 17:12
+to 19:50 (UTC, 24 December 2026).
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - result
+   * - lane, whole run
+     - SIGNOFF PASS, 28 checks; setup +27.2 ps, hold +6.4 ps, 57.3 mW,
+       drop 0.67% / 0.70%, die 24,358 um2
+   * - top, whole run
+     - 28 passed, failed ``electrical``; setup +16.1 ps, hold +10.2 ps,
+       470.1 mW with the lanes, drop 1.47% / 1.68%, die 249,560 um2,
+       drc and lvs clean, levels pass
+   * - ``equiv-top``, scan shift (lane and top), four-state reset
+     - pass
+   * - flat timing
+     - pass: ``func`` setup +7.6 ps (SS), hold +8.9 ps (FF); ``shift``
+       setup +722.7 ps, hold +2.9 ps (FF)
+   * - own clock check
+     - fail: lane pins 10.8 ps apart at SS; single top registers up to
+       +20.8 / -20.0 ps; port registers' mean +7.6 / -7.6 ps passes; lane
+       port registers 6.3 / 4.4 ps pass
+   * - utilization, SLVT share
+     - pass (52.36%; 15.7%, 22.5%, 16.2% overall)
+   * - drop split
+     - pass, run after the make target on the same reports (the target
+       stops at the first failing own check)
+
+The top's ``electrical`` failure:
+
+::
+
+    fail slew/func/SS: 1 pins over; worst load_slew12213/A 0.3458 ns (at most 0.32)
+
+``rebuffer567`` (BUFx8) at x = 263.6 um drives ``load_slew12213`` at
+x = 433.6 um along the top of the strip.
+The top's buffering runs once, after placement, since buffering on the
+global routes had cut the lanes' long wires into thousands of pieces
+(``top_grt_prepare.tcl``); the routed wire then added the last 26 ps.
+The placement repair now keeps 20% of the slew limit in hand
+(``SLEW_MARGIN``).
+A trial build of the same RTL with it passed ``electrical`` (13 of 13) and
+``slack`` (42 of 42), with the flow's final setup at +14.5 ps; its clock
+balance left the lane pins 11.7 / 14.1 ps apart, so the own clock check
+stays open either way.
+
+Hold moved with the rebuilds as follows (item of the closure):
+
+.. list-table::
+   :header-rows: 1
+
+   * - hold
+     - fourth round
+     - release run
+   * - lane, whole run
+     - +2.3 ps
+     - +6.4 ps
+   * - top, whole run
+     - +10.0 ps
+     - +10.2 ps
+   * - flat, ``func`` at FF
+     - +3.2 ps
+     - +8.9 ps
+   * - flat, ``shift`` at FF
+     - +3.2 ps
+     - +2.9 ps

@@ -93,3 +93,12 @@ Both levels have reached GDS and sign-off.
      - 0 over their whole tracks; lane 2, top 159 edges into the reserve
      - 0 at both levels
      - lane 159.52 x 148.50 um, top 690.71 x 358.02 um
+   * - Closure of the first full pass (release run)
+     - both
+     - GDS, whole sign-off run of each level, own checks
+     - flat +7.6 ps; lane +27.2 ps, top +16.1 ps
+     - 0
+     - flat +2.9 ps at FF (``shift``); lane +6.4 ps, top +10.2 ps
+     - top 446 tracks at the last global-route pass on the trial
+     - 0 at both levels
+     - lane 159.52 x 148.50 um, top 690.71 x 358.02 um
