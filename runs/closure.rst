@@ -58,8 +58,8 @@ Three grids were then analysed on the floorplan with the lanes' loads alone
 
 M7 every 3.6 um was taken: it needs no change inside the lanes, and its 30%
 of M7 leaves the wires to the north lanes room (the top routed with no
-violation, global-route overflow 446 tracks before repair against 297 on
-the fourth round).
+violation; the last global-route pass left 446 tracks over on the first
+trial, 122 on the release run, against 193 on the fourth round).
 A denser bump map was not needed.
 
 Lane port registers

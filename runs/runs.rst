@@ -99,6 +99,6 @@ Both levels have reached GDS and sign-off.
      - flat +7.6 ps; lane +27.2 ps, top +16.1 ps
      - 0
      - flat +2.9 ps at FF (``shift``); lane +6.4 ps, top +10.2 ps
-     - top 446 tracks at the last global-route pass on the trial
+     - top 122 tracks at the last global-route pass
      - 0 at both levels
      - lane 159.52 x 148.50 um, top 690.71 x 358.02 um
