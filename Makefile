@@ -349,7 +349,9 @@ picture-routed: final-lane final-top
 # the project's own checks. Every step runs, only SIGNOFF PASS counts as
 # signed off, and the target fails if any step failed.
 SIGNOFF_JOBS ?= 6
-SIGNOFF_RUN = signoff run signoff/$(1).toml -j $(SIGNOFF_JOBS) --record > $(BUILD)/signoff-$(1).log 2>&1; \
+# a release run adds --release: the release bars, where an open item fails
+SIGNOFF_FLAGS ?= --record
+SIGNOFF_RUN = signoff run signoff/$(1).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) > $(BUILD)/signoff-$(1).log 2>&1; \
   status=$$?; tail -n 3 $(BUILD)/signoff-$(1).log; [ $$status -eq 0 ] && tail -n 1 $(BUILD)/signoff-$(1).log | grep -q "^SIGNOFF PASS"
 OWN_STEPS := equiv-top signoff-own checks-own flat-timing
 .PHONY: signoff
