@@ -1,7 +1,7 @@
 name,figure,value
 chest,bench_beam_layer_cycles,20480
 chest,bench_solve_cycles,78
-chest,cell_area_um2,5336.72
+chest,cell_area_um2,5204.58
 chest,core_area_um2,140429
 chest,die_area_um2,249559
 chest,excepted_endpoints,16
