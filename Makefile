@@ -313,23 +313,30 @@ views-top: final-top
 	    $(TOP_VIEW_RUN) VIEW_CORNER=typical VIEW_LIB_FILES='$(TYPICAL_CELL_LIBS) $(LANE_VIEWS)/chest_lane_typical.lib' \
 	      $(PNR_EXE) -exit -no_splash -threads $(NUM_CORES) flow/scripts/views.tcl"
 
-# hand-off views of both levels: GDS, LEF, Liberty for each corner, netlist,
-# SPEF and the constraints as the flow wrote them
+# hand-off views of both levels of each revision: GDS, LEF, Liberty for each
+# corner, netlist, SPEF, and the constraints of each sign-off mode written
+# out with their budgets resolved on the routed level
 HANDOFF := $(abspath $(BUILD))/handoff
-.PHONY: handoff
-handoff: views-lane views-top
-	rm -rf $(HANDOFF)
-	mkdir -p $(HANDOFF)/chest_lane $(HANDOFF)/chest
-	for level in chest_lane:$(LANE_RESULTS):$(LANE_VIEWS) chest:$(TOP_RESULTS):$(TOP_VIEWS); do \
-	  name=$${level%%:*}; rest=$${level#*:}; results=$${rest%%:*}; views=$${rest#*:}; \
-	  cp $$results/6_final.gds $(HANDOFF)/$$name/$$name.gds && \
-	  cp $$results/6_final.v $(HANDOFF)/$$name/$$name.v && \
-	  cp $$results/6_final.spef $(HANDOFF)/$$name/$$name.spef && \
-	  cp $$results/6_final.sdc $(HANDOFF)/$$name/$$name.sdc && \
-	  cp $$views/$$name.lef $$views/$${name}_slow.lib $$views/$${name}_fast.lib $$views/$${name}_typical.lib \
-	    $(HANDOFF)/$$name/ || exit 1; \
-	done
-	ls -l $(HANDOFF)/chest_lane $(HANDOFF)/chest
+HANDOFF_MODES := func shift
+# HANDOFF_LEVEL REVISION NAME RESULTS VIEWS SDC SLOW_LIBS
+HANDOFF_LEVEL = dir=$(HANDOFF)/$(1)/$(2); mkdir -p $$dir $(HANDOFF)/logs && \
+  cp $(3)/6_final.gds $$dir/$(2).gds && cp $(3)/6_final.v $$dir/$(2).v && cp $(3)/6_final.spef $$dir/$(2).spef && \
+  cp $(4)/$(2).lef $(4)/$(2)_slow.lib $(4)/$(2)_fast.lib $(4)/$(2)_typical.lib $$dir/ && \
+  for mode in $(HANDOFF_MODES); do \
+    MODE_LIB_FILES='$(6)' MODE_ODB=$(3)/6_final.odb MODE_SPEF=$(3)/6_final.spef MODE_NAME=$$mode MODE_SDC=$(5) \
+      MODE_OUT=$$dir/$(2)_$$mode.sdc PLATFORM_DIR=$(PLATFORM_DIR) \
+      $(PNR_EXE) -exit -no_splash -threads $(NUM_CORES) flow/scripts/mode_sdc.tcl \
+      > $(HANDOFF)/logs/$(1)_$(2)_$$mode.log 2>&1 || { tail -n 5 $(HANDOFF)/logs/$(1)_$(2)_$$mode.log; exit 1; }; \
+  done
+
+.PHONY: handoff handoff-base
+handoff: handoff-base handoff-dwell
+
+handoff-base: views-lane views-top
+	rm -rf $(HANDOFF)/base
+	$(call HANDOFF_LEVEL,base,chest_lane,$(LANE_RESULTS),$(LANE_VIEWS),constraints/chest_lane.sdc,$(SLOW_CELL_LIBS) $(MACRO_LIBS))
+	$(call HANDOFF_LEVEL,base,chest,$(TOP_RESULTS),$(TOP_VIEWS),constraints/chest.sdc,$(SLOW_CELL_LIBS) $(LANE_VIEWS)/chest_lane_slow.lib)
+	ls -l $(HANDOFF)/base/chest_lane $(HANDOFF)/base/chest
 
 # supply bumps of the top as the drop analysis's sources, kept in signoff/
 .PHONY: bump-map
@@ -345,25 +352,43 @@ picture-routed: final-lane final-top
 	$(GDS_PICTURE) --gds $(TOP_RESULTS)/6_final.gds --def $(TOP_RESULTS)/6_final.def --width 1200 \
 	  --show M2 M4 --top-layers M7 --out doc/images/top_routed.png
 
-# sign-off: both levels rebuilt, one whole run of the command at a time, then
-# the project's own checks. Every step runs, only SIGNOFF PASS counts as
-# signed off, and the target fails if any step failed.
+# sign-off: both levels of both revisions rebuilt, one whole run of the
+# command at a time, then the project's own checks. Every step runs, only
+# SIGNOFF PASS counts as signed off, and the target fails if any step failed.
 SIGNOFF_JOBS ?= 6
 # a release run adds --release: the release bars, where an open item fails
 SIGNOFF_FLAGS ?= --record
-SIGNOFF_RUN = signoff run signoff/$(1).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) > $(BUILD)/signoff-$(1).log 2>&1; \
+SIGNOFF_RUN = signoff run signoff/$(1).toml -j $(SIGNOFF_JOBS) $(2) > $(BUILD)/signoff-$(1).log 2>&1; \
   status=$$?; tail -n 3 $(BUILD)/signoff-$(1).log; [ $$status -eq 0 ] && tail -n 1 $(BUILD)/signoff-$(1).log | grep -q "^SIGNOFF PASS"
-OWN_STEPS := equiv-top signoff-own checks-own flat-timing
-.PHONY: signoff
+SIGNOFF_LEVELS ?= chest_lane chest chest_lane_dwell chest_dwell
+# the dwell levels' flags, apart for a revision without a record yet
+SIGNOFF_DWELL_FLAGS ?= $(SIGNOFF_FLAGS)
+# The own checks run beside the sign-off runs; the drop split reads their
+# reports, so it comes after them.
+OWN_STEPS ?= equiv-top signoff-own checks-layout flat-timing equiv-eco-lane equiv-eco-top own-dwell
+LATE_STEPS ?= check-ir-split check-ir-split-case ir-split-dwell
+SIGNOFF_FAILED = $(BUILD)/signoff-failed.txt
+.PHONY: signoff signoff-runs signoff-checks
 signoff: handoff
-	@failed=; \
-	( $(call SIGNOFF_RUN,chest_lane) ) || failed="$$failed chest_lane"; \
-	( $(call SIGNOFF_RUN,chest) ) || failed="$$failed chest"; \
-	for step in $(OWN_STEPS); do \
-	  $(MAKE) --no-print-directory -j1 $$step || failed="$$failed $$step"; \
-	done; \
-	if [ -n "$$failed" ]; then echo "sign-off: not passed:$$failed"; exit 1; fi; \
+	@rm -f $(SIGNOFF_FAILED) && touch $(SIGNOFF_FAILED)
+	@$(MAKE) --no-print-directory -j2 signoff-runs signoff-checks
+	@for step in $(LATE_STEPS); do \
+	  $(MAKE) --no-print-directory -k -j1 $$step || echo $$step >> $(SIGNOFF_FAILED); \
+	done
+	@if [ -s $(SIGNOFF_FAILED) ]; then echo "sign-off: not passed: $$(tr '\n' ' ' < $(SIGNOFF_FAILED))"; exit 1; fi; \
 	echo "sign-off: every level and check passed"
+
+signoff-runs:
+	@for level in $(SIGNOFF_LEVELS); do \
+	  flags="$(SIGNOFF_FLAGS)"; case $$level in *_dwell) flags="$(SIGNOFF_DWELL_FLAGS)";; esac; \
+	  echo "sign-off run: $$level $$flags"; \
+	  ( $(call SIGNOFF_RUN,$$level,$$flags) ) || echo $$level >> $(SIGNOFF_FAILED); \
+	done
+
+signoff-checks:
+	@for step in $(OWN_STEPS); do \
+	  $(MAKE) --no-print-directory -k -j1 $$step || echo $$step >> $(SIGNOFF_FAILED); \
+	done
 
 include ci.mk
 include own.mk

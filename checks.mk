@@ -5,7 +5,7 @@ LANE_FINAL := $(LANE_RESULTS)/6_final
 
 .PHONY: check-utilization-lane check-utilization-case check-slvt check-slvt-case \
   check-clock-lane check-clock-lane-case check-clock-top check-clock-top-case check-ir-split check-ir-split-case \
-  lane-insertion checks-own
+  lane-insertion checks-own checks-layout
 
 # utilization of the routed lane
 check-utilization-lane:
@@ -152,5 +152,6 @@ check-ir-split-case:
 	@echo "IR split check refused the cases"
 
 # the top joins with its routed layout and its sign-off run
-checks-own: check-utilization-lane check-utilization-case check-slvt check-slvt-case check-clock-lane \
-  check-clock-lane-case check-clock-top check-clock-top-case check-ir-split check-ir-split-case
+checks-own: checks-layout check-ir-split check-ir-split-case
+checks-layout: check-utilization-lane check-utilization-case check-slvt check-slvt-case check-clock-lane \
+  check-clock-lane-case check-clock-top check-clock-top-case

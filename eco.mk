@@ -181,3 +181,46 @@ equiv-eco-top: eco-top
 	  --stages $(DWELL_TOP_SYNTH)/stages --clock clk --clock axil_clk --constant scan_en=0 --constant test_mode=0 \
 	  --remove-port scan_out --threads $(NUM_CORES) --wall 1200 \
 	  --lib $(SLOW_DWELL_TOP_LIBS) -- $(DWELL_TOP_RTL)
+
+# views of the dwell top, one corner a session, on the dwell lane's views
+DWELL_TOP_VIEWS := $(DWELL_TOP)/abstract
+DWELL_TOP_VIEW_RUN = VIEW_ODB=$(DWELL_TOP_RESULTS)/6_final.odb VIEW_SDC=constraints/chest.sdc VIEW_DIR=$(DWELL_TOP_VIEWS) \
+  VIEW_PROPAGATED=1 VIEW_SPEF=$(DWELL_TOP_RESULTS)/6_final.spef PLATFORM_DIR=$(PLATFORM_DIR)
+.PHONY: views-eco-top handoff-dwell own-dwell ir-split-dwell
+views-eco-top: eco-top
+	$(STAGE) --stamp $(DWELL_TOP)/stamps/views \
+	  $(addprefix --input ,$(DWELL_TOP_RESULTS)/6_final.odb $(DWELL_TOP_RESULTS)/6_final.spef constraints/chest.sdc \
+	    flow/scripts/views.tcl $(DWELL_LANE_VIEWS)/chest_lane_typical.lib $(DWELL_LANE_VIEW_FILES)) -- \
+	  sh -c "mkdir -p $(DWELL_TOP_VIEWS) && \
+	    $(DWELL_TOP_VIEW_RUN) VIEW_CORNER=slow VIEW_LIB_FILES='$(SLOW_DWELL_TOP_LIBS)' $(PNR) flow/scripts/views.tcl && \
+	    $(DWELL_TOP_VIEW_RUN) VIEW_CORNER=fast VIEW_LIB_FILES='$(FAST_DWELL_TOP_LIBS)' $(PNR) flow/scripts/views.tcl && \
+	    $(DWELL_TOP_VIEW_RUN) VIEW_CORNER=typical \
+	      VIEW_LIB_FILES='$(TYPICAL_CELL_LIBS) $(DWELL_LANE_VIEWS)/chest_lane_typical.lib' $(PNR) flow/scripts/views.tcl"
+
+handoff-dwell: views-eco-lane views-eco-top
+	rm -rf $(HANDOFF)/dwell
+	$(call HANDOFF_LEVEL,dwell,chest_lane,$(DWELL_LANE_RESULTS),$(DWELL_LANE_VIEWS),constraints/chest_lane.sdc,$(SLOW_LANE_LIBS))
+	$(call HANDOFF_LEVEL,dwell,chest,$(DWELL_TOP_RESULTS),$(DWELL_TOP_VIEWS),constraints/chest.sdc,$(SLOW_DWELL_TOP_LIBS))
+	ls -l $(HANDOFF)/dwell/chest_lane $(HANDOFF)/dwell/chest
+
+# The own checks of the dwell layouts are the base's, run again with the
+# dwell revision's results, views, RTL and sign-off reports in place of the
+# base's. Their refusal cases ran on the base and are not repeated.
+DWELL_OWN_VARS = LANE_RESULTS=$(DWELL_LANE_RESULTS) TOP_RESULTS=$(DWELL_TOP_RESULTS) LANE_VIEWS=$(DWELL_LANE_VIEWS) \
+  OWN=$(DWELL)/own CHECKS=$(DWELL)/checks FLAT=$(DWELL)/flat XPROP_RTL_DIR=$(DWELL_SOURCE)/rtl \
+  LANE_SIGNOFF_REPORT=$(abspath $(BUILD))/signoff/chest_lane_dwell/report.json \
+  TOP_SIGNOFF_REPORT=$(abspath $(BUILD))/signoff/chest_dwell/report.json
+DWELL_OWN_STEPS := scan-sim-lane scan-sim-top xprop-sim check-utilization-lane check-slvt check-clock-lane \
+  check-clock-top flat-timing
+own-dwell: dwell-source
+	@failed=; \
+	for step in $(DWELL_OWN_STEPS); do \
+	  echo "dwell: $$step"; \
+	  $(MAKE) --no-print-directory -k -j1 $(DWELL_OWN_VARS) $$step || failed="$$failed $$step"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "dwell own checks not passed:$$failed"; exit 1; fi; \
+	echo "dwell own checks passed"
+
+# the drop split of the dwell levels, after their sign-off runs
+ir-split-dwell:
+	$(MAKE) --no-print-directory $(DWELL_OWN_VARS) check-ir-split

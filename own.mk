@@ -76,6 +76,8 @@ scan-sim-top-case: scan-sim-top
 # four-state reset simulation of the RTL
 XPROP := $(OWN)/xprop
 XPROP_CASE := $(OWN)/xprop_case
+# the RTL that the run reads; the dwell revision's checks give its patched copy
+XPROP_RTL_DIR ?= $(CURDIR)/rtl
 XPROP_RTL := chest_pkg.sv $(filter-out chest_pkg.sv,$(notdir $(wildcard rtl/*.sv)))
 
 # the case's copy of rtl/ is made by its recipe, so its files are named from rtl/
@@ -85,7 +87,7 @@ XPROP_FILES = $(addprefix $(1)/,$(XPROP_RTL)) \
 
 xprop-sim:
 	mkdir -p $(XPROP)
-	printf '%s\n' $(call XPROP_FILES,$(CURDIR)/rtl) > $(XPROP)/files.f
+	printf '%s\n' $(call XPROP_FILES,$(XPROP_RTL_DIR)) > $(XPROP)/files.f
 	$(SIM_RUN) $(XPROP)/files.f chest_xprop_tb $(XPROP)/sim.log
 	grep -qx "XPROP PASS" $(XPROP)/sim.log
 
