@@ -75,11 +75,24 @@ that it keeps between its own register groups.
 Hand-off views
 --------------
 
-``make handoff`` collects, for the block and for one lane, the GDS, the
-LEF abstract, a timing view for each of the slow, fast and typical corners
+``make handoff`` collects, for each revision (``build/handoff/base`` and
+``build/handoff/dwell``) and for the block and one lane, the GDS, the LEF
+abstract, a timing view for each of the slow, fast and typical corners
 (each written in a session of its own, from constraints without a driving
-cell), the netlist, the SPEF and the constraints as the flow wrote them.
+cell), the netlist, the SPEF, and the constraints of each sign-off mode
+(``func`` and ``shift``) as plain SDC: the project's constraints read on
+the routed level at the slow corner with its clock propagated and written
+back, so that every port budget stands as a number against a named
+reference register.
 The lane's views are only needed to time the block flat.
+
+The two revisions' views differ only where the dwell ECO touched the
+layout: the lane's LEF is the same file in both (the ECO keeps pins and
+outline, and the flow compares the two abstracts), and the block's LEF has
+the same pins and outline.
+A chip that integrates the ``dwell`` revision takes every view from
+``build/handoff/dwell``; mixing a ``base`` lane view into a ``dwell`` block
+is not a combination that was timed.
 
 Dwell revision
 --------------
