@@ -485,6 +485,7 @@ The routed top has no ``6_final`` yet, so ``check-slvt``,
 ``check-clock-top``, ``check-clock-top-case`` and ``check-ir-split`` have not
 passed on the design.
 The top's clock figures above rest on estimated wires after the tree.
+All four have run since on the routed top (Release 1.0 run).
 
 Flat timing
 ===========

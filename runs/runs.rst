@@ -7,7 +7,7 @@ with an ideal clock unless the stage says otherwise.
 Hold before the clock tree is only indicative.
 Overflow is the global placement overflow, or the global route's tracks
 over capacity where the route was tried.
-Both levels have reached GDS and sign-off.
+Both levels of both revisions have reached GDS and sign-off.
 
 .. list-table::
    :header-rows: 1
@@ -100,5 +100,15 @@ Both levels have reached GDS and sign-off.
      - 0
      - flat +2.9 ps at FF (``shift``); lane +6.4 ps, top +10.2 ps
      - top 122 tracks at the last global-route pass
+     - 0 at both levels
+     - lane 159.52 x 148.50 um, top 690.71 x 358.02 um
+   * - Release 1.0 run
+     - both, both revisions
+     - GDS, whole sign-off run of each level of each revision, ECO, hand-off,
+       own checks
+     - flat +14.5 ps; lane +27.2 ps, top +24.3 ps
+     - 0
+     - flat +5.8 ps at FF (``shift``); lane +6.4 ps, top +9.2 ps
+     - top 170 tracks at the last global-route pass
      - 0 at both levels
      - lane 159.52 x 148.50 um, top 690.71 x 358.02 um

@@ -14,6 +14,22 @@ chest,setup_slack_ns,0.016116
 chest,synth_cells,25804
 chest,timed_endpoints,21176
 chest,wire_length_um,906600
+chest_dwell,bench_beam_layer_cycles,20480
+chest_dwell,bench_solve_cycles,78
+chest_dwell,cell_area_um2,5212.76
+chest_dwell,core_area_um2,140429
+chest_dwell,die_area_um2,249559
+chest_dwell,eco_cells,106
+chest_dwell,excepted_endpoints,16
+chest_dwell,exceptions,6
+chest_dwell,hold_slack_ns,0.009152
+chest_dwell,max_delays_ns,0.909
+chest_dwell,period_ns,0.909
+chest_dwell,power_mw,469.816
+chest_dwell,setup_slack_ns,0.021329
+chest_dwell,synth_cells,26215
+chest_dwell,timed_endpoints,21176
+chest_dwell,wire_length_um,908833
 chest_lane,bench_beam_layer_cycles,20480
 chest_lane,bench_solve_cycles,78
 chest_lane,cell_area_um2,9195.24
@@ -28,3 +44,18 @@ chest_lane,setup_slack_ns,0.027183
 chest_lane,synth_cells,45033
 chest_lane,timed_endpoints,46552
 chest_lane,wire_length_um,372640
+chest_lane_dwell,bench_beam_layer_cycles,20480
+chest_lane_dwell,bench_solve_cycles,78
+chest_lane_dwell,cell_area_um2,9195.74
+chest_lane_dwell,core_area_um2,23688.1
+chest_lane_dwell,die_area_um2,24358.1
+chest_lane_dwell,eco_cells,5
+chest_lane_dwell,excepted_endpoints,0
+chest_lane_dwell,exceptions,4
+chest_lane_dwell,hold_slack_ns,0.006411
+chest_lane_dwell,period_ns,0.909
+chest_lane_dwell,power_mw,57.345
+chest_lane_dwell,setup_slack_ns,0.027182
+chest_lane_dwell,synth_cells,44601
+chest_lane_dwell,timed_endpoints,46552
+chest_lane_dwell,wire_length_um,372866

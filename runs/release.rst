@@ -1,0 +1,139 @@
+Release 1.0 run
+===============
+
+The release run builds and signs off both revisions of both levels with
+``make signoff``: the base layouts from the RTL, the ``dwell`` revision's
+ECO on the routed base databases, the hand-off views of both, one whole
+``signoff run`` of each level at a time, and the project's own checks on
+the layouts of both revisions.
+
+How it ran
+----------
+
+A fresh clone of commit ``88cf149`` with an empty build folder, built at 6
+threads (UTC, 24 December 2026):
+
+1. 20:47 to 21:04, ``make NUM_CORES=6 SIGNOFF_JOBS=12 SIGNOFF_FLAGS="--release
+   --record" signoff``: the flows of both levels and the hand-off views were
+   built, then both sign-off runs stopped at once with ``SIGNOFF ERROR: CI
+   and releases compare figures with the record; write it in a run of your
+   own``, since ``--release`` and ``--record`` cannot be given together. The
+   own checks ran after them.
+2. ``signoff run signoff/chest.toml --only placement --record`` on that
+   build renewed the top's placement figures in ``runs/signoff.csv``: the
+   slew margin of commit ``3e9a50c`` had taken the cell area from 5,336.72
+   to 5,204.58 um2 (2.5%, beyond the record's 2%). Committed as ``b86aed1``.
+3. Commit ``f2e5dea`` added the ``dwell`` revision to ``make signoff`` and
+   ``make handoff``. The clone was brought to it (``git pull``), and
+   ``make NUM_CORES=6 SIGNOFF_JOBS=11 SIGNOFF_FLAGS=--release
+   SIGNOFF_DWELL_FLAGS=--record signoff`` ran in the same build folder from
+   21:35. No input of a base stage had changed, so the base stages were kept
+   by their content stamps; the ``dwell`` ECO, its views and the hand-off of
+   both revisions were built, and every sign-off run and own check ran.
+
+The base levels ran with ``--release``. The ``dwell`` levels had no record
+in ``runs/signoff.csv`` yet, so their whole runs wrote it (``--record``),
+from 23:44 to 01:41. ``make signoff`` ended at 01:41 with every level in
+SIGNOFF PASS and every own check passing but the clock check at the top
+(``sign-off: not passed: checks-layout own-dwell``, both for that check).
+
+After it, ``signoff run signoff/chest_lane_dwell.toml --release`` ran on
+the same build with the record just written: it was still running when this record was written.
+No ``--release`` run of the ``dwell`` top was made in the time of this
+release.
+
+Results
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - result
+   * - ``chest_lane``, whole run, ``--release``
+     - SIGNOFF PASS, 29 checks; setup +27.2 ps, hold +6.4 ps, 57.3 mW,
+       drop 0.67% / 0.70%, die 24,358 um2 (goal 24,490); coverage 99.3% /
+       97.7%, mutants 96.7% / 85%
+   * - ``chest``, whole run, ``--release``
+     - SIGNOFF PASS, 30 checks; setup +24.3 ps, hold +9.2 ps, 469.8 mW with
+       the lanes, drop 1.47% / 1.68%, die 249,559 um2 (goal 250,000),
+       worst slew 0.304 ns (0.32), drc and lvs clean, levels pass; coverage
+       99.2% / 98.3%, mutants 96.7% / 95%
+   * - ``chest_lane_dwell``, whole run, ``--record``
+     - SIGNOFF PASS, 29 checks; setup +27.2 ps, hold +6.4 ps, 57.3 mW,
+       drop 0.67% / 0.70%; ``frozen`` clock tree, pins, pin order, outline
+       and placement unchanged; ``eco_cells`` 5 (goal 300); bench 12 of 12
+       runs, the five ``dwell`` runs among them; coverage 99.3% / 97.7%,
+       mutants 96.7% / 85%
+   * - ``chest_dwell``, whole run, ``--record``
+     - SIGNOFF PASS, 30 checks; setup +21.3 ps, hold +9.2 ps, 469.8 mW with
+       the lanes, drop 1.47% / 1.68%, worst slew 0.304 ns; drc and lvs
+       clean, levels pass (on the ``dwell`` lane's run); ``frozen`` clock
+       tree, pins, pin order, outline and placement unchanged, every
+       exception name used; ``eco_cells`` 106 (goal 150); bench 12 of 12
+       runs; coverage 99.2% / 98.5%, mutants 100% / 95%
+   * - ECO
+     - lane: 5 cells added, 0 moved, 0 flip-flops, 18 nets rerouted, 0 router
+       violations; top: 106 cells added (48 gates, 58 buffers of the repair
+       of the changed nets), 0 moved, 22 swept, 0 flip-flops, 180 nets
+       rerouted, 0 router violations
+   * - ``equiv-top``, ``equiv-eco-lane``, ``equiv-eco-top``
+     - equivalent (base top; both ``dwell`` levels against the patched RTL)
+   * - scan shift, lane and top, both revisions
+     - pass (lane chains 2,791 / 2,791 / 2,791 / 2,790; top chains 11,694,
+       the last 11,690); the case targets refuse a broken chain
+   * - four-state reset, both revisions
+     - pass
+   * - flat timing, base
+     - pass: ``func`` setup +14.5 ps (SS), hold +8.9 ps (FF); ``shift``
+       setup +707.4 ps (SS), hold +5.8 ps (FF)
+   * - flat timing, ``dwell``
+     - pass: ``func`` setup +14.5 ps (SS), hold +8.9 ps (FF); ``shift``
+       setup +707.4 ps (SS), hold +5.8 ps (FF)
+   * - utilization, both revisions
+     - 52.36% (51 to 53%)
+   * - SLVT share
+     - base lane 15.66%, top 20.14%, chip 16.00%; ``dwell`` lane 15.66%,
+       top 20.15%, chip 16.00% (at most 32%)
+   * - lane port registers, both revisions
+     - pass: within 6.3 ps (SS) and 4.4 ps (FF) of their mean
+   * - own clock check at the top, base
+     - fail: lane pins 11.6 ps apart (SS), 14.2 ps (FF); single top
+       registers up to +23.8 / -22.5 ps; port registers' mean +10.4 ps (SS,
+       fails by 0.4 ps) and -10.0 ps (FF, passes)
+   * - own clock check at the top, ``dwell``
+     - fail: lane pins 12.0 / 14.0 ps; single registers +23.9 / -23.0 ps;
+       port registers' mean +10.1 / -10.2 ps
+   * - drop split
+     - pass, both revisions: lane 0.67% / 0.70%, top 1.47% / 1.68%,
+       together 2.14% / 2.39% (VDD / VSS; at most 1%, 2% and 3%); the case
+       target refuses its three bad reports
+
+The clock check's figures moved from the release candidate of commit
+``dcaa851`` (lane pins 10.8 / 9.5 ps, port registers' mean +7.6 / -7.6 ps)
+with the top's rebuild for the slew margin: the balance stage after
+routing works on the layout that routing leaves, and its result has moved
+between 9.4 and 14.2 ps over the builds recorded in
+`Closure of the first full pass`.
+The miss stays listed in ``signoff/pending`` with these figures.
+
+Hold, against the candidate of commit ``dcaa851``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - hold
+     - ``dcaa851``
+     - release 1.0
+   * - lane, whole run
+     - +6.4 ps
+     - +6.4 ps (same layout)
+   * - top, whole run
+     - +10.2 ps
+     - +9.2 ps
+   * - flat, ``func`` at FF
+     - +8.9 ps
+     - +8.9 ps
+   * - flat, ``shift`` at FF
+     - +2.9 ps
+     - +5.8 ps
