@@ -38,7 +38,9 @@ SIGNOFF PASS and every own check passing but the clock check at the top
 (``sign-off: not passed: checks-layout own-dwell``, both for that check).
 
 After it, ``signoff run signoff/chest_lane_dwell.toml --release`` ran on
-the same build with the record just written: it was still running when this record was written.
+the same build with the record just written, from 01:41 to 02:15:
+SIGNOFF PASS, 30 checks (``record`` among them: every main figure within
+2% of the record).
 No ``--release`` run of the ``dwell`` top was made in the time of this
 release.
 

@@ -35,7 +35,10 @@ of each level of each revision at a time.
 - `dwell`, lane and top: SIGNOFF PASS in whole runs that wrote the revision's
   first record (`--record`, 29 and 30 checks): the `frozen` table (clock
   tree, pins, pin order, outline, placement) unchanged and the ECO within
-  its cell goals. A `--release` run of the `dwell` lane followed; the `dwell` top had none (Status).
+  its cell goals. A `signoff run --release` of the `dwell` lane followed on
+  the same build: SIGNOFF PASS, 30 checks. The `dwell` top had none
+  (Status), so the `dwell` top is signed off by a whole run but not by a
+  release run.
 - Own checks: equivalence of the routed top and of both ECO netlists, scan
   shift of every chain, the four-state reset, utilization, SLVT share, lane
   port register arrivals, flat timing and the drop split pass for both
@@ -79,7 +82,7 @@ typical-only views, so paths through them are estimates.
 
 ## Status
 
-Issue by issue, what stays open:
+What stays open:
 
 - The own clock check at the top: lane clock pins 11.6 ps apart at SS and
   single top registers up to 23.8 ps from the lanes' pins plus insertion
