@@ -241,6 +241,11 @@ These checks apply in every run.
        that applies byte strobes and orders a read ahead of a write taken in
        the same cycle, 0 at unmapped addresses, and ``DSC_COUNT`` equal to a
        count that the core held between the read's acceptance and its data
+   * - ``SOLVE_MAX`` during traffic
+     - in the traffic runs, read every 64 cycles from the reset's release to
+       the last estimate, so that no 80-cycle solve slot passes unread; a
+       read never exceeds line 12 of ``meta.hex`` and never falls below the
+       read before it unless a clear or a core reset came between
    * - status after the case
      - ``STATUS`` bits 16:0 read 0x0FF00, ``DSC_COUNT`` and every
        ``DONE_COUNT[l]`` match the descriptors, and ``SOLVE_MAX`` matches
@@ -286,6 +291,13 @@ estimates against the estimate counts of its descriptors in strict rotation.
 The figure is the longest interval between the first estimates of
 consecutive beam-layers of one lane, from the second beam-layer on.
 ``solve_cycles`` is ``SOLVE_MAX`` read at the end.
+The reads during traffic hold ``SOLVE_MAX`` to its order, not to exact
+values, since the case files give only the worst solve: a value that grows
+wrongly but stays within line 12 of ``meta.hex`` passes.
+Their handling of a core reset (a new epoch, no check during the pulse) is
+written but not exercised, since the reset runs make no such reads, and a
+beam-layer of fewer than three subbands has no middle subband to show a
+register that keeps the last solve.
 A workload run fails when a figure differs from lines 11 and 12 of
 ``meta.hex``, when ``beam_layer_cycles`` is 0 or exceeds the cycles that a
 lane may take per beam-layer, or when ``solve_cycles`` exceeds the cycles
@@ -441,9 +453,9 @@ are listed below.
    * - top
      - ``chest_solver``, with the compare that keeps the longest solve in
        ``SOLVE_MAX`` stuck at 1
-     - caught by the solver unit test, which reads ``SOLVE_MAX`` between
-       services; the chip testbench reads it only at the end, when the last
-       solve is as long as the longest
+     - caught by ``workload3``, ``workload1`` and ``mixed`` (``SOLVE_MAX``
+       during traffic: 76 read after 78 once a middle subband follows an
+       edge subband) and by the solver unit test
    * - lane
      - ``chest_lane_time_interp``, with ``v_valid`` not reset
      - no test possible
@@ -537,6 +549,9 @@ The runs were measured on the RTL with the simulator options of sign-off.
 Together they take about 20 s of processor time, within the 40 s that
 sign-off aims at, and the two workload runs take two thirds of it.
 The testbench itself takes under 2% of each run.
+The times below predate the reads of ``SOLVE_MAX`` during traffic, which
+leave every run's cycle count unchanged; the sign-off's bench check took
+35 s of wall time with them (a ``--only bench`` run of the top).
 
 .. list-table::
    :header-rows: 1

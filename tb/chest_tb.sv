@@ -15,6 +15,9 @@ module chest_tb;
   localparam int BEAM_LAYER_LIMIT = 22916;
   localparam int SOLVE_LIMIT = 80;
 
+  // SOLVE_MAX reads during traffic, at least one in every 80-cycle solve slot
+  localparam int SOLVE_MAX_PERIOD = 64;
+
   // reset timing, in clk cycles from the assertion cycle
   localparam int RESET_CYCLES = 8;
   localparam int READY_LAG = 3;
@@ -399,6 +402,15 @@ module chest_tb;
   int dsc_counter = 0;
   int dsc_history [HISTORY];
 
+  // SOLVE_MAX may only grow until a clear or a core reset opens a new epoch
+  int solve_max_epoch = 0;
+  int solve_max_seen_epoch = -1;
+  logic [7:0] solve_max_seen = '0;
+  longint solve_max_seen_edge = -1;
+  bit solve_max_watch = 1'b0;
+  int solve_max_reads = 0;
+  longint solve_max_gap = 0;
+
   // AXI4-Lite master: one write engine and one read engine, each with a queue
   logic [11:0] wq_addr [QUEUE];
   logic [31:0] wq_data [QUEUE];
@@ -703,6 +715,7 @@ module chest_tb;
     if (pulse_core) begin
       drive.rst_n = 1'b0;
       play_live = 1'b0;
+      solve_max_epoch++;
       est_mode = COMPARE_OFF;
       owed_checked = 1'b0;
       core_holding = 1'b1;
@@ -724,11 +737,12 @@ module chest_tb;
   int w_outstanding = 0;
   int r_outstanding = 0;
 
-  typedef enum int {EXPECT_NONE, EXPECT_VALUE, EXPECT_DSC_COUNT} expect_kind_t;
+  typedef enum int {EXPECT_NONE, EXPECT_VALUE, EXPECT_DSC_COUNT, EXPECT_SOLVE_MAX} expect_kind_t;
   expect_kind_t rx_kind [QUEUE];
   logic [31:0] rx_value [QUEUE];
   logic [11:0] rx_addr [QUEUE];
   longint rx_edge [QUEUE];
+  int rx_epoch [QUEUE];
   int rx_head = 0;
   int rx_tail = 0;
 
@@ -753,11 +767,14 @@ module chest_tb;
     logic [9:0] word = addr[11:2];
     rx_addr[slot] = addr;
     rx_edge[slot] = g;
+    rx_epoch[slot] = solve_max_epoch;
     rx_kind[slot] = EXPECT_VALUE;
     if (word == ID_ADDR[11:2]) rx_value[slot] = ID_VALUE;
     else if (word == SOLVER_CFG_ADDR[11:2]) rx_value[slot] = cfg_model;
     else if (word == SCRATCH_ADDR[11:2]) rx_value[slot] = scratch_model;
     else if (word == DSC_COUNT_ADDR[11:2]) rx_kind[slot] = EXPECT_DSC_COUNT;
+    // inside a core reset the solver may still show its old value
+    else if (word == SOLVE_MAX_ADDR[11:2]) rx_kind[slot] = pulse_core && g >= pulse_edge && g <= pulse_edge + RESET_CYCLES ? EXPECT_NONE : EXPECT_SOLVE_MAX;
     else if (word < 10'h010) rx_kind[slot] = EXPECT_NONE;
     else rx_value[slot] = '0;
     rx_tail++;
@@ -767,7 +784,23 @@ module chest_tb;
     logic [9:0] word = addr[11:2];
     if (word == SOLVER_CFG_ADDR[11:2]) cfg_model = {24'h0, merge(cfg_model, data, strb)[7:0]};
     else if (word == SCRATCH_ADDR[11:2]) scratch_model = merge(scratch_model, data, strb);
-    else if (word == CLEAR_ADDR[11:2] && data[0]) dsc_counter = 0;
+    else if (word == CLEAR_ADDR[11:2] && data[0]) begin
+      dsc_counter = 0;
+      solve_max_epoch++;
+    end
+  endfunction
+
+  function automatic void check_solve_max(logic [7:0] value, int slot);
+    if (value > meta[12][7:0]) fail($sformatf("axil read of SOLVE_MAX taken at edge %0d: %0d exceeds the model's worst solve of %0d", rx_edge[slot], value, meta[12][7:0]));
+    if (rx_epoch[slot] == solve_max_seen_epoch && value < solve_max_seen)
+      fail($sformatf("axil read of SOLVE_MAX taken at edge %0d: %0d is below the %0d read at edge %0d, with no clear or reset between", rx_edge[slot], value, solve_max_seen, solve_max_seen_edge));
+    if (solve_max_watch) begin
+      if (solve_max_reads > 0 && rx_edge[slot] - solve_max_seen_edge > solve_max_gap) solve_max_gap = rx_edge[slot] - solve_max_seen_edge;
+      solve_max_reads++;
+    end
+    solve_max_seen = value;
+    solve_max_seen_epoch = rx_epoch[slot];
+    solve_max_seen_edge = rx_edge[slot];
   endfunction
 
   function automatic void check_read(logic [31:0] data, longint g);
@@ -789,6 +822,7 @@ module chest_tb;
         end
         if (!found) fail($sformatf("axil read of DSC_COUNT taken at edge %0d: 0x%04h is no count that the core held then (now %0d)", rx_edge[slot], data[15:0], dsc_counter));
       end
+      EXPECT_SOLVE_MAX: check_solve_max(data[7:0], slot);
       default: ;
     endcase
   endfunction
@@ -1097,10 +1131,29 @@ module chest_tb;
     wait_release();
   endtask
 
+  // SOLVE_MAX while the case plays. At the end the last solve is as long as
+  // the longest, so a register that keeps the last one shows only mid-run.
+  task automatic watch_solve_max();
+    longint next_read = 0;
+    wait_release();
+    solve_max_watch = 1'b1;
+    while (!estimates_done()) begin
+      if (edge_count >= next_read) begin
+        void'(read_push(SOLVE_MAX_ADDR));
+        next_read = edge_count + SOLVE_MAX_PERIOD;
+      end
+      tick();
+    end
+    while (!axil_idle()) tick();
+    solve_max_watch = 1'b0;
+    $display("SOLVE_MAX read %0d times during the case, at most %0d cycles apart", solve_max_reads, solve_max_gap);
+    if (solve_max_reads < 2 || solve_max_gap > SOLVE_LIMIT) fail($sformatf("SOLVE_MAX read %0d times during the case, up to %0d cycles apart, which can miss a solve slot", solve_max_reads, solve_max_gap));
+  endtask
+
   // runs
   task automatic run_traffic(bit workload);
     logic [31:0] solve_max;
-    wait_done();
+    watch_solve_max();
     final_status(test_name == "mixed");
     if (workload) begin
       axil_read(SOLVE_MAX_ADDR, solve_max);

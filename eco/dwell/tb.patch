@@ -186,10 +186,10 @@ index c17b7c1..a4116d2 100644
  
  
 diff --git a/tb/chest_tb.sv b/tb/chest_tb.sv
-index dddc6ae..920ab0b 100644
+index 7d72e14..613dfdf 100644
 --- a/tb/chest_tb.sv
 +++ b/tb/chest_tb.sv
-@@ -135,6 +135,8 @@ module chest_tb;
+@@ -138,6 +138,8 @@ module chest_tb;
    // run settings
    string test_name = "";
    string case_name = "";
@@ -198,7 +198,7 @@ index dddc6ae..920ab0b 100644
    real period_ns = 0.909;
    realtime half_low = 0.455;
    realtime half_high = 0.454;
-@@ -184,6 +186,7 @@ module chest_tb;
+@@ -187,6 +189,7 @@ module chest_tb;
    longint run_length [LANES][MAX_LANE_RUN];
    int lane_layers [LANES];
    int layer_estimates [LANES][MAX_LANE_RUN];
@@ -206,7 +206,7 @@ index dddc6ae..920ab0b 100644
    longint case_cycles = 0;
  
    function automatic int prb_count(logic [63:0] descriptor);
-@@ -207,8 +210,14 @@ module chest_tb;
+@@ -210,8 +213,14 @@ module chest_tb;
      return 12 * prb_count(descriptor) * (14 - dmrs_count(descriptor));
    endfunction
  
@@ -222,7 +222,7 @@ index dddc6ae..920ab0b 100644
      int pilots;
      int listed [LANES];
      int lane;
-@@ -245,11 +254,13 @@ module chest_tb;
+@@ -248,11 +257,13 @@ module chest_tb;
  
      // beam-layers of each lane in strict rotation
      pilots = 0;
@@ -236,7 +236,7 @@ index dddc6ae..920ab0b 100644
        layer_estimates[lane][lane_layers[lane]] = estimates_of(dsc_mem[i]);
        listed[lane] += estimates_of(dsc_mem[i]);
        lane_layers[lane]++;
-@@ -278,7 +289,7 @@ module chest_tb;
+@@ -281,7 +292,7 @@ module chest_tb;
      for (int l = 0; l < LANES; l++) begin
        if (listed[l] != est_total[l]) fail($sformatf("case %s: sched.hex gives lane %0d %0d estimates, meta.hex gives %0d", name, l, listed[l], est_total[l]));
      end
@@ -245,16 +245,16 @@ index dddc6ae..920ab0b 100644
    endtask
  
    // cycle numbering
-@@ -1102,6 +1113,8 @@ module chest_tb;
+@@ -1155,6 +1166,8 @@ module chest_tb;
      logic [31:0] solve_max;
-     wait_done();
+     watch_solve_max();
      final_status(test_name == "mixed");
 +    // lanes whose sums saturate, from cases that list them
 +    if (meta[13] !== '1) expect_register("SAT_FLAGS", SAT_FLAGS_ADDR, meta[13], 32'h000000FF);
      if (workload) begin
        axil_read(SOLVE_MAX_ADDR, solve_max);
        $display("FIGURE beam_layer_cycles %0d", beam_layer_cycles);
-@@ -1261,19 +1274,25 @@ module chest_tb;
+@@ -1314,19 +1327,25 @@ module chest_tb;
  
    initial begin : run
      if (!$value$plusargs("test=%s", test_name)) test_name = "workload3";
@@ -281,7 +281,7 @@ index dddc6ae..920ab0b 100644
      if (case_name == "small" && dsc_at[0] != 0) fail("case small: its first descriptor must be offered in cycle 0, the first cycle after reset");
      case (test_name)
        "reset_core", "reset_both": watchdog_edge = 2 * case_cycles + 6000;
-@@ -1286,7 +1305,8 @@ module chest_tb;
+@@ -1339,7 +1358,8 @@ module chest_tb;
      begin_pulse();
  
      case (test_name)
