@@ -41,11 +41,23 @@ After it, ``signoff run signoff/chest_lane_dwell.toml --release`` ran on
 the same build with the record just written, from 01:41 to 02:15:
 SIGNOFF PASS, 30 checks (``record`` among them: every main figure within
 2% of the record).
-No ``--release`` run of the ``dwell`` top was made in the time of this
-release.
+``signoff run signoff/chest_dwell.toml --release`` followed on the same
+build, from 02:42 to 04:04 on 25 December 2026, in a clone brought to the
+release commit (``ef5eae3``, whose sources are those of ``f2e5dea``):
+SIGNOFF PASS, 31 checks, ``record`` among them (18 of 18 items).
 
 Results
 -------
+
+The verdict lines of the four ``--release`` runs, from their logs:
+
+::
+
+    SIGNOFF PASS chest_lane: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS chest: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    SIGNOFF PASS chest_lane_dwell: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS chest_dwell: 31 passed; not applicable: antenna, rebuilt, faults
+
 
 .. list-table::
    :header-rows: 1
@@ -74,6 +86,14 @@ Results
        tree, pins, pin order, outline and placement unchanged, every
        exception name used; ``eco_cells`` 106 (goal 150); bench 12 of 12
        runs; coverage 99.2% / 98.5%, mutants 100% / 95%
+   * - ``chest_lane_dwell``, whole run, ``--release``
+     - SIGNOFF PASS, 30 checks; the figures of its ``--record`` run, every
+       main figure within 2% of the record
+   * - ``chest_dwell``, whole run, ``--release``
+     - SIGNOFF PASS, 31 checks; setup +21.3 ps, hold +9.2 ps (FF), 469.8 mW,
+       drop 1.68% (the worse rail), drc 0 and lvs clean, ``frozen`` and
+       ``eco_cells`` 106 as in its ``--record`` run, ``record`` 18 of 18
+       items; coverage 99.2% / 98.5%, mutants 100% / 95%
    * - ECO
      - lane: 5 cells added, 0 moved, 0 flip-flops, 18 nets rerouted, 0 router
        violations; top: 106 cells added (48 gates, 58 buffers of the repair

@@ -35,10 +35,8 @@ of each level of each revision at a time.
 - `dwell`, lane and top: SIGNOFF PASS in whole runs that wrote the revision's
   first record (`--record`, 29 and 30 checks): the `frozen` table (clock
   tree, pins, pin order, outline, placement) unchanged and the ECO within
-  its cell goals. A `signoff run --release` of the `dwell` lane followed on
-  the same build: SIGNOFF PASS, 30 checks. The `dwell` top had none
-  (Status), so the `dwell` top is signed off by a whole run but not by a
-  release run.
+  its cell goals. A `signoff run --release` of each followed on the same
+  build: SIGNOFF PASS, 30 checks (lane) and 31 (top). Signed off.
 - Own checks: equivalence of the routed top and of both ECO netlists, scan
   shift of every chain, the four-state reset, utilization, SLVT share, lane
   port register arrivals, flat timing and the drop split pass for both
@@ -90,10 +88,6 @@ What stays open:
   in [Closure of the first full pass](runs/closure.rst); the balance stage's result moved
   between 9.4 and 14.2 ps over the builds. Flat timing of the whole chip
   passes at both corners in both modes. Listed in `signoff/pending`.
-- `signoff run --release` was run on both base levels and on the
-  `dwell` lane; the `dwell` top's whole run passed with `--record` (its
-  first record), and its `--release` run was not made in the time of the
-  release.
 - The 106-PRB edge level test stays an expected failure (0.946 at the last
   subcarrier), since 106 PRBs keep the old signal covariance rule; two-pilot
   subbands below 0 dB and subbands of 5 to 15 pilots at 10 to 20 dB lose
