@@ -159,3 +159,51 @@ Hold, against the candidate of commit ``dcaa851``:
    * - flat, ``shift`` at FF
      - +2.9 ps
      - +5.8 ps
+
+After the release: SOLVE_MAX during traffic
+-------------------------------------------
+
+The top's mutant draws had left one control mutant that a test could show:
+the compare that keeps the longest solve in ``SOLVE_MAX`` stuck at 1, so
+that the register holds the last solve time.
+The chip testbench read ``SOLVE_MAX`` only at the end of a run, where the
+last solve (an edge subband, 78 cycles) is as long as the longest.
+Commit ``2a5abca`` reads it every 64 cycles during the traffic runs and
+fails where a read falls below the one before it with no clear or reset
+between, or exceeds the model's worst solve (Verification, Checks).
+On a copy of the RTL with the mutation the three traffic runs fail:
+
+::
+
+    ERROR axil read of SOLVE_MAX taken at edge 2188: 76 is below the 78 read at edge 2124, with no clear or reset between
+
+The check was also seen to fail with reads 96 cycles apart (more than a
+solve slot) and with a case whose worst solve was set to 77.
+The layouts are those of release 1.0, so the runs on commit ``2a5abca``
+were made on the release build (UTC, 25 December 2026): whole
+``--release`` runs of both tops, where the mutant lives, one at a time,
+and runs of the checks that read the testbench on both lanes
+(``--only bench,gatesim,coverage,mutants``, beside the whole runs).
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - result
+   * - ``chest``, whole run, ``--release``, 04:04 to 05:32
+     - SIGNOFF PASS, 30 checks; setup +24.3 ps, hold +9.2 ps, 469.8 mW,
+       drc 0, ``record`` 17 of 17 items; coverage 99.2% / 98.3%; mutants
+       96.7% (survivor 22, answered) and 100% in control logic (95% in
+       release 1.0)
+   * - ``chest_dwell``, whole run, ``--release``, 05:32 to 06:52
+     - SIGNOFF PASS, 31 checks; setup +21.3 ps, hold +9.2 ps, drc 0,
+       ``frozen`` unchanged, ``eco_cells`` 106, ``record`` 18 of 18 items;
+       coverage 99.2% / 98.5%; mutants 100% and 100% in control logic (95%
+       in release 1.0)
+   * - ``chest_lane``, ``--only bench,gatesim,coverage,mutants``
+     - SIGNOFF PARTIAL (not signed off by itself), 4 of 4 passed; bench 10
+       of 10 items, gatesim 14 of 14; coverage 99.3% / 97.7%; mutants 96.7% /
+       85%, the same four survivors as in release 1.0
+   * - ``chest_lane_dwell``, ``--only bench,gatesim,coverage,mutants``
+     - SIGNOFF PARTIAL, 4 of 4 passed; bench 15 of 15 items, gatesim 24 of
+       24; coverage 99.3% / 97.7%; mutants 96.7% / 85%, the same survivors

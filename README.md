@@ -43,6 +43,21 @@ of each level of each revision at a time.
   revisions; the own clock check at the top fails for both (below, and
   listed in `signoff/pending`).
 
+### Since release 1.0
+
+Commit `2a5abca` changes the chip testbench only: the traffic runs read
+`SOLVE_MAX` during the case, which catches the control mutant that kept
+the last solve time in place of the longest (it had survived the top's
+draws). The layouts are release 1.0's, and on the release build (record:
+Release 1.0 run, After the release):
+
+- `base` and `dwell` top: SIGNOFF PASS in `signoff run --release` of
+  `2a5abca` (30 and 31 checks), control mutants 100% at both.
+- `base` and `dwell` lane: the checks that read the testbench (bench,
+  gate-level simulation, coverage, mutants) pass in `--only` runs of
+  `2a5abca`, which do not sign off by themselves; the lanes' whole runs
+  are those of release 1.0, with the earlier testbench.
+
 ## Targets and results
 
 Every figure is from the release run (Release 1.0 run) unless it names
@@ -75,7 +90,7 @@ typical-only views, so paths through them are estimates.
 | size | about 29,000 cells a lane, 16,000 at the top | 45,033 a lane at `TAPS` = 3 after synthesis, 25,804 at the top | 44,601 a lane, 26,215 at the top | synthesis | over the estimate, with `TAPS` chosen by the rule of the specification |
 | macros | 8 x (4 + `TAPS`) | 56 | 56 | RTL | as planned for `TAPS` = 3 |
 | coverage | 90% of lines and branches | lane 99.3% and 97.7%, top 99.2% and 98.3% | lane 99.3% and 97.7%, top 99.2% and 98.5% | whole runs | met, in CI |
-| mutants | 85% of 30, 70% of 20 in control | lane 96.7% and 85%, top 96.7% and 95% | lane 96.7% and 85%, top 100% and 95% | whole runs | met, in CI |
+| mutants | 85% of 30, 70% of 20 in control | lane 96.7% and 85%, top 96.7% and 95%; top 96.7% and 100% with the testbench of `2a5abca` | lane 96.7% and 85%, top 100% and 95%; top 100% and 100% with `2a5abca` | whole runs; `2a5abca`: Since release 1.0 | met, in CI |
 | power | | lane 57.3 mW, top with lanes 469.8 mW | lane 57.3 mW, top with lanes 469.8 mW | whole runs | recorded |
 
 ## Status
@@ -88,12 +103,13 @@ What stays open:
   in [Closure of the first full pass](runs/closure.rst); the balance stage's result moved
   between 9.4 and 14.2 ps over the builds. Flat timing of the whole chip
   passes at both corners in both modes. Listed in `signoff/pending`.
+- The lanes of both revisions have no whole `signoff run` with the
+  testbench of `2a5abca`; their checks that read it passed in `--only`
+  runs, and their whole runs are release 1.0's (Since release 1.0).
 - The 106-PRB edge level test stays an expected failure (0.946 at the last
   subcarrier), since 106 PRBs keep the old signal covariance rule; two-pilot
   subbands below 0 dB and subbands of 5 to 15 pilots at 10 to 20 dB lose
   0.3 to 1.8 dB against the old rule (design review E2, E3).
-- Mutant survivor 111 of the solver is caught only by the solver's unit
-  test, not by the chip testbench.
 
 ## Dwell revision
 
