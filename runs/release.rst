@@ -179,11 +179,12 @@ On a copy of the RTL with the mutation the three traffic runs fail:
 
 The check was also seen to fail with reads 96 cycles apart (more than a
 solve slot) and with a case whose worst solve was set to 77.
-The layouts are those of release 1.0, so the runs on commit ``2a5abca``
+The layouts are those of release 1.0, so the runs on commit ``2a5abca`` (and on ``172da50``, which adds records only)
 were made on the release build (UTC, 25 December 2026): whole
 ``--release`` runs of both tops, where the mutant lives, one at a time,
-and runs of the checks that read the testbench on both lanes
-(``--only bench,gatesim,coverage,mutants``, beside the whole runs).
+runs of the checks that read the testbench on both lanes
+(``--only bench,gatesim,coverage,mutants``, beside the whole runs), and
+then whole ``--release`` runs of both lanes.
 
 .. list-table::
    :header-rows: 1
@@ -207,3 +208,15 @@ and runs of the checks that read the testbench on both lanes
    * - ``chest_lane_dwell``, ``--only bench,gatesim,coverage,mutants``
      - SIGNOFF PARTIAL, 4 of 4 passed; bench 15 of 15 items, gatesim 24 of
        24; coverage 99.3% / 97.7%; mutants 96.7% / 85%, the same survivors
+   * - ``chest_lane``, whole run, ``--release``, commit ``172da50``, 07:00 to
+       07:28
+     - SIGNOFF PASS, 29 checks; setup +27.2 ps, hold +6.4 ps, drop 0.70%,
+       drc 0, ``record`` passed
+   * - ``chest_lane_dwell``, whole run, ``--release``, commit ``172da50``,
+       07:28 to 07:56
+     - SIGNOFF PASS, 30 checks; setup +27.2 ps, hold +6.4 ps, ``eco_cells``
+       5, ``frozen`` unchanged, ``record`` passed
+
+Commit ``172da50`` adds records only to ``2a5abca``, so all four levels of
+both revisions are signed off by ``--release`` runs of the current
+testbench.

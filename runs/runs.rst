@@ -112,12 +112,12 @@ Both levels of both revisions have reached GDS and sign-off.
      - top 170 tracks at the last global-route pass
      - 0 at both levels
      - lane 159.52 x 148.50 um, top 690.71 x 358.02 um
-   * - Release 1.0 run, After the release (commit ``2a5abca``)
-     - top, both revisions; lanes' testbench checks
-     - whole ``--release`` runs of both tops on the release layouts
-     - top +24.3 ps (``base``), +21.3 ps (``dwell``)
+   * - Release 1.0 run, After the release (commits ``2a5abca``, ``172da50``)
+     - both, both revisions
+     - whole ``--release`` runs of every level on the release layouts
+     - lane +27.2 ps; top +24.3 ps (``base``), +21.3 ps (``dwell``)
      - 0
-     - top +9.2 ps at both
+     - lane +6.4 ps; top +9.2 ps at both
      - as release 1.0
      - 0 at both tops
      - as release 1.0

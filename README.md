@@ -53,10 +53,8 @@ Release 1.0 run, After the release):
 
 - `base` and `dwell` top: SIGNOFF PASS in `signoff run --release` of
   `2a5abca` (30 and 31 checks), control mutants 100% at both.
-- `base` and `dwell` lane: the checks that read the testbench (bench,
-  gate-level simulation, coverage, mutants) pass in `--only` runs of
-  `2a5abca`, which do not sign off by themselves; the lanes' whole runs
-  are those of release 1.0, with the earlier testbench.
+- `base` and `dwell` lane: SIGNOFF PASS in `signoff run --release` of
+  `172da50` (29 and 30 checks), whose sources are those of `2a5abca`.
 
 ## Targets and results
 
@@ -103,9 +101,6 @@ What stays open:
   in [Closure of the first full pass](runs/closure.rst); the balance stage's result moved
   between 9.4 and 14.2 ps over the builds. Flat timing of the whole chip
   passes at both corners in both modes. Listed in `signoff/pending`.
-- The lanes of both revisions have no whole `signoff run` with the
-  testbench of `2a5abca`; their checks that read it passed in `--only`
-  runs, and their whole runs are release 1.0's (Since release 1.0).
 - The 106-PRB edge level test stays an expected failure (0.946 at the last
   subcarrier), since 106 PRBs keep the old signal covariance rule; two-pilot
   subbands below 0 dB and subbands of 5 to 15 pilots at 10 to 20 dB lose
