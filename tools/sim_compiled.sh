@@ -1,10 +1,11 @@
 #!/usr/bin/env bash
-# two-state compiled simulation: tools/sim_compiled.sh FILELIST TOP LOG [SEED]
+# two-state compiled simulation: tools/sim_compiled.sh FILELIST TOP LOG PASSLINE [SEED]
 set -uo pipefail
 files=$1
 top=$2
 log=$3
-seed=${4:-1}
+pass=$4
+seed=${5:-1}
 build=$(dirname "$log")/compiled
 
 # every register and memory word starts from a random value of the seed
@@ -17,4 +18,10 @@ if [ $status -eq 0 ]; then
   status=$?
 fi
 tail -n 40 "$log"
+
+# the simulator exits 0 after $finish, whatever the bench printed
+if [ $status -eq 0 ] && ! grep -qxF "$pass" "$log"; then
+  echo "no line '$pass' in $log"
+  status=1
+fi
 exit $status

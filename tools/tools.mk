@@ -13,8 +13,8 @@ ORFS_TOOL_VARS = OPENROAD_EXE=$(PNR_EXE)
 # equivalence of a netlist with its RTL, by a reference and a job file
 EQUIV = python3 tools/equiv.py
 
-# four-state simulation of a file list: $(SIM_RUN) FILELIST TOP LOG
+# four-state simulation of a file list: $(SIM_RUN) FILELIST TOP LOG PASSLINE
 SIM_RUN = bash tools/sim.sh
 
-# two-state compiled simulation, random start: $(SIM_COMPILED_RUN) FILELIST TOP LOG
+# two-state compiled simulation, random start: $(SIM_COMPILED_RUN) FILELIST TOP LOG PASSLINE
 SIM_COMPILED_RUN = bash tools/sim_compiled.sh
