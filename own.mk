@@ -21,8 +21,7 @@ scan-sim-lane: $(LANE_RESULTS)/$(SCAN_LANE_STAGE).odb $(CELL_MODELS)
 	NETLIST_ODB=$< NETLIST_FILE=$(SCAN_LANE)/chest_lane.v $(WRITE_NETLIST) > $(SCAN_LANE)/netlist.log
 	python3 scripts/scan_sim.py bench --netlist $(SCAN_LANE)/chest_lane.v --model $(SCAN_MODELS) \
 	  --top chest_lane --out $(SCAN_LANE)
-	$(SIM_RUN) $(SCAN_LANE)/files.f scan_shift_tb $(SCAN_LANE)/sim.log
-	grep -qx "SCAN PASS" $(SCAN_LANE)/sim.log
+	$(SIM_RUN) $(SCAN_LANE)/files.f scan_shift_tb $(SCAN_LANE)/sim.log "SCAN PASS"
 
 # The top's chains run through the lanes, so the lane's netlist is read too.
 # Eight lanes are too slow for the four-state run, so the top is compiled in
@@ -32,8 +31,7 @@ scan-sim-top: $(TOP_RESULTS)/$(SCAN_TOP_STAGE).odb scan-sim-lane
 	NETLIST_ODB=$< NETLIST_FILE=$(SCAN_TOP)/chest.v $(WRITE_NETLIST) > $(SCAN_TOP)/netlist.log
 	python3 scripts/scan_sim.py bench --netlist $(SCAN_TOP)/chest.v $(SCAN_LANE)/chest_lane.v \
 	  --model $(SCAN_MODELS) --top chest --out $(SCAN_TOP) --two-state
-	$(SIM_COMPILED_RUN) $(SCAN_TOP)/files.f scan_shift_tb $(SCAN_TOP)/sim.log
-	grep -qx "SCAN PASS" $(SCAN_TOP)/sim.log
+	$(SIM_COMPILED_RUN) $(SCAN_TOP)/files.f scan_shift_tb $(SCAN_TOP)/sim.log "SCAN PASS"
 
 # One flop of lane chain 2 is bypassed in a copy of the netlist. The chain
 # trace must refuse the copy, and the bench built for the good netlist must
@@ -48,7 +46,7 @@ scan-sim-case: scan-sim-lane
 	fi
 	@grep "chain 2: broken" $(SCAN_CASE)/trace.log
 	sed 's#.*/scan_lane/chest_lane.v$$#$(SCAN_CASE)/chest_lane.v#' $(SCAN_LANE)/files.f > $(SCAN_CASE)/files.f
-	@if $(SIM_RUN) $(SCAN_CASE)/files.f scan_shift_tb $(SCAN_CASE)/sim.log > /dev/null; then \
+	@if $(SIM_RUN) $(SCAN_CASE)/files.f scan_shift_tb $(SCAN_CASE)/sim.log "SCAN PASS" > /dev/null; then \
 	  echo "the scan simulation passed a broken chain"; exit 1; \
 	fi
 	@grep "^chain 2: .*FAIL" $(SCAN_CASE)/sim.log
@@ -66,7 +64,7 @@ scan-sim-top-case: scan-sim-top
 	fi
 	@grep "chain 5: broken" $(SCAN_TOP_CASE)/trace.log
 	sed 's#.*/scan_top/chest.v$$#$(SCAN_TOP_CASE)/chest.v#' $(SCAN_TOP)/files.f > $(SCAN_TOP_CASE)/files.f
-	@if $(SIM_COMPILED_RUN) $(SCAN_TOP_CASE)/files.f scan_shift_tb $(SCAN_TOP_CASE)/sim.log > /dev/null; then \
+	@if $(SIM_COMPILED_RUN) $(SCAN_TOP_CASE)/files.f scan_shift_tb $(SCAN_TOP_CASE)/sim.log "SCAN PASS" > /dev/null; then \
 	  echo "the scan simulation passed a broken chain"; exit 1; \
 	fi
 	@grep "^chain 5: .*FAIL" $(SCAN_TOP_CASE)/sim.log
@@ -88,8 +86,7 @@ XPROP_FILES = $(addprefix $(1)/,$(XPROP_RTL)) \
 xprop-sim:
 	mkdir -p $(XPROP)
 	printf '%s\n' $(call XPROP_FILES,$(XPROP_RTL_DIR)) > $(XPROP)/files.f
-	$(SIM_RUN) $(XPROP)/files.f chest_xprop_tb $(XPROP)/sim.log
-	grep -qx "XPROP PASS" $(XPROP)/sim.log
+	$(SIM_RUN) $(XPROP)/files.f chest_xprop_tb $(XPROP)/sim.log "XPROP PASS"
 
 # a copy of the RTL whose pil_ready register has lost its reset
 xprop-case:
@@ -98,7 +95,7 @@ xprop-case:
 	cp -r rtl $(XPROP_CASE)/rtl
 	patch -s -d $(XPROP_CASE) -p1 < tests/cases/xprop/pil_ready_no_reset.patch
 	printf '%s\n' $(call XPROP_FILES,$(XPROP_CASE)/rtl) > $(XPROP_CASE)/files.f
-	@if $(SIM_RUN) $(XPROP_CASE)/files.f chest_xprop_tb $(XPROP_CASE)/sim.log > /dev/null; then \
+	@if $(SIM_RUN) $(XPROP_CASE)/files.f chest_xprop_tb $(XPROP_CASE)/sim.log "XPROP PASS" > /dev/null; then \
 	  echo "the reset simulation passed a register without reset"; exit 1; \
 	fi
 	@grep -m1 "unknown control output: pil_ready x" $(XPROP_CASE)/sim.log
