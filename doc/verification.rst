@@ -242,10 +242,11 @@ These checks apply in every run.
        the same cycle, 0 at unmapped addresses, and ``DSC_COUNT`` equal to a
        count that the core held between the read's acceptance and its data
    * - ``SOLVE_MAX`` during traffic
-     - in the traffic runs, read every 64 cycles from the reset's release to
-       the last estimate, so that no 80-cycle solve slot passes unread; a
-       read never exceeds line 12 of ``meta.hex`` and never falls below the
-       read before it unless a clear or a core reset came between
+     - read every 64 cycles from the reset's release to the last estimate in
+       the traffic runs, ``reset_core`` and ``reset_both``. A read never
+       exceeds line 12 of ``meta.hex``, never falls below the read before it
+       unless a clear or a core reset came between, and is 0 until the first
+       descriptor after a core reset is taken
    * - status after the case
      - ``STATUS`` bits 16:0 read 0x0FF00, ``DSC_COUNT`` and every
        ``DONE_COUNT[l]`` match the descriptors, and ``SOLVE_MAX`` matches
@@ -292,17 +293,34 @@ The figure is the longest interval between the first estimates of
 consecutive beam-layers of one lane, from the second beam-layer on.
 ``solve_cycles`` is ``SOLVE_MAX`` read at the end.
 The reads during traffic hold ``SOLVE_MAX`` to its order, not to exact
-values, since the case files give only the worst solve: a value that grows
-wrongly but stays within line 12 of ``meta.hex`` passes.
-Their handling of a core reset (a new epoch, no check during the pulse) is
-written but not exercised, since the reset runs make no such reads, and a
-beam-layer of fewer than three subbands has no middle subband to show a
-register that keeps the last solve.
+values, since the case files give only the worst solve.
+A value that grows wrongly but stays within line 12 of ``meta.hex`` passes.
+The one exact value is 0, from a core reset until the first descriptor
+after it is taken, because no solve can end before then.
+In the traffic runs the reads are at most 64 cycles apart, so that no
+80-cycle solve slot passes unread.
 A workload run fails when a figure differs from lines 11 and 12 of
 ``meta.hex``, when ``beam_layer_cycles`` is 0 or exceeds the cycles that a
 lane may take per beam-layer, or when ``solve_cycles`` exceeds the cycles
 of one subband (both limits in Channel estimator specification,
 Throughput).
+
+In ``reset_core`` and ``reset_both`` each ``rst_n`` pulse opens a new epoch,
+in which the order check starts again, and a read taken while ``rst_n`` is
+asserted is not checked.
+No read is offered from the arming of a pulse until the accesses of the
+first cycle after the reset are queued, so those runs leave gaps of more
+than 80 cycles around each pulse and are not held to the solve slots.
+Each of them prints, for every ``rst_n`` pulse, the number of reads checked
+before and after it, with the last value before and the first after, and
+fails when either side has none.
+In both runs the last read before each pulse gives 78 and the first read
+after it gives 0, so the epoch is needed for the run to pass, and a
+``SOLVE_MAX`` that ``rst_n`` does not clear fails on the read of 0.
+These reads do not cover a clear during traffic, or a ``SOLVE_MAX`` kept
+across an ``axil_rst_n`` pulse, since ``reset_axil`` makes no such reads.
+A beam-layer of fewer than three subbands has no middle subband, so case
+``small`` cannot show a register that keeps the last solve.
 
 Reset runs
 ~~~~~~~~~~

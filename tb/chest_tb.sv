@@ -408,8 +408,23 @@ module chest_tb;
   logic [7:0] solve_max_seen = '0;
   longint solve_max_seen_edge = -1;
   bit solve_max_watch = 1'b0;
+  bit solve_max_reading = 1'b0;
+  longint solve_max_next_read = 0;
+  int solve_max_number = -1;
   int solve_max_reads = 0;
   longint solve_max_gap = 0;
+
+  // no solve can end before the first descriptor after a core reset, so SOLVE_MAX must read 0 until then
+  bit solve_max_fresh = 1'b0;
+
+  // checked reads of each epoch while the case plays, and the core pulses that opened an epoch
+  localparam int EPOCHS = 8;
+  int epoch_reads [EPOCHS] = '{default: 0};
+  logic [7:0] epoch_first [EPOCHS] = '{default: '0};
+  longint epoch_first_edge [EPOCHS] = '{default: -1};
+  logic [7:0] epoch_last [EPOCHS] = '{default: '0};
+  longint epoch_last_edge [EPOCHS] = '{default: -1};
+  longint epoch_pulse_edge [EPOCHS] = '{default: -1};
 
   // AXI4-Lite master: one write engine and one read engine, each with a queue
   logic [11:0] wq_addr [QUEUE];
@@ -651,6 +666,10 @@ module chest_tb;
       return;
     end
 
+    if (solve_max_reading && g >= solve_max_next_read && solve_max_open()) begin
+      solve_max_number = read_push(SOLVE_MAX_ADDR);
+      solve_max_next_read = g + SOLVE_MAX_PERIOD;
+    end
     if (background && !background_pause && !post_core_due && !axil_quiet && axil_idle()) background_push();
     write_step();
     read_step();
@@ -701,6 +720,7 @@ module chest_tb;
       pil_next = 0;
       pil_last = -1;
       restart_estimates(next_mode);
+      solve_max_fresh = 1'b1;
       if (!pulse_axil) begin
         background_pause = 1'b0;
         post_core_due = 1'b1;
@@ -716,6 +736,7 @@ module chest_tb;
       drive.rst_n = 1'b0;
       play_live = 1'b0;
       solve_max_epoch++;
+      if (solve_max_watch && solve_max_epoch < EPOCHS) epoch_pulse_edge[solve_max_epoch] = pulse_edge;
       est_mode = COMPARE_OFF;
       owed_checked = 1'b0;
       core_holding = 1'b1;
@@ -743,6 +764,7 @@ module chest_tb;
   logic [11:0] rx_addr [QUEUE];
   longint rx_edge [QUEUE];
   int rx_epoch [QUEUE];
+  bit rx_fresh [QUEUE];
   int rx_head = 0;
   int rx_tail = 0;
 
@@ -768,6 +790,7 @@ module chest_tb;
     rx_addr[slot] = addr;
     rx_edge[slot] = g;
     rx_epoch[slot] = solve_max_epoch;
+    rx_fresh[slot] = solve_max_fresh;
     rx_kind[slot] = EXPECT_VALUE;
     if (word == ID_ADDR[11:2]) rx_value[slot] = ID_VALUE;
     else if (word == SOLVER_CFG_ADDR[11:2]) rx_value[slot] = cfg_model;
@@ -794,9 +817,20 @@ module chest_tb;
     if (value > meta[12][7:0]) fail($sformatf("axil read of SOLVE_MAX taken at edge %0d: %0d exceeds the model's worst solve of %0d", rx_edge[slot], value, meta[12][7:0]));
     if (rx_epoch[slot] == solve_max_seen_epoch && value < solve_max_seen)
       fail($sformatf("axil read of SOLVE_MAX taken at edge %0d: %0d is below the %0d read at edge %0d, with no clear or reset between", rx_edge[slot], value, solve_max_seen, solve_max_seen_edge));
+    if (rx_fresh[slot] && value != 8'd0)
+      fail($sformatf("axil read of SOLVE_MAX taken at edge %0d: %0d before any descriptor was taken after the core reset, expected 0", rx_edge[slot], value));
     if (solve_max_watch) begin
       if (solve_max_reads > 0 && rx_edge[slot] - solve_max_seen_edge > solve_max_gap) solve_max_gap = rx_edge[slot] - solve_max_seen_edge;
       solve_max_reads++;
+      if (rx_epoch[slot] < EPOCHS) begin
+        if (epoch_reads[rx_epoch[slot]] == 0) begin
+          epoch_first[rx_epoch[slot]] = value;
+          epoch_first_edge[rx_epoch[slot]] = rx_edge[slot];
+        end
+        epoch_reads[rx_epoch[slot]]++;
+        epoch_last[rx_epoch[slot]] = value;
+        epoch_last_edge[rx_epoch[slot]] = rx_edge[slot];
+      end
     end
     solve_max_seen = value;
     solve_max_seen_epoch = rx_epoch[slot];
@@ -1013,6 +1047,7 @@ module chest_tb;
     end
     dsc_history[int'((g < 0 ? 0 : g) % HISTORY)] = dsc_counter;
     if (dsc_hs) dsc_counter++;
+    if (dsc_hs) solve_max_fresh = 1'b0;
 
     if (play_live) begin
       if (dsc_hs) begin
@@ -1133,27 +1168,47 @@ module chest_tb;
 
   // SOLVE_MAX while the case plays. At the end the last solve is as long as
   // the longest, so a register that keeps the last one shows only mid-run.
-  task automatic watch_solve_max();
-    longint next_read = 0;
+  // No read is offered from the arming of a reset pulse until the accesses
+  // of the first cycle after it are queued, so that those keep their place.
+  function automatic bit solve_max_open();
+    if (armed || axil_quiet || axil_holding || background_pause || post_core_due) return 1'b0;
+    if (edge_count >= pulse_edge - 2 && edge_count <= pulse_edge + RESET_CYCLES + 1) return 1'b0;
+    return 1'b1;
+  endfunction
+
+  task automatic watch_solve_max(bit every_slot);
+    int pulses = 0;
     wait_release();
     solve_max_watch = 1'b1;
-    while (!estimates_done()) begin
-      if (edge_count >= next_read) begin
-        void'(read_push(SOLVE_MAX_ADDR));
-        next_read = edge_count + SOLVE_MAX_PERIOD;
-      end
-      tick();
-    end
-    while (!axil_idle()) tick();
+    solve_max_reading = 1'b1;
+    wait_done();
+    solve_max_reading = 1'b0;
+    while (r_completed <= solve_max_number) tick();
     solve_max_watch = 1'b0;
-    $display("SOLVE_MAX read %0d times during the case, at most %0d cycles apart", solve_max_reads, solve_max_gap);
-    if (solve_max_reads < 2 || solve_max_gap > SOLVE_LIMIT) fail($sformatf("SOLVE_MAX read %0d times during the case, up to %0d cycles apart, which can miss a solve slot", solve_max_reads, solve_max_gap));
+
+    if (every_slot) begin
+      $display("SOLVE_MAX read %0d times during the case, at most %0d cycles apart", solve_max_reads, solve_max_gap);
+      if (solve_max_reads < 2 || solve_max_gap > SOLVE_LIMIT) fail($sformatf("SOLVE_MAX read %0d times during the case, up to %0d cycles apart, which can miss a solve slot", solve_max_reads, solve_max_gap));
+      return;
+    end
+
+    // reads on both sides of every rst_n pulse
+    $display("SOLVE_MAX read %0d times during the case", solve_max_reads);
+    for (int e = 1; e < EPOCHS; e++) begin
+      if (epoch_pulse_edge[e] < 0) continue;
+      pulses++;
+      $display("rst_n pulse at edge %0d: SOLVE_MAX checked %0d times before it (last %0d at edge %0d), %0d times after it (first %0d at edge %0d)",
+               epoch_pulse_edge[e], epoch_reads[e - 1], epoch_last[e - 1], epoch_last_edge[e - 1], epoch_reads[e], epoch_first[e], epoch_first_edge[e]);
+      if (epoch_reads[e - 1] == 0 || epoch_reads[e] == 0)
+        fail($sformatf("SOLVE_MAX: %0d checked reads before the rst_n pulse at edge %0d and %0d after it, where each side needs one", epoch_reads[e - 1], epoch_pulse_edge[e], epoch_reads[e]));
+    end
+    if (pulses == 0) fail("SOLVE_MAX: no rst_n pulse came while the case played");
   endtask
 
   // runs
   task automatic run_traffic(bit workload);
     logic [31:0] solve_max;
-    watch_solve_max();
+    watch_solve_max(1'b1);
     final_status(test_name == "mixed");
     if (workload) begin
       axil_read(SOLVE_MAX_ADDR, solve_max);
@@ -1169,12 +1224,17 @@ module chest_tb;
 
   task automatic run_core_reset(bit axil_too);
     background = 1'b1;
-    wait_estimates(1);
-    // a pulse asserted in an even cycle ends in an odd one, which cannot be cycle 0, so only the data are compared after it
-    pulse_on_cfg_write(1'b1, axil_too, 0, COMPARE_DATA);
-    wait_estimates(1);
-    pulse_on_cfg_write(1'b1, axil_too, 1, COMPARE_CYCLES);
-    wait_done();
+    fork
+      watch_solve_max(1'b0);
+      begin
+        wait_estimates(1);
+        // a pulse asserted in an even cycle ends in an odd one, which cannot be cycle 0, so only the data are compared after it
+        pulse_on_cfg_write(1'b1, axil_too, 0, COMPARE_DATA);
+        wait_estimates(1);
+        pulse_on_cfg_write(1'b1, axil_too, 1, COMPARE_CYCLES);
+        wait_done();
+      end
+    join
     if (dsc_next != dsc_total || pil_next != pil_total) fail($sformatf("after reset %0d of %0d descriptors and %0d of %0d pilots were taken", dsc_next, dsc_total, pil_next, pil_total));
     final_status(1'b0);
   endtask

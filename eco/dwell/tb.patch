@@ -245,16 +245,16 @@ index 7d72e14..613dfdf 100644
    endtask
  
    // cycle numbering
-@@ -1155,6 +1166,8 @@ module chest_tb;
+@@ -1210,6 +1221,8 @@ module chest_tb;
      logic [31:0] solve_max;
-     watch_solve_max();
+     watch_solve_max(1'b1);
      final_status(test_name == "mixed");
 +    // lanes whose sums saturate, from cases that list them
 +    if (meta[13] !== '1) expect_register("SAT_FLAGS", SAT_FLAGS_ADDR, meta[13], 32'h000000FF);
      if (workload) begin
        axil_read(SOLVE_MAX_ADDR, solve_max);
        $display("FIGURE beam_layer_cycles %0d", beam_layer_cycles);
-@@ -1314,19 +1327,25 @@ module chest_tb;
+@@ -1374,19 +1387,25 @@ module chest_tb;
  
    initial begin : run
      if (!$value$plusargs("test=%s", test_name)) test_name = "workload3";
@@ -281,7 +281,7 @@ index 7d72e14..613dfdf 100644
      if (case_name == "small" && dsc_at[0] != 0) fail("case small: its first descriptor must be offered in cycle 0, the first cycle after reset");
      case (test_name)
        "reset_core", "reset_both": watchdog_edge = 2 * case_cycles + 6000;
-@@ -1339,7 +1358,8 @@ module chest_tb;
+@@ -1399,7 +1418,8 @@ module chest_tb;
      begin_pulse();
  
      case (test_name)
