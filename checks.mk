@@ -98,7 +98,8 @@ TOP_CLOCK_ODB ?= $(TOP_RESULTS)/$(TOP_CLOCK_STAGE).odb
 SLOW_TOP_LIBS := $(SLOW_CELL_LIBS) $(LANE_VIEWS)/chest_lane_slow.lib
 FAST_TOP_LIBS := $(FAST_CELL_LIBS) $(LANE_VIEWS)/chest_lane_fast.lib
 TOP_CLOCK_SPEF ?= $(if $(filter 6_%,$(TOP_CLOCK_STAGE)),$(TOP_RESULTS)/$(TOP_CLOCK_STAGE).spef)
-TOP_CLOCK = CLOCK_LANE_INSERTION_PS=$$(sed -n 's/^insertion_ps //p' $(LANE_VIEWS)/chest_lane_insertion_$(1).txt) \
+TOP_CLOCK_ESTIMATE ?= $(if $(filter 5_1_grt,$(TOP_CLOCK_STAGE)),global_routing,placement)
+TOP_CLOCK = CLOCK_ESTIMATE=$(TOP_CLOCK_ESTIMATE) CLOCK_LANE_INSERTION_PS=$$(sed -n 's/^insertion_ps //p' $(LANE_VIEWS)/chest_lane_insertion_$(1).txt) \
   $(call CLOCK_SESSION,top,$(1),$(2),$(TOP_CLOCK_SPEF),constraints/chest.sdc,$(3),$(4),rst_n axil_rst_n)
 
 lane-insertion:

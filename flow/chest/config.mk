@@ -31,6 +31,13 @@ export POST_PDN_TCL = $(PROJECT_DIR)/flow/scripts/top_pdn_done.tcl
 export POST_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/scripts/scan_swap.tcl
 export POST_MACRO_PLACE_TCL = $(PROJECT_DIR)/flow/scripts/top_fence.tcl
 
+# clock distribution: the nodes in the vertical channels sit this far below
+# the midpoint between the south and the north lane pins, because the
+# branches to the south lanes run through the strip, whose wires add about
+# 5 fF over 87 um, and those to the north lanes through the empty row channel
+# (specification, Clock structure)
+export CLOCK_NODE_SHIFT = 20
+
 # placement
 export SCAN_CHAINS = 8
 export SCAN_CLOCK_ORDER = axil_clk clk

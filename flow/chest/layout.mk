@@ -4,21 +4,21 @@ include $(dir $(DESIGN_CONFIG))config.mk
 export ADDITIONAL_GDS = $(LANE_GDS)
 
 # clock tree
-# The lane pins and the top's registers have trees of their own, and the
-# register tree starts later by the lanes' insertion delay
-# (flow/scripts/top_clock.tcl).
+# The distribution to the lane pins and the register trees' leaves is built
+# by flow/scripts/top_clock.tcl, and the tree builder makes the register
+# trees below the leaves.
 export PRE_CTS_TCL = $(PROJECT_DIR)/flow/scripts/top_cts_prepare.tcl
 export POST_CTS_TCL = $(PROJECT_DIR)/flow/scripts/top_cts_repair.tcl
 export LAYOUT_SDC_FILE = $(SDC_FILE)
 export CTS_MEMORY_MASTERS =
 export SKIP_CTS_REPAIR_TIMING = 1
-export CTS_ARGS = -buf_list {BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL} -no_inverters -no_insertion_delay -max_skew 20
+export CTS_ARGS = -buf_list {BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL} -no_inverters -no_insertion_delay -max_skew 6
 export HOLD_SLACK_MARGIN = 15
 export SETUP_SLACK_MARGIN = 0
 
 # routing
 export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/scripts/top_grt_prepare.tcl
 export PRE_FILLCELL_TCL = $(PROJECT_DIR)/flow/scripts/top_fill_prepare.tcl
-export MIN_CLK_ROUTING_LAYER = M4
+export MIN_CLK_ROUTING_LAYER = M6
 # the kit has no antenna rules
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1

@@ -4,12 +4,13 @@ foreach lib $::env(CLOCK_LIB_FILES) {
 read_db $::env(CLOCK_ODB)
 set ::env(SIGNOFF_MODE) func
 read_sdc $::env(CLOCK_SDC)
-# a layout before routing has no SPEF, and its wires are estimated
+# a layout before routing has no SPEF, and its wires are estimated from the
+# placement or from the global routes
 if {$::env(CLOCK_SPEF) ne ""} {
   read_spef $::env(CLOCK_SPEF)
 } else {
   source $::env(PLATFORM_DIR)/setRC.tcl
-  estimate_parasitics -placement
+  estimate_parasitics -[expr {[info exists ::env(CLOCK_ESTIMATE)] ? $::env(CLOCK_ESTIMATE) : "placement"}]
 }
 set_propagated_clock [all_clocks]
 

@@ -1,52 +1,211 @@
-# The top's registers must be clocked later than the lane clock pins by the
-# lanes' own insertion delay. One tree over both kinds of sink put most of
-# that delay into separate branches, where the derates turned it into 110 ps
-# of skew between top registers. Here the lane pins and the top's registers
-# get trees of their own under two root buffers at the clock port, and the
-# difference is made up by a chain of buffers ahead of the register tree's
-# root, which every top register shares.
+# The top's clock distribution (specification, Clock structure): a trunk
+# from the clk port to the middle of the strip, a level to the strip below
+# each of the two outer vertical channels, a node in each channel between
+# the south and the north lane pins, and from there a branch to each of the
+# four lane pins beside the channel and to register trees. The axil_clk
+# registers get a copy of the path to the west register tree, buffer for
+# buffer. Cells are placed here and fixed before the register trees are
+# built.
 
-proc top_clock_roots {} {
-  set block [ord::get_db_block]
-  set units [$block getDbUnitsPerMicron]
-  set clock_net [$block findNet clk]
-  set root_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_SL]
-  set port_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
-  set x [expr {[[$block getCoreArea] xMin] + 2 * $units}]
-  set y [$port_box yMin]
-
-  set roots {}
-  foreach kind {lanes registers} {
-    set buffer [odb::dbInst_create $block $root_master clkbuf_${kind}_root]
-    set net [odb::dbNet_create $block clk_$kind]
-    $net setSigType CLOCK
-    [$buffer findITerm A] connect $clock_net
-    [$buffer findITerm Y] connect $net
-    $buffer setLocation $x $y
-    $buffer setPlacementStatus PLACED
-    dict set roots $kind $net
-  }
-
-  set moved {lanes 0 registers 0}
-  foreach iterm [$clock_net getITerms] {
-    set inst [$iterm getInst]
-    if {[string match clkbuf_*_root [$inst getName]] || [$iterm isOutputSignal]} {
-      continue
-    }
-    set kind [expr {[[$inst getMaster] isBlock] ? "lanes" : "registers"}]
-    $iterm disconnect
-    $iterm connect [dict get $roots $kind]
-    dict incr moved $kind
-  }
-  puts "clock roots: [dict get $moved lanes] lane pins, [dict get $moved registers] register pins"
+namespace eval distribution {
+  variable master BUFx12_ASAP7_75t_SL
+  variable cells {}
+  variable nets {}
+  variable branches {}
+  variable trees {}
+  # the strip's node row below the lanes, and the axil_clk copy's offset
+  variable node_drop_um 5.0
+  variable copy_offset_um 4.32
 }
 
-proc mean_clock_arrival {pins} {
-  set total 0.0
-  foreach pin $pins {
-    set total [expr {$total + [get_property $pin arrival_max_rise]}]
+proc distribution::microns {value} {
+  return [expr {int(round($value * [[ord::get_db_block] getDbUnitsPerMicron]))}]
+}
+
+# one buffer from a net to a new net, placed near x y
+proc distribution::buffer {name input x y} {
+  variable master
+  variable cells
+  variable nets
+  set block [ord::get_db_block]
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  set output [odb::dbNet_create $block ${name}_net]
+  $output setSigType CLOCK
+  [$inst findITerm A] connect $input
+  [$inst findITerm Y] connect $output
+  $inst setLocation [microns $x] [microns $y]
+  $inst setPlacementStatus PLACED
+  lappend cells $inst
+  lappend nets $output
+  return $output
+}
+
+proc distribution::move_sink {iterm net} {
+  $iterm disconnect
+  $iterm connect $net
+}
+
+proc distribution::build {} {
+  variable branches
+  variable trees
+  variable node_drop_um
+  variable copy_offset_um
+  set block [ord::get_db_block]
+  set units [$block getDbUnitsPerMicron]
+  set core [$block getCoreArea]
+  set core_x [expr {[$core xMin] / double($units)}]
+  set strip_top [expr {([$core yMin] + int($::env(TOP_STRIP) * $units)) / double($units)}]
+  set node_y [expr {$strip_top - $node_drop_um}]
+  set copy_y [expr {$node_y - $copy_offset_um}]
+
+  # lane clock pins by column, south then north
+  set columns [dict create]
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    set iterm [$inst findITerm clk]
+    lassign [$iterm getAvgXY] found x y
+    dict lappend columns $x [list [expr {$y / double($units)}] $iterm]
   }
-  return [expr {$total / [llength $pins]}]
+  set column_x [lsort -integer [dict keys $columns]]
+  if {[llength $column_x] != 4} {
+    error "clock distribution: [llength $column_x] lane columns, 4 expected"
+  }
+  set pins {}
+  foreach x $column_x {
+    set pair [lsort -real -index 0 [dict get $columns $x]]
+    if {[llength $pair] != 2} {
+      error "clock distribution: column at [expr {$x / double($units)}] um has [llength $pair] lanes"
+    }
+    lappend pins [list [expr {$x / double($units)}] {*}$pair]
+  }
+  set xs [lmap column $pins {lindex $column 0}]
+  set centre [expr {([lindex $xs 0] + [lindex $xs 3]) / 2.0}]
+  set halves [list [expr {([lindex $xs 0] + [lindex $xs 1]) / 2.0}] [expr {([lindex $xs 2] + [lindex $xs 3]) / 2.0}]]
+  set south_y [lindex $pins 0 1 0]
+  set north_y [lindex $pins 0 2 0]
+  set south_leaf_y [expr {$strip_top - 1.0}]
+  set north_leaf_y [expr {$north_y - 3.0}]
+  set channel_y [expr {($south_leaf_y + $north_leaf_y) / 2.0 - $::env(CLOCK_NODE_SHIFT)}]
+
+  # top registers: west of the channel nodes, between them, east of them
+  set clock_net [[$block findBTerm clk] getNet]
+  set axil_net [[$block findBTerm axil_clk] getNet]
+  set sinks [dict create west {} centre {} east {} axil {}]
+  foreach iterm [$clock_net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isOutputSignal] || [[$inst getMaster] isBlock]} {
+      continue
+    }
+    lassign [$iterm getAvgXY] found x y
+    set x [expr {$x / double($units)}]
+    set group [expr {$x < [lindex $halves 0] ? "west" : ($x < [lindex $halves 1] ? "centre" : "east")}]
+    dict lappend sinks $group [list $iterm $x [expr {$y / double($units)}]]
+  }
+  foreach iterm [$axil_net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    lassign [$iterm getAvgXY] found x y
+    dict lappend sinks axil [list $iterm [expr {$x / double($units)}] [expr {$y / double($units)}]]
+  }
+
+  # trunk, with the axil_clk copy some rows below
+  set port_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
+  set port_y [expr {[$port_box yMin] / double($units)}]
+  set start [expr {$core_x + 2.0}]
+  set net [buffer clkdist_root $clock_net $start $port_y]
+  set copy [buffer clkdist_axil_root $axil_net $start [expr {$port_y + 1.0}]]
+  set steps 4
+  for {set step 1} {$step <= $steps} {incr step} {
+    set x [expr {$start + ($centre - $start) * $step / $steps}]
+    set net [buffer clkdist_trunk_$step $net $x $node_y]
+    set copy [buffer clkdist_axil_trunk_$step $copy $x $copy_y]
+  }
+
+  # along the strip to the foot of each channel, then up to the channel node
+  set west_x [lindex $halves 0]
+  set east_x [lindex $halves 1]
+  set feeds [dict create]
+  foreach name {west east middle axil} x [list $west_x $east_x $west_x $west_x] \
+      y [list $node_y $node_y [expr {$node_y - 2.0}] $copy_y] \
+      offset {0.0 0.0 2.0 -3.0} input [list $net $net $net $copy] {
+    set level [buffer clkdist_$name $input $centre $y]
+    set foot [buffer clkdist_${name}_foot $level $x $y]
+    dict set feeds $name [buffer clkdist_${name}_node $foot $x [expr {$channel_y + $offset}]]
+  }
+
+  # branches of one length from each channel node to the lane pins on both
+  # sides and to the register trees' leaves beside the south pins
+  set branch_nets {}
+  foreach column {0 1 2 3} {
+    set feed [dict get $feeds [expr {$column < 2 ? "west" : "east"}]]
+    set node_x [expr {$column < 2 ? $west_x : $east_x}]
+    lassign [lindex $pins $column] x south north
+    lassign $south y south_pin
+    lassign $north y north_pin
+    set branch [buffer clkdist_south_$column $feed $node_x $channel_y]
+    lappend branch_nets $branch
+    move_sink $south_pin [buffer clkdist_south_leaf_$column $branch $x $south_leaf_y]
+    set branch [buffer clkdist_north_$column $feed $node_x $channel_y]
+    lappend branch_nets $branch
+    move_sink $north_pin [buffer clkdist_north_leaf_$column $branch $x $north_leaf_y]
+  }
+  foreach group {west centre east axil} feed [list [dict get $feeds west] [dict get $feeds middle] \
+      [dict get $feeds east] [dict get $feeds axil]] column {0 1 3 0} offset {3.0 3.0 -3.0 -3.0} {
+    set x [lindex $xs $column]
+    set node_x [expr {$column < 2 ? $west_x : $east_x}]
+    set branch [buffer clkdist_branch_$group $feed $node_x $channel_y]
+    lappend branch_nets $branch
+    lappend trees [register_tree clkdist_leaf_$group $branch [expr {$x + $offset}] $south_leaf_y [dict get $sinks $group]]
+  }
+  set branches $branch_nets
+  puts "clock distribution: [llength $distribution::cells] cells, [llength $branch_nets] branches,\
+    [llength $trees] register trees, channel nodes at [format %.1f $channel_y] um"
+  foreach tree $trees {
+    puts "  [$tree getName]: [expr {[llength [$tree getITerms]] - 1}] sinks"
+  }
+}
+
+# a register tree's leaf, which takes over its registers
+proc distribution::register_tree {name branch x y sinks} {
+  set net [buffer $name $branch $x $y]
+  foreach sink $sinks {
+    move_sink [lindex $sink 0] $net
+  }
+  return $net
+}
+
+# legal places, then fixed; the wires get the trunk's rule
+proc distribution::fix {} {
+  variable cells
+  variable nets
+  variable branches
+  detailed_placement
+  foreach inst $cells {
+    $inst setPlacementStatus FIRM
+  }
+  create_ndr -name clock_trunk -spacing {M6:M7 *4}
+  set tree_roots [lmap tree $distribution::trees {$tree getName}]
+  foreach net $nets {
+    if {[$net getName] ni $tree_roots} {
+      assign_ndr -ndr clock_trunk -net [$net getName]
+    }
+  }
+  set_dont_touch [lmap inst $cells {$inst getName}]
+
+  # branch lengths, driver to sink
+  set units [[ord::get_db_block] getDbUnitsPerMicron]
+  set lengths {}
+  foreach net $branches {
+    set ends [lmap iterm [$net getITerms] {lrange [$iterm getAvgXY] 1 2}]
+    lassign [lindex $ends 0] x0 y0
+    lassign [lindex $ends 1] x1 y1
+    lappend lengths [expr {(abs($x1 - $x0) + abs($y1 - $y0)) / double($units)}]
+  }
+  puts [format "clock distribution: branches %.1f to %.1f um" [tcl::mathfunc::min {*}$lengths] \
+    [tcl::mathfunc::max {*}$lengths]]
 }
 
 # The lanes' internal insertion delay: the mean clock arrival at the lane's
@@ -89,112 +248,149 @@ proc top_clock_mean {pins} {
   return [list [expr {$slow / [llength $pins]}] [expr {$fast / [llength $pins]}]]
 }
 
-# buffers ahead of the register tree's root until the registers sit at the
-# lanes' pins plus insertion, as close as one buffer allows at both corners
-proc top_clock_delay {insertion_slow insertion_fast} {
-  set block [ord::get_db_block]
-  set units [$block getDbUnitsPerMicron]
-  set root [$block findInst clkbuf_registers_root]
-  set delay_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_SL]
-  lassign [$root getLocation] x y
-
-  set lane_pins [get_pins u_lane*/clk]
-  set register_pins {}
+# clock pins of the registers below a net, every fourth one
+proc distribution::register_pins {net} {
+  set pins {}
   set index 0
-  foreach pin [all_registers -clock_pins -clock clk] {
-    if {![string match u_lane* [get_full_name $pin]] && [incr index] % 4 == 0} {
-      lappend register_pins $pin
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set name [$inst getName]
+    if {[string match BUF* [[$inst getMaster] getName]]} {
+      lappend pins {*}[register_pins [[$inst getFirstOutput] getNet]]
+    } elseif {[incr index] % 4 == 0 || [llength [$net getITerms]] < 8} {
+      lappend pins [get_pins $name/[[$iterm getMTerm] getName]]
     }
   }
-
-  set count 0
-  set last_error inf
-  while {1} {
-    estimate_parasitics -placement
-    lassign [top_clock_mean $lane_pins] lanes_slow lanes_fast
-    lassign [top_clock_mean $register_pins] registers_slow registers_fast
-    set missing_slow [expr {$lanes_slow + $insertion_slow - $registers_slow}]
-    set missing_fast [expr {$lanes_fast + $insertion_fast - $registers_fast}]
-    set error [expr {max(abs($missing_slow), abs($missing_fast))}]
-    puts [format "clock delay: lane pins %.1f / %.1f ps, top registers %.1f / %.1f ps, %.1f / %.1f ps to add (slow / fast)" \
-      $lanes_slow $lanes_fast $registers_slow $registers_fast $missing_slow $missing_fast]
-    if {$error > $last_error} {
-      # the last buffer overshot: take it out again
-      incr count -1
-      set buffer [$block findInst clkbuf_registers_delay_$count]
-      set feed [[$buffer findITerm A] getNet]
-      set net [[$buffer findITerm Y] getNet]
-      [$root findITerm A] disconnect
-      odb::dbInst_destroy $buffer
-      odb::dbNet_destroy $net
-      [$root findITerm A] connect $feed
-      estimate_parasitics -placement
-      break
-    }
-    if {$missing_slow < 0 || $missing_fast < 0 || $count >= 40} {
-      break
-    }
-    set last_error $error
-    set feed [[$root findITerm A] getNet]
-    set buffer [odb::dbInst_create $block $delay_master clkbuf_registers_delay_$count]
-    set net [odb::dbNet_create $block clk_registers_delay_$count]
-    $net setSigType CLOCK
-    [$root findITerm A] disconnect
-    [$buffer findITerm A] connect $feed
-    [$buffer findITerm Y] connect $net
-    [$root findITerm A] connect $net
-    $buffer setLocation [expr {$x + ($count + 1) * 2 * $units}] $y
-    $buffer setPlacementStatus PLACED
-    incr count
-  }
-  puts "clock delay: $count buffers ahead of the register tree"
+  return $pins
 }
 
-# The axil_clk registers are top registers too. Their tree alone is short,
-# and in shift mode, where one clock drives both ports, the outputs they
-# launch missed hold by 390 ps against budgets counted from the mean of all
-# registers. A chain at the axil_clk port brings them to the clk registers.
-proc top_axil_delay {} {
+# The spine: buffers of the lane tree's type between a register tree's leaf
+# and the tree below it, so that the tree's mean arrival lies the lanes'
+# insertion delay after the mean lane pin at both corners. The buffer count
+# sets the slow corner; the wire between the buffers lowers the ratio of the
+# two corners and a slower threshold voltage raises it.
+namespace eval distribution {
+  variable spine_masters {BUFx12_ASAP7_75t_SL BUFx12_ASAP7_75t_L BUFx12_ASAP7_75t_R}
+  variable spine_spacings {2 10 20 30 45 60 80 100}
+}
+
+proc distribution::spine {leaf_net target} {
+  variable spine_masters
+  variable spine_spacings
+  variable cells
+  set leaf [$leaf_net getName]
+  set driver [[$leaf_net getFirstOutput] getInst]
+  set driver_pin [get_pins [$driver getName]/Y]
+  set loads [lmap iterm [$leaf_net getITerms] {expr {[$iterm isOutputSignal] ? [continue] : $iterm}}]
+  set registers [register_pins $leaf_net]
+
+  estimate_parasitics -placement
+  lassign [top_clock_mean $registers] tree_slow tree_fast
+  set need [list [expr {[lindex $target 0] - $tree_slow}] [expr {[lindex $target 1] - $tree_fast}]]
+
+  # one stage's delay at both corners, for each cell and spacing
+  set stage [dict create]
+  lassign [top_clock_arrivals $driver_pin] root_slow root_fast
+  foreach master $spine_masters {
+    foreach spacing $spine_spacings {
+      set chain [spine_build $leaf_net $loads [lrepeat 4 $master] $spacing]
+      estimate_parasitics -placement
+      lassign [top_clock_arrivals [get_pins [[lindex $chain end] getName]/Y]] end_slow end_fast
+      spine_remove $leaf_net $loads $chain
+      dict set stage $master $spacing [list [expr {($end_slow - $root_slow) / 4.0}] [expr {($end_fast - $root_fast) / 4.0}]]
+    }
+  }
+
+  # the mixes of the fast cell and one slower cell, and the spacings, that
+  # come nearest at both corners by the stage delays, each tried whole
+  set best {}
+  foreach candidate [lrange [spine_choose $stage $need] 0 7] {
+    lassign $candidate predicted fast_count slow_master slow_count spacing
+    set masters [concat [lrepeat $slow_count $slow_master] [lrepeat $fast_count [lindex $spine_masters 0]]]
+    set chain [spine_build $leaf_net $loads $masters $spacing]
+    estimate_parasitics -placement
+    lassign [top_clock_mean $registers] slow fast
+    spine_remove $leaf_net $loads $chain
+    set off [list [expr {$slow - [lindex $target 0]}] [expr {$fast - [lindex $target 1]}]]
+    set error [expr {max(abs([lindex $off 0]), abs([lindex $off 1]))}]
+    if {![llength $best] || $error < [lindex $best 0]} {
+      set best [list $error $masters $spacing $off]
+    }
+  }
+  lassign $best error masters spacing off
+  set chain [spine_build $leaf_net $loads $masters $spacing]
+  puts [format "spine %s: tree %.1f / %.1f ps, %.1f / %.1f ps to add, %s %g um apart, %+.1f / %+.1f ps from target" \
+    $leaf $tree_slow $tree_fast {*}$need $masters $spacing {*}$off]
+  foreach inst $chain {
+    lappend cells $inst
+  }
+  return $chain
+}
+
+proc distribution::spine_choose {stage need} {
+  variable spine_masters
+  set fast_master [lindex $spine_masters 0]
+  lassign $need need_slow need_fast
+  set candidates {}
+  foreach spacing [dict keys [dict get $stage $fast_master]] {
+    lassign [dict get $stage $fast_master $spacing] fast_slow fast_fast
+    foreach slow_master [lrange $spine_masters 1 end] {
+      lassign [dict get $stage $slow_master $spacing] slow_slow slow_fast
+      for {set slow_count 0} {$slow_count <= 8} {incr slow_count} {
+        for {set fast_count 0} {$fast_count <= 12} {incr fast_count} {
+          if {$slow_count + $fast_count == 0 || ($slow_count == 0 && $slow_master ne [lindex $spine_masters 1])} {
+            continue
+          }
+          set error [expr {max(abs($need_slow - $fast_count * $fast_slow - $slow_count * $slow_slow), \
+            abs($need_fast - $fast_count * $fast_fast - $slow_count * $slow_fast))}]
+          lappend candidates [list $error $fast_count $slow_master $slow_count $spacing]
+        }
+      }
+    }
+  }
+  return [lsort -real -index 0 $candidates]
+}
+
+proc distribution::spine_build {leaf_net loads masters spacing} {
   set block [ord::get_db_block]
   set units [$block getDbUnitsPerMicron]
-  set port [$block findBTerm axil_clk]
-  set port_net [$port getNet]
-  set delay_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_SL]
-  set port_box [[lindex [$port getBPins] 0] getBBox]
-  set x [expr {[[$block getCoreArea] xMin] + 4 * $units}]
-  set y [$port_box yMin]
-
-  set axil_pins [all_registers -clock_pins -clock axil_clk]
-  set clk_pins {}
-  foreach pin [all_registers -clock_pins -clock clk] {
-    if {![string match u_lane* [get_full_name $pin]]} {
-      lappend clk_pins $pin
-    }
+  set driver [[$leaf_net getFirstOutput] getInst]
+  lassign [$driver getLocation] x0 y0
+  set net $leaf_net
+  set chain {}
+  set index 0
+  foreach master $masters {
+    set name [$leaf_net getName]_spine_$index
+    set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+    set output [odb::dbNet_create $block ${name}_net]
+    $output setSigType CLOCK
+    [$inst findITerm A] connect $net
+    [$inst findITerm Y] connect $output
+    set x [expr {$x0 + (($index % 2) ? 0 : int($spacing * $units))}]
+    $inst setLocation $x $y0
+    $inst setPlacementStatus PLACED
+    lappend chain $inst
+    set net $output
+    incr index
   }
-
-  set count 0
-  while {1} {
-    estimate_parasitics -placement
-    set axil [mean_clock_arrival $axil_pins]
-    set core [mean_clock_arrival $clk_pins]
-    set missing [expr {$core - $axil}]
-    puts [format "axil_clk delay: axil_clk registers %.1f ps, clk registers %.1f ps, %.1f ps to add" \
-      $axil $core $missing]
-    if {$missing < 12.0 || $count >= 40} {
-      break
-    }
-    set buffer [odb::dbInst_create $block $delay_master clkbuf_axil_delay_$count]
-    set net [odb::dbNet_create $block axil_clk_delay_$count]
-    $net setSigType CLOCK
-    foreach iterm [$port_net getITerms] {
-      $iterm disconnect
-      $iterm connect $net
-    }
-    [$buffer findITerm A] connect $port_net
-    [$buffer findITerm Y] connect $net
-    $buffer setLocation [expr {$x + $count * 2 * $units}] $y
-    $buffer setPlacementStatus PLACED
-    incr count
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $net
   }
-  puts "axil_clk delay: $count buffers at the port"
+  return $chain
+}
+
+proc distribution::spine_remove {leaf_net loads chain} {
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $leaf_net
+  }
+  foreach inst $chain {
+    set output [[$inst findITerm Y] getNet]
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output
+  }
 }

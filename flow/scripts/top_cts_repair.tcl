@@ -55,12 +55,20 @@ proc clock_island_rows_close {} {
 
 clock_island_rows_close
 
-# top registers behind the lanes by the lanes' insertion delay
-source $::env(PROJECT_DIR)/flow/scripts/top_clock.tcl
-set insertion_slow [lane_insertion_delay $::env(LANE_VIEWS)/chest_lane_insertion_slow.txt]
-set insertion_fast [lane_insertion_delay $::env(LANE_VIEWS)/chest_lane_insertion_fast.txt]
-top_clock_delay $insertion_slow $insertion_fast
-top_axil_delay
+# register trees at the lanes' pins plus their insertion delay
+set insertion [list [lane_insertion_delay $::env(LANE_VIEWS)/chest_lane_insertion_slow.txt] \
+  [lane_insertion_delay $::env(LANE_VIEWS)/chest_lane_insertion_fast.txt]]
+estimate_parasitics -placement
+lassign [top_clock_mean [get_pins u_lane*/clk]] pins_slow pins_fast
+set target [list [expr {$pins_slow + [lindex $insertion 0]}] [expr {$pins_fast + [lindex $insertion 1]}]]
+puts [format "lane pins %.1f / %.1f ps, register target %.1f / %.1f ps" $pins_slow $pins_fast {*}$target]
+foreach tree $distribution::trees {
+  set chain [distribution::spine $tree $target]
+  set_dont_touch [lmap inst $chain {$inst getName}]
+}
 detailed_placement
+foreach inst $distribution::cells {
+  $inst setPlacementStatus FIRM
+}
 
 source $::env(PROJECT_DIR)/flow/scripts/cts_repair.tcl

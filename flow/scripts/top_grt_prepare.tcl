@@ -5,3 +5,9 @@
 proc ::repair_design_helper {} {
   puts "global route: buffering from placement and the tree kept"
 }
+
+# Clock wires run on M6 and M7, the layers of the distribution's rule: on M4
+# and M5 the strip's signal wires pushed the branches to the south lanes into
+# detours that the branches to the north lanes, in the free row channel, did
+# not take.
+set_routing_layers -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
