@@ -9,8 +9,11 @@ Rows R1 to R9 come from the review of the architecture, rows S1 to S6 from a
 second review of the specification, rows A1 to A5 from the review of the changes
 that followed the first synthesis and placement (three taps, lags within a
 subband, narrower lane buses), rows D1 to D7 from the review of the dwell
-revision, and rows E1 to E7 from the review of the signal covariance that
-replaced design review A1.
+revision, rows E1 to E7 from the review of the signal covariance that
+replaced design review A1, and rows C1 to C9 from the review of the top's
+clock structure of release 1.1, which worked its cases on the first plan of
+that structure (a trunk, an H-tree to column nodes in the strip and
+branches of one length routed with turns).
 
 .. list-table::
    :header-rows: 1
@@ -339,3 +342,82 @@ replaced design review A1.
        lane's 106-PRB service.
      - Solver unit test. With the count re-read from the lane's stored
        ``nprb`` after the grant, the test failed with 32 tap writes wrong.
+   * - C1
+     - high
+     - The ``axil_clk`` copy ran beside ``clk`` with no shield. Its falling
+       edge meets every second rising edge of ``clk``, so coupling between
+       neighbouring wires would move a ``clk`` arrival by up to 20 ps
+       from one cycle to the next, which static timing does not see.
+     - The copy's buffers stand 4.3 um (67 M6 tracks) below those of
+       ``clk``, and both nets have four times the spacing on M6 and M7.
+       There is no shield, and the router may still bring the two wires
+       together.
+     - Not measured: the routed distance between the two nets was not
+       checked, and sign-off's timing has no crosstalk.
+   * - C2
+     - high
+     - Registers split at the middle of the strip into two column trees
+       would part at the centre node, so paths within the central cluster
+       of 3,760 registers would pay about 38 ps of derate, against one
+       tree in release 1.0.
+     - The registers between the two channel nodes form one middle tree
+       with a path of its own, and the port budgets are met by flat timing
+       with the derates on the real paths.
+     - Flat timing of the whole chip at both corners in both modes
+       (run record Clock structure of release 1.1).
+   * - C3
+     - medium
+     - With the lane pins 10 ps apart, as the check allows, a register at
+       the early edge of its tree misses a far lane's target by 13 ps.
+     - The 10 ps are shared out: about 4 ps between the pins, 2 ps for a
+       tree's mean and 6 ps of skew within a tree.
+     - Own clock check at both corners.
+   * - C4
+     - medium
+     - A threshold-voltage step moves a buffer by 4.6 to 10.5 ps at the
+       slow corner and 1.7 to 4.9 ps at the fast one, so trimming a wire
+       difference by it leaves the fast corner off.
+     - Wire differences are made up by wire at design time (the channel
+       node sits 20 um low, so the north branches carry the coupling of
+       the south ones as extra M7), and the balance stage picks each pin's
+       two steps at both corners at once.
+     - Balance stage log and own clock check after routing.
+   * - C5
+     - medium
+     - ``clk`` and ``axil_clk`` share no cell, so the derates act on their
+       whole insertion: about 47 to 58 ps of setup at the slow corner and
+       33 to 39 ps of hold at the fast one on paths between them.
+     - Stated in the specification. Hold repair covers the functional
+       paths, and the scan chains change clock through a lockup latch.
+     - Flat timing in both modes at the fast corner, and the top's slack
+       check.
+   * - C6
+     - medium
+     - The insertion figures assumed 25 ps a buffer, but the trunk and
+       level 1 buffers drive 19 to 73 fF; the pins come out near 330 to
+       385 ps and the registers near 530 to 580 ps at the slow corner.
+     - Each 173.7 um arm ends at a foot buffer before the channel, and the
+       figures in the specification are the measured ones.
+     - Own clock check report (mean arrivals at both corners).
+   * - C7
+     - low
+     - Branches snaked on M6 against straight M7 differ by 2.4 to 6 ps for
+       the same length.
+     - No branch is snaked: the channel nodes make the branches L-shaped
+       with the same mix of M7 and M6 by geometry, and the remaining
+       difference of their surroundings is made up by length.
+     - Extracted branch lengths and arrivals in the run record.
+   * - C8
+     - low
+     - Buffers and wire reach ratios between the corners of 1.0 to about
+       1.6 only, and a small, wire-heavy tree needs 1.68.
+     - The spine also takes slower threshold voltages, which raise the
+       ratio up to about 1.9.
+     - Spine sizing log after the tree.
+   * - C9
+     - low
+     - The lane's insertion delay is a late arrival with the derate, so a
+       spine sized on arrivals without it would sit 10 ps late.
+     - The spine and the balance stage size against late arrivals with the
+       derates, the quantity that the lane's figure and the check use.
+     - Own clock check at both corners.

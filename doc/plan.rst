@@ -36,6 +36,11 @@ Parameters
 cells.
 Trial synthesis gave 46,955 lane cells at 3 taps, about 55,000 at 4 and
 65,293 at 5.
+The design is therefore planned at ``TAPS`` = 3, with about 45,000 cells
+a lane and about 26,000 at the top after synthesis (45,033 and 25,804 in
+release 1.0), or about 386,000 in the block with its eight lanes, against
+the requirement's estimates of 29,000 and 16,000.
+The floorplan's areas come from these sizes (`Outline at RTL freeze`_).
 A lane holds four pilot-buffer macros and one covariance bank per lag, so
 the block has 8 x (4 + ``TAPS``) = 56 macros.
 The RTL and the reference model keep ``TAPS`` as a parameter, and 4 and 5
@@ -524,31 +529,140 @@ Clock structure
 
 The top's clock tree drives the eight lane clock pins with arrivals matched
 to 10 ps, and clocks the top's own registers at the lanes' internal
-insertion delay, so paths between the levels see little skew.
-The SRAM clock pins join the register tree.
+insertion delay, so that paths between the levels see little skew.
+The lane pins and the roots of the top's register trees are reached
+through the same buffers and about the same wire, and only the last part of
+a register's path, its register tree, stands in for the lane's internal
+tree.
 
-At the top, ``clk`` feeds two root buffers beside its port.
-One drives a tree over the eight lane clock pins alone, the other a tree
-over the top's registers, and a chain of buffers ahead of the register
-tree's root delays it until the mean register arrival lies the lane's own
-insertion delay after the mean lane pin arrival.
-That insertion delay is read from the lane's slow view, midway between its
-early and late clock paths (about 181 ps).
-The chain is shared by every top register, so the derates on it cancel
-between them, while a single tree over both kinds of sink put the delay
-into separate branches and left 110 ps of skew between top registers.
-The ``axil_clk`` registers are top registers too, and a second chain at the
-``axil_clk`` port brings their tree to the ``clk`` registers.
-Without it the AXI4-Lite outputs missed hold by 338 ps in ``shift`` mode,
-where one clock drives both ports and the budgets count from the mean
-arrival of all registers.
-The north lanes' clock pins face the row channel, which has no rows, so a
-wire from the strip reached them with 305 ps of slew, over the pin's limit
-of 300 ps.
-Twelve short rows under each of these pins (clock islands) give the lane
-tree room for a buffer there.
+The lane clock pins lie 84.1 um east of each lane's west edge, at
+x = 89.3, 262.9, 436.6 and 610.3 um, on the south edge of each lane
+(y = 43.7 um in the south row, 206.3 um in the north row).
+The columns are 173.7 um apart and symmetric about x = 349.8 um.
+The pins of columns 0 and 1 meet halfway at x = 176.1 um, and those of
+columns 2 and 3 at x = 523.5 um, both inside a vertical channel.
+The ``clk`` port is on the west edge at y = 2.1 um.
+Horizontal top wires can run only in the strip and in the row channel,
+since the lanes close M1 to M6, so a wire from a channel to a lane pin runs
+up or down the channel on M7 and then along the strip or the row channel on
+M6.
+
+.. list-table:: Distribution of ``clk``
+   :header-rows: 1
+
+   * - level
+     - from
+     - to
+     - wire
+   * - root
+     - ``clk`` port
+     - one buffer at the port
+     - short
+   * - trunk
+     - root
+     - the centre of the strip at x = 349.8 um, through four buffers
+     - 4 x 87 um east, 5 um below the lanes
+   * - level 1
+     - centre
+     - the foot of each outer channel (x = 176.1 and 523.5 um)
+     - 173.7 um
+   * - foot
+     - foot buffer
+     - the channel node, in a clock island in the vertical channel
+     - 64 um north on M7
+   * - branch
+     - one buffer per branch at the channel node
+     - a leaf buffer beside each of the four lane pins of the two columns,
+       in the strip for the south lanes and in a clock island under the
+       pin for the north lanes, or a register tree's leaf in the strip
+     - 147 um to the south, 187 um to the north
+   * - leaf
+     - leaf buffer
+     - the lane pin, or the register tree
+     - short
+
+Every lane pin and every register tree's leaf is reached through the same
+ten buffers (``BUFx12``), and the paths differ only in their branch.
+The channel node sits 20 um below the midpoint between the south and the
+north leaves, so that the branches to the north lanes are 40 um longer.
+The branches to the south lanes run along the top of the strip, where the
+signal wires beside them add about 5 fF over their 87 um, and those to the
+north lanes through the empty row channel.
+The extra length of M7 makes up that load with wire of the same kind, so
+that both kinds of branch scale alike between the corners.
+The distribution's nets have a non-default rule of four times the spacing
+on M6 and M7, and the top's clock nets are routed on M6 and M7.
+Its cells are placed and fixed before the register trees are built.
+
+The top's registers form three register trees by position: west of the
+west channel node (about 200 registers), between the two channel nodes
+(3,940), and east of the east node (about 30).
+The west and east trees hang on branches of the two channel nodes.
+The middle tree has a path of its own from the centre, with the same
+buffers and lengths as the west path, and its leaf at column 1.
+Each tree is built by the tree builder from the lane tree's buffers
+(``BUFx8`` and ``BUFx12``) with a skew bound of 6 ps.
+A short spine of ``BUFx12`` cells between each tree's leaf and the tree
+brings the tree's mean arrival to the lanes' mean pin arrival plus the
+lanes' internal insertion delay at both corners.
+The lane's insertion delay is the mean late arrival at the lane's port
+registers from its clock pin, as the lane's views give it (198.8 ps slow,
+133.5 ps fast).
+The number of spine buffers sets the slow corner, the wire between them
+lowers the ratio between the corners and a slower threshold voltage raises
+it.
+The spine is sized after the tree is built, on estimated wires, by trying
+the best few mixes of count, spacing and threshold voltage whole.
+
+After detailed routing the pins and trees are evened out on extracted
+wires by the clock balance stage, with cells of another threshold voltage
+in the same footprint, so that no wire changes.
+Each lane pin's leaf and branch buffer take one of nine choices, and all
+pins are brought to one arrival chosen so that the worst pin is nearest at
+both corners.
+Each register tree's branch buffer, leaf and spine buffers are then moved
+one step at a time while the worse corner comes nearer to the lanes' mean
+pin arrival plus insertion.
+A threshold-voltage step changes a buffer's delay about 2.5 times as much
+at the slow corner as at the fast one, while the wire differences that it
+makes up scale about 1.2 times, so the step is chosen at both corners.
+The own clock check then judges the lane pins to 10 ps, every register
+that talks to a lane to 10 ps of that lane's pin plus insertion, and the
+mean of the port registers to 10 ps.
+The budget within those 10 ps is about 4 ps between the pins, 2 ps of
+tree mean and 6 ps of skew within a tree.
+
+With these choices the lane pins arrive about 420 ps (slow) and 295 ps
+(fast) after the port, and the top's registers about 620 and 430 ps.
+Up to the channel node a lane and the registers of its register tree share
+their path, so only the branch, the leaf and the insertion below them
+(about 280 ps slow on each side) see the derates.
+Registers of the middle tree part from every lane at the centre of the
+strip.
+The global router's estimate of these nets is 100 to 170 ps slower than
+their routed and extracted wires, so the clock is judged after the tree
+on placement estimates and after routing on extracted wires, and the
+figures after global routing are recorded but not used.
+
+The ``axil_clk`` registers sit at the west end of the strip.
+Their clock follows the path of the west register tree with a buffer
+beside each ``clk`` buffer, 4.3 um below it, and then a register tree and
+spine of their own.
+The two clocks therefore reach their registers at about the same time at
+both corners, which ``shift`` mode needs, where one tester clock drives
+both ports and the budgets count from the mean register arrival.
+The two paths share no cell, so paths between the two clocks see the
+derates over the whole insertion (about 60 ps of setup at the slow corner
+and 40 ps of hold at the fast one); hold repair covers them, and the scan
+chains change clock through a lockup latch.
+
+The top has no memories.
+The clock islands are rows in the channels: twelve under each north lane's
+pin and twelve in each outer vertical channel at the node's height.
 They get rails while the power grid is built, and come back with taps when
-the clock tree is built, so that placement puts nothing there.
+the clock tree is built, so that placement puts nothing else there.
+The ``dwell`` revision adds no flip-flop and leaves every clock cell and
+clock net of the base in place.
 
 Budgets
 -------
