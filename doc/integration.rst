@@ -110,7 +110,11 @@ specified, so its pilots still feed the frequency interpolation
 and the time interpolation of the estimates, and with every symbol marked
 each estimate rests on marked pilots alone (Channel estimator
 specification, Dwell revision).
-The customer should confirm that this is intended before the ``dwell``
-revision is signed off.
+Whether this is intended is a question open with the customer.
+The ``dwell`` revision's sign-off does not rest on the answer: it checks
+the behaviour that the specification gives.
+If the marked symbols' pilots should also leave the interpolation, that is
+a change of the specification and of the ECO, and the revision would be
+signed off again.
 A mark can also narrow the Doppler range that the fit resolves, as that
 section shows.

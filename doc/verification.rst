@@ -401,6 +401,18 @@ After every ``axil_rst_n`` pulse a read of ``SOLVER_CFG`` and a write of
 cycle after the reset, and a later read of ``SCRATCH`` shows the other
 bytes at their reset value.
 
+The lane's latency assertion in the rotation stage
+(``$past(sub_start, 12) |-> est_valid``) looks back across a core reset.
+A pulse that begins within 12 cycles after a ``sub_start`` makes it fail,
+although the design behaves as specified, since ``est_valid`` stays low
+while the lane is in reset.
+The pulses of ``reset_core`` and ``reset_both`` are asserted at edges 590
+and 1181 of the case and miss that window.
+On a scratch copy of the testbench, pulses at edges 630, 670, 1183, 1191
+and 1295 met it and failed.
+The assertion is left as it stands in the frozen RTL, so the reset runs
+depend on where their pulses fall.
+
 Register run
 ~~~~~~~~~~~~
 
