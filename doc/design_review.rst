@@ -13,7 +13,9 @@ revision, rows E1 to E7 from the review of the signal covariance that
 replaced design review A1, and rows C1 to C9 from the review of the top's
 clock structure of release 1.1, which worked its cases on the first plan of
 that structure (a trunk, an H-tree to column nodes in the strip and
-branches of one length routed with turns).
+branches of one length routed with turns), and rows K1 to K8 from a review
+of the structure as revised after the trial builds (channel nodes, three
+register trees, the balance stage).
 
 .. list-table::
    :header-rows: 1
@@ -421,3 +423,76 @@ branches of one length routed with turns).
      - The spine and the balance stage size against late arrivals with the
        derates, the quantity that the lane's figure and the check use.
      - Own clock check at both corners.
+   * - K1
+     - medium
+     - The ``axil_clk`` copy cannot stand 4.3 um below the ``clk`` buffers
+       at the channel node, whose island is 3.24 um tall, or at the root,
+       which stands 1 um above the die's lower edge.
+     - The copy stands 4.3 um below in the strip and beside the ``clk``
+       cells in the same island; detailed placement puts every copy cell on
+       a legal site there. The specification says so.
+     - Placement of the distribution's cells after the tree.
+   * - K2
+     - medium
+     - The middle tree holds 3,940 of the top's 4,168 registers and parts
+       from every lane at the centre, so about 415 ps at the slow corner
+       are not common, and the derates cost about 12 ps more of setup than
+       for a tree that parts at a channel node.
+     - Not changed in release 1.1: flat timing passes with +18.6 ps of
+       setup at the slow corner and +5.7 ps of hold at the fast one.
+       Splitting the middle tree at the centre onto the two channel nodes
+       is left for a later build.
+     - Flat timing of the whole chip.
+   * - K3
+     - medium
+     - The 40 um of extra M7 on the north branches matches the south
+       branches' load but, by a model, leaves the north pins about 8 ps
+       late at the slow corner and 7.6 ps at the fast one.
+     - No change: the routed and extracted pins came within 10.9 / 10.2 ps
+       of each other before the balance stage and within 3.5 / 3.5 ps
+       after it.
+     - Run record Clock structure of release 1.1, builds 7 and 8.
+   * - K4
+     - medium
+     - The ``dwell`` ECO reroutes wires in the strip beside the south
+       branches, and a change of 5 fF of coupling there would move a south
+       pin by about 10 ps, with the clock frozen and no balance after the
+       ECO.
+     - No shield. The own clock check runs on the extracted wires of the
+       ``dwell`` layout too; on build 8 it gave pins 3.8 / 3.6 ps apart and
+       the worst register at +6.9 / -6.8 ps, against 3.5 / 3.5 ps and
+       +6.7 / -6.7 ps before the ECO.
+     - Own clock check of the ``dwell`` layout in ``make signoff``.
+   * - K5
+     - low
+     - Shares of 4, 2 and 6 ps add up to 12 ps, and a register can meet
+       each share and still be 11.5 ps from an early lane's target.
+     - The shares are stated as deviations from one target: pins within
+       2 ps of their mean, tree means within 2 ps of the target, registers
+       within 3 ps of their tree's mean.
+     - Own clock check at both corners.
+   * - K6
+     - low
+     - The balance stage moves a tree's cells one step at a time and can
+       stop outside the 2 ps share although a combination would meet it.
+     - Not changed: on build 8 the west tree ended 3.8 ps from its target
+       at the slow corner, and the worst register 6.7 ps from its target.
+       A search over every combination of a tree's cells is not built.
+     - Balance stage log of each build.
+   * - K7
+     - medium
+     - The global-route step repairs setup and hold on the router's
+       estimate of the clock, which is 100 to 170 ps slow, so it adds hold
+       delay on paths from the lanes to the top that routed wires do not
+       need.
+     - Not changed in release 1.1: hold buffers rose from 2,608 to 4,020,
+       and flat setup is +18.6 ps against +14.5 ps in release 1.0. Hold
+       repair on extracted wires after routing is left for a later build.
+     - Flat timing, and the hold buffer count in the run record.
+   * - K8
+     - low
+     - The table of the distribution listed nine buffers to a pin, but the
+       text said ten.
+     - The table now has the node buffer: root, four trunk buffers, level
+       1, foot, node, branch and leaf.
+     - Specification, Clock structure.

@@ -66,9 +66,43 @@ a rail every 43.2 um in a checkerboard, each over an M9 strap of its rail.
 The chip's bumps must be at least as dense, or the block's share of the
 drop must be analysed again with the chip's own map.
 
-The block's clock insertion delay at the slow corner is about 570 ps at the
-top's ``clk`` registers, 595 ps at its ``axil_clk`` registers and 545 to
-630 ps at the registers of the eight lanes.
+The block's clock insertion delay, from each clock pin to the mean clock
+arrival at a group of registers, is given below for the layout of release
+1.1 (commit ``9263ff0``).
+"With derate" is the late arrival with the 5% OCV of the sign-off
+constraints, the figure that timing across the pins sees; "without" is the
+same arrival with the derates taken off.
+The lanes' registers are timed flat, with every lane's own parasitics.
+
+.. list-table::
+   :header-rows: 1
+
+   * - registers
+     - slow, with derate
+     - slow, without
+     - fast, with derate
+     - fast, without
+   * - top ``clk`` registers (4,168)
+     - 622.7 ps
+     - 593.0 ps
+     - 426.7 ps
+     - 406.4 ps
+   * - top ``axil_clk`` registers (80)
+     - 622.6 ps
+     - 593.0 ps
+     - 428.3 ps
+     - 407.9 ps
+   * - lane clock pins (eight)
+     - 422.7 ps
+     - 402.6 ps
+     - 294.1 ps
+     - 280.1 ps
+   * - registers of the eight lanes, mean of each lane
+     - 627.7 to 631.3 ps
+     - not measured
+     - 425.4 to 429.9 ps
+     - not measured
+
 The chip's clock tree should reach the two clock pins with the same skew
 that it keeps between its own register groups.
 

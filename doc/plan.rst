@@ -570,6 +570,10 @@ M6.
      - foot buffer
      - the channel node, in a clock island in the vertical channel
      - 64 um north on M7
+   * - node
+     - node buffer
+     - the branch buffers beside it in the island
+     - short
    * - branch
      - one buffer per branch at the channel node
      - a leaf buffer beside each of the four lane pins of the two columns,
@@ -629,8 +633,11 @@ makes up scale about 1.2 times, so the step is chosen at both corners.
 The own clock check then judges the lane pins to 10 ps, every register
 that talks to a lane to 10 ps of that lane's pin plus insertion, and the
 mean of the port registers to 10 ps.
-The budget within those 10 ps is about 4 ps between the pins, 2 ps of
-tree mean and 6 ps of skew within a tree.
+Within those 10 ps the pins are aimed at 2 ps of their mean, each tree's
+mean at 2 ps of the target and each register at 3 ps of its tree's mean
+(the tree builder's bound of 6 ps), about 7 ps in all.
+A register that talks to lanes of several columns is judged by the check
+against each of those lanes' pins.
 
 With these choices the lane pins arrive about 420 ps (slow) and 295 ps
 (fast) after the port, and the top's registers about 620 and 430 ps.
@@ -646,8 +653,9 @@ figures after global routing are recorded but not used.
 
 The ``axil_clk`` registers sit at the west end of the strip.
 Their clock follows the path of the west register tree with a buffer
-beside each ``clk`` buffer, 4.3 um below it, and then a register tree and
-spine of their own.
+beside each ``clk`` buffer, 4.3 um below it in the strip and in the same
+clock island in the channel, and then a register tree and spine of their
+own.
 The two clocks therefore reach their registers at about the same time at
 both corners, which ``shift`` mode needs, where one tester clock drives
 both ports and the budgets count from the mean register arrival.

@@ -121,3 +121,13 @@ Both levels of both revisions have reached GDS and sign-off.
      - as release 1.0
      - 0 at both tops
      - as release 1.0
+   * - Clock structure of release 1.1 (build 8, trial)
+     - top
+     - GDS, own checks, flat timing, ``dwell`` ECO and its own checks,
+       hand-off views
+     - flat +18.6 ps; flow's final report +20.3 ps
+     - 0
+     - flat +5.6 ps at FF (``shift``); flow's final report +4.7 ps
+     - 111 tracks at the last global-route pass
+     - 0
+     - as release 1.0
