@@ -394,3 +394,65 @@ proc distribution::spine_remove {leaf_net loads chain} {
     odb::dbNet_destroy $output
   }
 }
+
+# On the routed layout the cells of each channel node are spread one to a
+# row of its clock island. Legalised side by side in one row, five branch
+# buffers drew their current through 2 um of the row's M1 rail, and the drop
+# there reached 2.15% of VSS against the top's 2.0%. Only these cells move,
+# and only their nets are routed again.
+proc distribution::spread_islands {} {
+  set block [ord::get_db_block]
+  set islands {}
+  foreach row [$block getRows] {
+    if {[string match clock_island_* [$row getName]]} {
+      lappend islands [$row getBBox]
+    }
+  }
+  global_route -start_incremental
+  set moved {}
+  set rows [dict create]
+  foreach inst [$block getInsts] {
+    if {![string match clkdist_* [$inst getName]]} {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    foreach box $islands {
+      if {$x >= [$box xMin] && $x < [$box xMax] && $y == [$box yMin]} {
+        dict lappend rows [$box xMin] [list $inst $x]
+      }
+    }
+  }
+  dict for {island cells} $rows {
+    if {[llength $cells] < 2} {
+      continue
+    }
+    set boxes [lsort -integer -index 1 [lmap box $islands {expr {[$box xMin] == $island ? [list $box [$box yMin]] : [continue]}}]]
+    set index 0
+    foreach cell [lsort -index 1 -integer $cells] {
+      lassign $cell inst x
+      set box [lindex $boxes [expr {$index % [llength $boxes]} ] 0]
+      $inst setPlacementStatus PLACED
+      $inst setLocation $x [$box yMin]
+      lappend moved $inst
+      incr index
+    }
+  }
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] in {PLACED} && $inst ni $moved} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  foreach inst $moved {
+    $inst setPlacementStatus FIRM
+  }
+  global_route -end_incremental
+  detailed_route -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
+    -verbose 0
+  puts "clock islands: [llength $moved] distribution cells spread over the island rows"
+}

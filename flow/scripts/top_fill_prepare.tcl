@@ -21,6 +21,7 @@ puts "clock islands opened to fill: $opened gaps"
 source $::env(PROJECT_DIR)/flow/scripts/top_clock.tcl
 source $::env(PROJECT_DIR)/flow/scripts/top_clock_balance.tcl
 source $::env(PLATFORM_DIR)/fastroute.tcl
+distribution::spread_islands
 set_propagated_clock [all_clocks]
 balance::run [list [lane_insertion_delay $::env(LANE_VIEWS)/chest_lane_insertion_slow.txt] \
   [lane_insertion_delay $::env(LANE_VIEWS)/chest_lane_insertion_fast.txt]]
