@@ -166,6 +166,72 @@ and the ``dwell`` top's clock check gave:
     PASS  top fast: registers at the lanes within 10 ps of lane pin plus insertion: worst -6.8 ps at u_dispatch.lane_dsc_data[48]$_DFF_P_/CLK (u_lane0)
     PASS  top fast: 1722 port registers centred on lane pin plus insertion: mean offset -0.2 ps (within 10)
 
+Release 1.1 run
+---------------
+
+``make NUM_CORES=6 SIGNOFF_JOBS=10 signoff`` ran in a fresh clone of commit
+``9263ff0`` with an empty build folder, writing new records, from 11:57
+(UTC, 25 December 2026).
+The layouts came out as in build 8, with the same own clock check figures.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - result
+   * - ``chest_lane``, whole run
+     - SIGNOFF PASS, 27 checks, figures as in release 1.0 (setup +27.2 ps,
+       hold +6.4 ps); ``lock`` not compared, since no ``../shared`` stood
+       beside the clone, and ``--only lock`` passed on the same build
+   * - ``chest``, whole run
+     - SIGNOFF FAIL, 27 passed, ``ir`` failed; setup +36.1 ps, hold
+       +2.0 ps, 470.0 mW, slew 0.245 ns at most
+   * - own checks of both revisions
+     - all passed, the own clock check at the top among them
+   * - ``chest_lane_dwell``, whole run
+     - SIGNOFF PASS, 29 checks; ``frozen`` unchanged, 5 cells added by the
+       ECO, setup +27.2 ps, hold +6.4 ps
+   * - ``chest_dwell``
+     - not run: ``make signoff`` was stopped when it began, to run the top
+       again with the fix below
+
+::
+
+    FAIL  ir           1 of 2 items passed, 1610 s
+            fail drop/VSS: 2.1451 % (at most 2), 13.5 mV at clkdist_north_1 (177.822, 103.68)
+
+The drop map put the worst nodes on one row of the west channel node's
+clock island, where detailed placement had set five branch buffers side by
+side (10.6 to 13.5 mV, against about 10 mV at the lanes' own worst
+points), so that their current ran along about 2 um of the row's M1 rail to
+the next strap.
+Commit ``9e11285`` moves the cells of each channel node one to a row of
+the island on the routed top, with every other cell locked and only their
+nets routed again, before the balance stage.
+On build 8 the own clock check still passed after it (pins 3.9 / 4.1 ps
+apart, worst register +6.9 / -7.5 ps, port registers' mean +0.2 / -0.6 ps).
+The clone was then brought to ``9e11285`` and the top rebuilt from its
+final stage (15:10 to 15:19), and ``signoff run signoff/chest.toml --only
+ir,slack,electrical,routing`` on that build passed all four (15:19 to
+15:42), beside the own clock check and flat timing:
+
+::
+
+    PASS  electrical   13 of 13 items passed, 297 s
+    PASS  slack        42 of 42 items passed, 298 s
+    PASS  routing      6 of 6 items passed, 776 s
+    PASS  ir           2 of 2 items passed, 1092 s
+    drop/VDD pass 1.8522 % (at most 2), 11.7 mV at clkdist_north_1 (177.822, 103.95)
+    drop/VSS pass 1.684 % (at most 2), 10.6 mV at u_lane5 (259.686, 280.773)
+
+The own clock check gave pins 3.9 / 4.1 ps apart, the worst register
++6.9 / -7.5 ps from its target and the port registers' mean +0.2 / -0.6 ps,
+and flat timing +18.6 ps of setup at the slow corner and +5.6 ps of hold at
+the fast one.
+The west channel node is still the top's worst point on VDD.
+The ``dwell`` ECO, its top's whole run and the whole run of the fixed top
+were not run in this round.
+
 Before and after
 ----------------
 

@@ -218,5 +218,10 @@ then whole ``--release`` runs of both lanes.
        5, ``frozen`` unchanged, ``record`` passed
 
 Commit ``172da50`` adds records only to ``2a5abca``, so all four levels of
-both revisions are signed off by ``--release`` runs of the current
-testbench.
+both revisions were in SIGNOFF PASS in ``--release`` runs of the testbench
+of ``2a5abca``.
+The release's ``make signoff`` had still ended ``not passed`` on the own
+clock check at the top, so release 1.0 is not signed off by the
+requirements' definition.
+Commit ``54bc611`` changed the testbench again (reads of ``SOLVE_MAX`` in
+the core reset runs); its runs are those of release 1.1.

@@ -131,3 +131,14 @@ Both levels of both revisions have reached GDS and sign-off.
      - 111 tracks at the last global-route pass
      - 0
      - as release 1.0
+   * - Clock structure of release 1.1, release 1.1 run (``9263ff0``, then ``9e11285``)
+     - both, both revisions
+     - whole runs of the lane, the top and the ``dwell`` lane; own checks of
+       both revisions; the top again on ``9e11285`` with ``--only
+       ir,slack,electrical,routing``
+     - flat +18.6 ps; lane +27.2 ps, top +36.1 ps
+     - 0
+     - flat +5.6 ps at FF (``func``); lane +6.4 ps, top +2.2 ps
+     - top 111 tracks at the last global-route pass
+     - 0 at both levels (``9263ff0``)
+     - as release 1.0

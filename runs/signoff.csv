@@ -1,19 +1,19 @@
 name,figure,value
 chest,bench_beam_layer_cycles,20480
 chest,bench_solve_cycles,78
-chest,cell_area_um2,5204.58
-chest,core_area_um2,140429
+chest,cell_area_um2,5316.44
+chest,core_area_um2,139870
 chest,die_area_um2,249559
 chest,excepted_endpoints,16
 chest,exceptions,6
-chest,hold_slack_ns,0.010197
+chest,hold_slack_ns,0.002018
 chest,max_delays_ns,0.909
 chest,period_ns,0.909
-chest,power_mw,470.081
-chest,setup_slack_ns,0.016116
+chest,power_mw,469.981
+chest,setup_slack_ns,0.036071
 chest,synth_cells,25804
 chest,timed_endpoints,21176
-chest,wire_length_um,906600
+chest,wire_length_um,907216
 chest_dwell,bench_beam_layer_cycles,20480
 chest_dwell,bench_solve_cycles,78
 chest_dwell,cell_area_um2,5212.76

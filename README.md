@@ -14,15 +14,69 @@ built in ASAP7 for a 1.1 GHz core clock.
 
 ![Routed top: eight lanes in two rows, the top logic along the south edge, M7 wires to the north lanes](doc/images/top_routed.png)
 
-The routed top of the release 1.0 run, drawn from its GDS by `make
-picture-routed` (the lane: [doc/images/lane_routed.png](doc/images/lane_routed.png)).
+The routed top of the clock structure's trial build 8 (the layout of
+commit `9263ff0`), drawn from its GDS by `make picture-routed` (the lane:
+[doc/images/lane_routed.png](doc/images/lane_routed.png)).
+
+## Release 1.1, in progress
+
+Release 1.1 rebuilds the top's clock distribution so that the own clock
+check at the top is met at its cause (specification, Clock structure): a
+trunk to the middle of the strip, nodes in the vertical channels between the
+lane columns, branches of the same buffers and about the same wire to all
+eight lane pins and to the leaves of three register trees, spines that bring
+the trees to the lanes' pins plus insertion at both corners, and a balance
+stage on the routed top. The builds that decided it, the own checks on the
+last one and a table against release 1.0 are in
+[Clock structure of release 1.1](runs/clock_structure.rst); its two reviews
+are rows C1 to C9 and K1 to K8 of [doc/design_review.rst](doc/design_review.rst).
+The release also makes the simulation scripts fail on a failing testbench
+and reads `SOLVE_MAX` across the core resets of the reset runs.
+
+Its first `make signoff` ran in a fresh clone of commit `9263ff0` with an
+empty build folder, at 6 threads, writing new records (`--record`), from
+11:57 (UTC, 25 December 2026):
+
+- `chest_lane`: SIGNOFF PASS, 27 checks (`lock` not compared, since no
+  `../shared` stood beside the clone; `--only lock` passed on the same
+  build).
+- `chest`: SIGNOFF FAIL, 27 passed, `ir` failed: `fail drop/VSS: 2.1451 %
+  (at most 2), 13.5 mV at clkdist_north_1`. Five branch buffers of the west
+  channel node stood side by side in one row of its clock island.
+- Every own check passed, the own clock check at the top among them, in
+  both revisions: lane pins 3.5 / 3.5 ps apart (slow / fast), the worst
+  register +6.7 / -6.7 ps from its lane's pin plus insertion, the port
+  registers' mean +1.5 / -0.1 ps (`dwell`: 3.8 / 3.6, +6.9 / -6.8,
+  +1.5 / -0.2).
+- `chest_lane_dwell`: SIGNOFF PASS, 29 checks: the `frozen` table (clock
+  tree, pins, pin order, outline, placement) unchanged, 5 cells added by the
+  ECO (goal 300), setup +27.2 ps, hold +6.4 ps.
+- `chest_dwell`: not run. The run was stopped after the `dwell` lane, to
+  run the top again with the fix below.
+
+Commit `9e11285` moves the cells of each channel node one to a row of its
+island on the routed top, before the balance stage (own clock check on the
+trial build: pins 3.9 / 4.1 ps apart, worst register +6.9 / -7.5 ps, port
+registers' mean +0.2 / -0.6 ps). The clone was brought to it and the top
+rebuilt from its final stage; on that build `signoff run
+signoff/chest.toml --only ir,slack,electrical,routing` passed all four
+(drop 1.85% of VDD at `clkdist_north_1` and 1.68% of VSS at `u_lane5`
+against 2.0%; setup +36.1 ps, hold +2.2 ps), and the own clock check and
+flat timing passed (pins 3.9 / 4.1 ps apart, worst register +6.9 / -7.5 ps,
+port registers' mean +0.2 / -0.6 ps; flat setup +18.6 ps, hold +5.6 ps at
+FF).
+
+Release 1.1 is not signed off yet. Still to run: the `dwell` ECO and its
+top's whole run on the fixed base, one `make signoff` of the fix from a
+clean checkout, and `signoff run --release` of every level of both
+revisions.
 
 ## Release 1.0
 
-Release 1.0 is the commit tagged `release-1.0`. Its sources, scripts and
-configurations are those of commit `f2e5dea`, which the release run built
-and signed off; the commits after it add the run's records, the pending
-list's figures and documents only. The run is recorded in
+Release 1.0 is commit `ef5eae3`. Its sources, scripts and configurations
+are those of commit `f2e5dea`, which the release run built and signed off;
+the commits after it add the run's records, the pending list's figures and
+documents only. The run is recorded in
 [Release 1.0 run](runs/release.rst): a fresh clone of commit `88cf149`
 with an empty build folder, built at 6 threads, whose first `make signoff`
 stopped at the sign-off command's refusal of `--release` with `--record`,
@@ -30,18 +84,25 @@ then brought to `f2e5dea`, whose `make signoff` in the same build folder
 kept the base stages (no input had changed) and ran one whole `signoff run`
 of each level of each revision at a time.
 
+Release 1.0 is not signed off by the requirements' definition, which asks
+for one `make signoff` with SIGNOFF PASS at every level and every own check
+passing: its `make signoff` ended `sign-off: not passed: checks-layout
+own-dwell`, because the own clock check at the top failed in both
+revisions. Each level was in SIGNOFF PASS:
+
 - `base`, lane and top: SIGNOFF PASS in `signoff run --release` (29 and 30
-  checks). Signed off.
+  checks).
 - `dwell`, lane and top: SIGNOFF PASS in whole runs that wrote the revision's
   first record (`--record`, 29 and 30 checks): the `frozen` table (clock
   tree, pins, pin order, outline, placement) unchanged and the ECO within
   its cell goals. A `signoff run --release` of each followed on the same
-  build: SIGNOFF PASS, 30 checks (lane) and 31 (top). Signed off.
+  build: SIGNOFF PASS, 30 checks (lane) and 31 (top).
 - Own checks: equivalence of the routed top and of both ECO netlists, scan
   shift of every chain, the four-state reset, utilization, SLVT share, lane
   port register arrivals, flat timing and the drop split pass for both
-  revisions; the own clock check at the top fails for both (below, and
-  listed in `signoff/pending`).
+  revisions; the own clock check at the top fails for both (lane pins 11.6
+  ps apart at SS, single top registers up to 23.8 ps from the lanes' pins
+  plus insertion, against 10 ps each).
 
 ### Since release 1.0
 
@@ -58,49 +119,66 @@ Release 1.0 run, After the release):
 
 ## Targets and results
 
-Every figure is from the release run (Release 1.0 run) unless it names
-another run. "Flat" figures come from the project's own flat timing of the
-whole chip with every lane copy's parasitics; the memories have
-typical-only views, so paths through them are estimates.
+`base` figures come from the first release 1.1 run (`make signoff` of
+commit `9263ff0`, its whole runs, own checks and flat timing) unless they
+name another run. `dwell` figures come from the same run's own checks on
+the `dwell` layouts and the `dwell` lane's whole run; the `dwell` top has no
+whole run in release 1.1 yet, so its sign-off figures are release 1.0's and
+say so. "Flat" figures come from the project's own flat timing of the whole
+chip with every lane copy's parasitics; the memories have typical-only
+views, so paths through them are estimates.
 
 | target | limit | `base` | `dwell` | where from | status |
 |---|---|---|---|---|---|
-| core clock, setup at SS with OCV | 909 ps | lane +27.2 ps, top +24.3 ps; flat +14.5 ps | lane +27.2 ps, top +21.3 ps; flat +14.5 ps | whole runs, flat timing | met |
+| core clock, setup at SS with OCV | 909 ps | lane +27.2 ps, top +36.1 ps; flat +18.6 ps | lane +27.2 ps, top +21.3 ps (release 1.0); flat +18.5 ps | whole runs, flat timing | met |
 | AXI4-Lite clock | 1,818 ps, synchronous | no failing path in the top's slack check | as `base` | whole runs | met |
-| scan shift clock | 10 ns | flat `shift` setup +707.4 ps | +707.4 ps | flat timing | met |
-| hold at SS and FF | 8 ps uncertainty | lane +6.4 ps, top +9.2 ps; flat FF +8.9 ps (`func`), +5.8 ps (`shift`) | lane +6.4 ps, top +9.2 ps; flat FF +8.9 / +5.8 ps | whole runs, flat timing | met |
-| port budgets | 360 / 410 in, 340 out, 900 AXI | slack checks pass at both levels | slack checks pass at both levels | whole runs | met |
-| slew, capacitance | Liberty and 320 ps | pass; top worst 0.304 ns | pass; top worst 0.304 ns | whole runs | met |
+| scan shift clock | 10 ns | flat `shift` setup +698.6 ps | +698.6 ps | flat timing | met |
+| hold at SS and FF | 8 ps uncertainty | lane +6.4 ps, top +2.0 ps; flat FF +5.7 ps (`func`), +5.6 ps (`shift`) | lane +6.4 ps; flat FF +5.5 / +5.8 ps | whole runs, flat timing | met |
+| port budgets | 360 / 410 in, 340 out, 900 AXI | slack checks pass at both levels | lane's slack check passes; top not run in release 1.1 | whole runs | met for `base` |
+| slew, capacitance | Liberty and 320 ps | pass; top worst 0.245 ns | top 0.304 ns (release 1.0) | whole runs | met |
 | lane utilization | 52% | 52.36% | 52.36% | own check | met |
 | outline | 24,490 um2 lane, 250,000 um2 top | 24,358 and 249,559 um2 | frozen at the base's | whole runs (`die_area_um2`, `frozen`) | met |
 | channels between lanes | at most 12 um | 11.93 um | frozen | floorplan | met |
 | pin edges and order | south and west, interleaved estimates | floorplan check 35 of 35 at the top, 27 of 27 in the lane | frozen (`pins`, `pin_order`) | placement checks, `frozen` | met |
-| SLVT share | at most 32% of cells | lane 15.66%, top 20.14%, chip 16.00% | 15.66%, 20.15%, 16.00% | own check | met |
-| static IR drop | 3% per rail (lane 1.0%, top 2.0%) | lane 0.67% / 0.70%, top 1.47% / 1.68% (VDD / VSS, lanes' power counted) | lane 0.67% / 0.70%, top 1.47% / 1.68% | whole runs, own split check | met |
+| SLVT share | at most 32% of cells | lane 15.66%, top 19.65%, chip 15.97% | as `base` within 0.01% (release 1.0: 15.66%, 20.15%, 16.00%) | own check | met |
+| static IR drop | 3% per rail (lane 1.0%, top 2.0%) | lane 0.67% / 0.70%; top 1.85% / 1.68% (VDD / VSS, lanes' power counted) on `9e11285` (`--only ir`), 1.47% / 2.15% on `9263ff0` | top not run in release 1.1 | whole runs, `--only ir` | met on `9e11285` |
 | lane port registers | within 10 ps of their mean (own check) | 6.3 ps at SS, 4.4 ps at FF | 6.3 / 4.4 ps | own clock check | met |
-| lane clock pins matched | 10 ps (own check) | 11.6 ps at SS, 14.2 ps at FF | 12.0 / 14.0 ps | own clock check | open, pending |
-| top registers at the lanes' insertion delay | within 10 ps (own check) | port registers' mean +10.4 / -10.0 ps; single registers up to +23.8 / -22.5 ps | +10.1 / -10.2 ps; +23.9 / -23.0 ps | own clock check | open, pending |
-| ECO size | 300 cells added or moved in the lane, 150 at the top | | lane 5 added, 0 moved; top 106 added, 0 moved (22 swept) | ECO stage, `goals` (`eco_cells`) | met (`eco_cells` 5 and 106) |
-| ECO frozen | clock tree, macros, pins, outline | | 0 changes to clock tree, pins, pin order, outline and placement at both levels | `frozen` | met |
+| lane clock pins matched | 10 ps (own check) | 3.5 ps at SS, 3.5 ps at FF | 3.8 / 3.6 ps | own clock check | met |
+| top registers at the lanes' insertion delay | within 10 ps (own check) | port registers' mean +1.5 / -0.1 ps; single registers up to +6.7 / -6.7 ps | +1.5 / -0.2 ps; +6.9 / -6.8 ps | own clock check | met |
+| ECO size | 300 cells added or moved in the lane, 150 at the top | | lane 5 added, 0 moved; top 102 added, 0 moved (48 swept) | ECO stage; `goals` of the `dwell` lane's run | met in the ECO stage |
+| ECO frozen | clock tree, macros, pins, outline | | 0 changes to clock tree, pins, pin order, outline and placement in the lane; top not judged in release 1.1 | `frozen` | met in the lane |
 | fixed latency | at most 16 cycles | 14 cycles, held by an RTL assertion | as `base` | bench | met in RTL |
 | lane throughput | at most 22,916 cycles a beam-layer | 20,480 (`beam_layer_cycles`) | 20,480, with the five `dwell` runs | sign-off bench | met |
 | solve time | at most 80 cycles | 78 (`solve_cycles`) | 78 | sign-off bench | met |
 | size | about 29,000 cells a lane, 16,000 at the top | 45,033 a lane at `TAPS` = 3 after synthesis, 25,804 at the top | 44,601 a lane, 26,215 at the top | synthesis | over the estimate, with `TAPS` chosen by the rule of the specification |
 | macros | 8 x (4 + `TAPS`) | 56 | 56 | RTL | as planned for `TAPS` = 3 |
-| coverage | 90% of lines and branches | lane 99.3% and 97.7%, top 99.2% and 98.3% | lane 99.3% and 97.7%, top 99.2% and 98.5% | whole runs | met, in CI |
-| mutants | 85% of 30, 70% of 20 in control | lane 96.7% and 85%, top 96.7% and 95%; top 96.7% and 100% with the testbench of `2a5abca` | lane 96.7% and 85%, top 100% and 95%; top 100% and 100% with `2a5abca` | whole runs; `2a5abca`: Since release 1.0 | met, in CI |
-| power | | lane 57.3 mW, top with lanes 469.8 mW | lane 57.3 mW, top with lanes 469.8 mW | whole runs | recorded |
+| coverage | 90% of lines and branches | lane 99.3% and 97.7%, top 99.2% and 98.3% | lane 99.3% and 97.7%; top 99.2% and 98.5% (release 1.0) | whole runs | met, in CI |
+| mutants | 85% of 30, 70% of 20 in control | lane 96.7% and 85%, top 96.7% and 100% | lane 96.7% and 85%; top 100% and 100% (testbench of `2a5abca`) | whole runs | met, in CI |
+| power | | lane 57.3 mW, top with lanes 470.0 mW | lane 57.3 mW, top with lanes 469.8 mW (release 1.0) | whole runs | recorded |
 
 ## Status
 
+The design is not signed off: no `make signoff` has yet ended with every
+level in SIGNOFF PASS and every own check passing.
+
+Closed in release 1.1: the own clock check at the top, at both corners in
+both revisions, by the new clock distribution (release 1.0's miss and its
+four attempts are in [Closure of the first full pass](runs/closure.rst)).
+
 What stays open:
 
-- The own clock check at the top: lane clock pins 11.6 ps apart at SS and
-  single top registers up to 23.8 ps from the lanes' pins plus insertion
-  (10 ps each), in both revisions. The cause and four attempts are recorded
-  in [Closure of the first full pass](runs/closure.rst); the balance stage's result moved
-  between 9.4 and 14.2 ps over the builds. Flat timing of the whole chip
-  passes at both corners in both modes. Listed in `signoff/pending`.
+- The top's whole run on the fix of commit `9e11285`: its `--only ir` run
+  gave 1.85% of VDD at the west channel node, within the 2.0% but with
+  little to spare, and the other checks of a whole run have not been run
+  on it.
+- The `dwell` top on the release 1.1 base: ECO, own checks and whole run,
+  then one `make signoff` from a clean checkout and the `--release` runs of
+  every level.
+- Left from the review of the clock structure (design review K2, K6, K7):
+  the middle register tree parts from every lane at the centre, the balance
+  stage moves a tree one cell at a time, and the global-route step repairs
+  hold on the router's estimate of the clock (4,020 hold buffers at the
+  top against 2,608 in release 1.0).
 - The 106-PRB edge level test stays an expected failure (0.946 at the last
   subcarrier), since 106 PRBs keep the old signal covariance rule; two-pilot
   subbands below 0 dB and subbands of 5 to 15 pilots at 10 to 20 dB lose
