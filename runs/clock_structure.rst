@@ -229,8 +229,15 @@ The own clock check gave pins 3.9 / 4.1 ps apart, the worst register
 and flat timing +18.6 ps of setup at the slow corner and +5.6 ps of hold at
 the fast one.
 The west channel node is still the top's worst point on VDD.
-The ``dwell`` ECO, its top's whole run and the whole run of the fixed top
-were not run in this round.
+On the same build the ``dwell`` ECO then ran on the fixed base (106 cells
+added at the top, 0 moved, 48 swept), its equivalence with the patched RTL
+passed, and the own checks of the ``dwell`` layouts passed: the top's clock
+check with pins 4.0 / 4.5 ps apart, the worst register +7.0 / -8.1 ps and
+the port registers' mean +0.1 / -0.8 ps, and flat timing with +18.5 ps of
+setup and +5.9 ps of hold at the fast corner, and ``make handoff`` built
+the views of both revisions.
+The whole runs of the fixed top and of its ``dwell`` revision were not run
+in this round.
 
 Before and after
 ----------------

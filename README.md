@@ -66,8 +66,15 @@ flat timing passed (pins 3.9 / 4.1 ps apart, worst register +6.9 / -7.5 ps,
 port registers' mean +0.2 / -0.6 ps; flat setup +18.6 ps, hold +5.6 ps at
 FF).
 
-Release 1.1 is not signed off yet. Still to run: the `dwell` ECO and its
-top's whole run on the fixed base, one `make signoff` of the fix from a
+On the same build the `dwell` ECO then ran on the fixed base (106 cells
+added at the top, 0 moved, 48 swept), its netlist was proved equal to the
+patched RTL, and the own checks of the `dwell` layouts passed (top clock
+check: pins 4.0 / 4.5 ps apart, worst register +7.0 / -8.1 ps, port
+registers' mean +0.1 / -0.8 ps; flat setup +18.5 ps, hold +5.9 ps at FF),
+and `make handoff` built the views of both revisions.
+
+Release 1.1 is not signed off yet. Still to run: the whole runs of the
+fixed top and its `dwell` revision, one `make signoff` of the fix from a
 clean checkout, and `signoff run --release` of every level of both
 revisions.
 
@@ -143,9 +150,9 @@ views, so paths through them are estimates.
 | SLVT share | at most 32% of cells | lane 15.66%, top 19.65%, chip 15.97% | as `base` within 0.01% (release 1.0: 15.66%, 20.15%, 16.00%) | own check | met |
 | static IR drop | 3% per rail (lane 1.0%, top 2.0%) | lane 0.67% / 0.70%; top 1.85% / 1.68% (VDD / VSS, lanes' power counted) on `9e11285` (`--only ir`), 1.47% / 2.15% on `9263ff0` | top not run in release 1.1 | whole runs, `--only ir` | met on `9e11285` |
 | lane port registers | within 10 ps of their mean (own check) | 6.3 ps at SS, 4.4 ps at FF | 6.3 / 4.4 ps | own clock check | met |
-| lane clock pins matched | 10 ps (own check) | 3.5 ps at SS, 3.5 ps at FF | 3.8 / 3.6 ps | own clock check | met |
-| top registers at the lanes' insertion delay | within 10 ps (own check) | port registers' mean +1.5 / -0.1 ps; single registers up to +6.7 / -6.7 ps | +1.5 / -0.2 ps; +6.9 / -6.8 ps | own clock check | met |
-| ECO size | 300 cells added or moved in the lane, 150 at the top | | lane 5 added, 0 moved; top 102 added, 0 moved (48 swept) | ECO stage; `goals` of the `dwell` lane's run | met in the ECO stage |
+| lane clock pins matched | 10 ps (own check) | 3.5 ps at SS, 3.5 ps at FF; 3.9 / 4.1 ps on `9e11285` | 3.8 / 3.6 ps; 4.0 / 4.5 ps on `9e11285` | own clock check | met |
+| top registers at the lanes' insertion delay | within 10 ps (own check) | port registers' mean +1.5 / -0.1 ps; single registers up to +6.7 / -6.7 ps; on `9e11285` +0.2 / -0.6 and +6.9 / -7.5 ps | +1.5 / -0.2 ps; +6.9 / -6.8 ps; on `9e11285` +0.1 / -0.8 and +7.0 / -8.1 ps | own clock check | met |
+| ECO size | 300 cells added or moved in the lane, 150 at the top | | lane 5 added, 0 moved; top 106 added, 0 moved (48 swept) on `9e11285` | ECO stage; `goals` of the `dwell` lane's run | met in the ECO stage |
 | ECO frozen | clock tree, macros, pins, outline | | 0 changes to clock tree, pins, pin order, outline and placement in the lane; top not judged in release 1.1 | `frozen` | met in the lane |
 | fixed latency | at most 16 cycles | 14 cycles, held by an RTL assertion | as `base` | bench | met in RTL |
 | lane throughput | at most 22,916 cycles a beam-layer | 20,480 (`beam_layer_cycles`) | 20,480, with the five `dwell` runs | sign-off bench | met |
@@ -171,9 +178,9 @@ What stays open:
   gave 1.85% of VDD at the west channel node, within the 2.0% but with
   little to spare, and the other checks of a whole run have not been run
   on it.
-- The `dwell` top on the release 1.1 base: ECO, own checks and whole run,
-  then one `make signoff` from a clean checkout and the `--release` runs of
-  every level.
+- The `dwell` top's whole run on the release 1.1 base (its ECO and own
+  checks passed), then one `make signoff` from a clean checkout and the
+  `--release` runs of every level.
 - Left from the review of the clock structure (design review K2, K6, K7):
   the middle register tree parts from every lane at the centre, the balance
   stage moves a tree one cell at a time, and the global-route step repairs
