@@ -6,30 +6,30 @@ chest,core_area_um2,139870
 chest,die_area_um2,249559
 chest,excepted_endpoints,16
 chest,exceptions,6
-chest,hold_slack_ns,0.002018
+chest,hold_slack_ns,0.002172
 chest,max_delays_ns,0.909
 chest,period_ns,0.909
-chest,power_mw,469.981
+chest,power_mw,469.985
 chest,setup_slack_ns,0.036071
 chest,synth_cells,25804
 chest,timed_endpoints,21176
-chest,wire_length_um,907216
+chest,wire_length_um,907224
 chest_dwell,bench_beam_layer_cycles,20480
 chest_dwell,bench_solve_cycles,78
-chest_dwell,cell_area_um2,5212.76
-chest_dwell,core_area_um2,140429
+chest_dwell,cell_area_um2,5321.58
+chest_dwell,core_area_um2,139870
 chest_dwell,die_area_um2,249559
 chest_dwell,eco_cells,106
 chest_dwell,excepted_endpoints,16
 chest_dwell,exceptions,6
-chest_dwell,hold_slack_ns,0.009152
+chest_dwell,hold_slack_ns,0.002025
 chest_dwell,max_delays_ns,0.909
 chest_dwell,period_ns,0.909
-chest_dwell,power_mw,469.816
-chest_dwell,setup_slack_ns,0.021329
+chest_dwell,power_mw,469.987
+chest_dwell,setup_slack_ns,0.036177
 chest_dwell,synth_cells,26215
 chest_dwell,timed_endpoints,21176
-chest_dwell,wire_length_um,908833
+chest_dwell,wire_length_um,912047
 chest_lane,bench_beam_layer_cycles,20480
 chest_lane,bench_solve_cycles,78
 chest_lane,cell_area_um2,9195.24
