@@ -89,3 +89,17 @@ flat-timing-case: $(FLAT_INPUTS)
 	fi
 	@grep "^FAIL missing input: $(FLAT_CASE)/absent.spef" $(FLAT_CASE)/no_lane_spef/summary.txt
 	@echo "flat timing refused every case"
+
+# clock insertion delays of the routed top for the integration notes, one
+# session a corner
+INSERTION := $(FLAT)/insertion
+.PHONY: insertion-report
+insertion-report: spef-top views-lane
+	mkdir -p $(INSERTION)
+	@$(foreach corner,$(FLAT_CORNERS), \
+	  INSERTION_CORNER=$(corner) INSERTION_LIB_FILES='$(FLAT_LIBS_$(corner)) $(LANE_VIEWS)/chest_lane_$(corner).lib' \
+	  INSERTION_ODB=$(TOP_RESULTS)/6_final.odb INSERTION_SDC=constraints/chest.sdc \
+	  INSERTION_SPEF=$(FLAT)/spef/top/$(corner).spef \
+	  $(FLAT_RUN) flow/scripts/insertion_report.tcl > $(INSERTION)/$(corner).log 2>&1 && \
+	  grep -q "hold buffers" $(INSERTION)/$(corner).log || { tail -n 5 $(INSERTION)/$(corner).log; exit 1; };)
+	grep -h "registers\|power\|hold buffers" $(INSERTION)/slow.log $(INSERTION)/fast.log | tee $(INSERTION)/summary.txt
