@@ -68,11 +68,15 @@ drop must be analysed again with the chip's own map.
 
 The block's clock insertion delay, from each clock pin to the mean clock
 arrival at a group of registers, is given below for the layout of release
-1.1 (commit ``9263ff0``).
+1.1 (the release run's build of commit ``5a7d6c9``, whose sources are
+those of ``9e11285``).
 "With derate" is the late arrival with the 5% OCV of the sign-off
 constraints, the figure that timing across the pins sees; "without" is the
 same arrival with the derates taken off.
-The lanes' registers are timed flat, with every lane's own parasitics.
+The top's registers and the lane pins come from ``make insertion-report``
+(the routed top with its own parasitics and the lane's timing view of that
+corner), run on that build; the lanes' registers from the same build's
+flat timing, with every lane's own parasitics.
 
 .. list-table::
    :header-rows: 1
@@ -83,24 +87,24 @@ The lanes' registers are timed flat, with every lane's own parasitics.
      - fast, with derate
      - fast, without
    * - top ``clk`` registers (4,168)
-     - 622.7 ps
-     - 593.0 ps
-     - 426.7 ps
-     - 406.4 ps
+     - 621.7 ps
+     - 592.1 ps
+     - 426.5 ps
+     - 406.2 ps
    * - top ``axil_clk`` registers (80)
-     - 622.6 ps
-     - 593.0 ps
-     - 428.3 ps
-     - 407.9 ps
+     - 623.5 ps
+     - 593.8 ps
+     - 429.1 ps
+     - 408.7 ps
    * - lane clock pins (eight)
-     - 422.7 ps
-     - 402.6 ps
-     - 294.1 ps
-     - 280.1 ps
+     - 423.0 ps
+     - 402.9 ps
+     - 294.4 ps
+     - 280.4 ps
    * - registers of the eight lanes, mean of each lane
-     - 627.7 to 631.3 ps
+     - 627.7 to 632.0 ps
      - not measured
-     - 425.4 to 429.9 ps
+     - 425.4 to 430.6 ps
      - not measured
 
 The chip's clock tree should reach the two clock pins with the same skew

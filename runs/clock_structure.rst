@@ -238,12 +238,16 @@ setup and +5.9 ps of hold at the fast corner, and ``make handoff`` built
 the views of both revisions.
 The whole runs of the fixed top and of its ``dwell`` revision were not run
 in this round.
+They ran in the release run of ``5a7d6c9`` (`Release 1.1 run`).
 
 Before and after
 ----------------
 
 Release 1.0 is the release build of commit ``f2e5dea``; release 1.1 is
-build 8.
+the release run's build of commit ``5a7d6c9`` (`Release 1.1 run`), whose
+top is that of ``9e11285``. The insertion delays, clock power and hold
+buffers come from ``make insertion-report`` on that build, the other
+figures from its flat timing and own checks.
 Flat figures are from the project's flat timing of the whole chip, the
 clock network's power from the top's own cells at the default activity.
 
@@ -252,53 +256,53 @@ clock network's power from the top's own cells at the default activity.
 
    * - figure
      - release 1.0
-     - release 1.1, build 8
+     - release 1.1
    * - lane clock pins, mean late arrival with derate
      - 474.3 / 319.4 ps
-     - 422.7 / 294.1 ps
+     - 423.0 / 294.4 ps
    * - the same without derate
      - 451.7 / 304.2 ps
-     - 402.6 / 280.1 ps
+     - 402.9 / 280.4 ps
    * - top ``clk`` registers, mean with derate
      - 684.1 / 443.2 ps
-     - 622.7 / 426.7 ps
+     - 621.7 / 426.5 ps
    * - the same without derate
      - 651.5 / 422.1 ps
-     - 593.0 / 406.4 ps
+     - 592.1 / 406.2 ps
    * - ``axil_clk`` registers, mean with derate
      - 683.7 / 440.4 ps
-     - 622.6 / 428.3 ps
+     - 623.5 / 429.1 ps
    * - lanes' registers, mean with derate, flat
      - 676.2 to 688.1 / 445.1 to 459.8 ps
-     - 627.7 to 631.3 / 425.4 to 429.9 ps
+     - 627.7 to 632.0 / 425.4 to 430.6 ps
    * - lane pins apart
      - 11.6 / 14.2 ps
-     - 3.5 / 3.5 ps
+     - 3.9 / 4.1 ps
    * - registers at the lanes, worst
      - +23.8 / -22.5 ps
-     - +6.7 / -6.7 ps
+     - +6.9 / -7.5 ps
    * - port registers' mean
      - +10.4 / -10.0 ps
-     - +1.5 / -0.1 ps
+     - +0.2 / -0.6 ps
    * - flat setup, ``func`` slow / ``shift`` slow
      - +14.5 / +707.4 ps
      - +18.6 / +698.6 ps
    * - flat hold, ``func`` fast / ``shift`` fast
      - +8.9 / +5.8 ps
-     - +5.7 / +5.6 ps
+     - +5.6 / +5.9 ps
    * - worst setup top to lane, flat, slow
      - +76.9 ps, clocks 684.8 ps at the start and 595.4 ps at the end
        (``u_dispatch.lane_dsc_data[9]`` to ``u_lane7``)
-     - +174.1 ps, clocks 624.3 ps and 550.7 ps
+     - +176.2 ps, clocks 623.2 ps and 551.7 ps
        (``u_solver.u_writer.slv_wr_data[45]`` to ``u_lane4``)
    * - worst setup lane to top, flat, slow
      - +114.4 ps, clocks 671.6 ps and 599.7 ps
        (``u_lane7`` to ``u_axil_regs.sat_flags[7]``)
-     - +100.6 ps, clocks 624.8 ps and 551.4 ps
+     - +99.5 ps, clocks 625.2 ps and 550.6 ps
        (``u_lane1`` to ``u_est_out.est_data[45]``)
    * - worst hold lane to top, flat, slow
      - +21.7 ps
-     - +76.3 ps
+     - +76.4 ps
    * - hold buffers at the top
      - 2,608
      - 4,020
@@ -310,8 +314,9 @@ The clocks at the start and end of a path are late and early arrivals
 before the common path's pessimism is removed.
 The lane pins and registers moved 50 to 60 ps earlier at the slow corner,
 and the difference between the launch and the capture clock of the worst
-top-to-lane path fell from 89 to 74 ps.
-The worst hold at the fast corner is 3.2 ps lower in ``func`` mode.
+top-to-lane path fell from 89 to 72 ps.
+The worst hold at the fast corner is 3.3 ps lower in ``func`` mode and
+0.1 ps higher in ``shift``.
 
 Not checked
 -----------

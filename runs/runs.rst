@@ -142,3 +142,13 @@ Both levels of both revisions have reached GDS and sign-off.
      - top 111 tracks at the last global-route pass
      - 0 at both levels (``9263ff0``)
      - as release 1.0
+   * - Release 1.1 run (``5a7d6c9``)
+     - both, both revisions
+     - GDS, whole ``--release`` run of each level of each revision, ECO,
+       hand-off, own checks
+     - flat +18.6 ps; lane +27.2 ps, top +36.1 ps
+     - 0
+     - flat +5.6 ps at FF (``func``); lane +6.4 ps, top +2.2 ps
+     - top 111 tracks at the last global-route pass
+     - 0 at both levels
+     - as release 1.0

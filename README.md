@@ -14,11 +14,42 @@ built in ASAP7 for a 1.1 GHz core clock.
 
 ![Routed top: eight lanes in two rows, the top logic along the south edge, M7 wires to the north lanes](doc/images/top_routed.png)
 
-The routed top of the clock structure's trial build 8 (the layout of
-commit `9263ff0`), drawn from its GDS by `make picture-routed` (the lane:
+The routed top of release 1.1 (the release run's build of commit
+`5a7d6c9`), drawn from its GDS by `make picture-routed` (the lane:
 [doc/images/lane_routed.png](doc/images/lane_routed.png)).
 
-## Release 1.1, in progress
+## Release 1.1
+
+Release 1.1 is the sources of commit `5a7d6c9`, which its release run
+built and signed off; the commits after it add the run's records and
+documents, and a report target (`make insertion-report`, commit `d91c218`)
+that no sign-off step reads. Its design sources are those of commit `9e11285`
+(`5a7d6c9` renews the record, `runs/signoff.csv`, only).
+
+The release run, recorded in [Release 1.1 run](runs/release_1_1.rst): a
+fresh clone of `5a7d6c9` with an empty build folder and the
+specification's locked files beside it, `make NUM_CORES=6 SIGNOFF_JOBS=12
+SIGNOFF_FLAGS=--release signoff`, from 16:44 to 20:50 (UTC, 25 December
+2026). It built both levels of both revisions and their hand-off views,
+ran one whole `signoff run --release` of each level at a time and the
+project's own checks beside them, and ended
+
+    sign-off: every level and check passed
+
+- `chest_lane` and `chest`: SIGNOFF PASS, 29 and 30 checks, the release
+  bars applied (`record` compared with the figures renewed before the run).
+- `chest_lane_dwell` and `chest_dwell`: SIGNOFF PASS, 30 and 31
+  checks, the `frozen` table (clock tree, pins, pin order, outline,
+  placement) unchanged and the ECO within its cell goals.
+- Every own check passed in both revisions, the own clock check at the top
+  among them: lane pins 3.9 / 4.1 ps apart (slow / fast), the worst single
+  register +6.9 / -7.5 ps from its lane's pin plus insertion, the port
+  registers' mean +0.2 / -0.6 ps (`dwell`: 4.0 / 4.5, +7.0 / -8.1,
+  +0.1 / -0.8; at most 10 ps each).
+
+The design is signed off by the requirements' definition: one `make
+signoff` from a clean checkout ended with all four levels in SIGNOFF PASS
+under the release bars and every own check passing.
 
 Release 1.1 rebuilds the top's clock distribution so that the own clock
 check at the top is met at its cause (specification, Clock structure): a
@@ -26,57 +57,14 @@ trunk to the middle of the strip, nodes in the vertical channels between the
 lane columns, branches of the same buffers and about the same wire to all
 eight lane pins and to the leaves of three register trees, spines that bring
 the trees to the lanes' pins plus insertion at both corners, and a balance
-stage on the routed top. The builds that decided it, the own checks on the
-last one and a table against release 1.0 are in
+stage on the routed top. The builds that decided it, the first release 1.1
+run of commit `9263ff0` (whose top failed the static drop at 2.15% of VSS
+against 2.0%, fixed in `9e11285` by spreading the channel nodes' cells over
+their island's rows) and a table against release 1.0 are in
 [Clock structure of release 1.1](runs/clock_structure.rst); its two reviews
 are rows C1 to C9 and K1 to K8 of [doc/design_review.rst](doc/design_review.rst).
 The release also makes the simulation scripts fail on a failing testbench
 and reads `SOLVE_MAX` across the core resets of the reset runs.
-
-Its first `make signoff` ran in a fresh clone of commit `9263ff0` with an
-empty build folder, at 6 threads, writing new records (`--record`), from
-11:57 (UTC, 25 December 2026):
-
-- `chest_lane`: SIGNOFF PASS, 27 checks (`lock` not compared, since no
-  `../shared` stood beside the clone; `--only lock` passed on the same
-  build).
-- `chest`: SIGNOFF FAIL, 27 passed, `ir` failed: `fail drop/VSS: 2.1451 %
-  (at most 2), 13.5 mV at clkdist_north_1`. Five branch buffers of the west
-  channel node stood side by side in one row of its clock island.
-- Every own check passed, the own clock check at the top among them, in
-  both revisions: lane pins 3.5 / 3.5 ps apart (slow / fast), the worst
-  register +6.7 / -6.7 ps from its lane's pin plus insertion, the port
-  registers' mean +1.5 / -0.1 ps (`dwell`: 3.8 / 3.6, +6.9 / -6.8,
-  +1.5 / -0.2).
-- `chest_lane_dwell`: SIGNOFF PASS, 29 checks: the `frozen` table (clock
-  tree, pins, pin order, outline, placement) unchanged, 5 cells added by the
-  ECO (goal 300), setup +27.2 ps, hold +6.4 ps.
-- `chest_dwell`: not run. The run was stopped after the `dwell` lane, to
-  run the top again with the fix below.
-
-Commit `9e11285` moves the cells of each channel node one to a row of its
-island on the routed top, before the balance stage (own clock check on the
-trial build: pins 3.9 / 4.1 ps apart, worst register +6.9 / -7.5 ps, port
-registers' mean +0.2 / -0.6 ps). The clone was brought to it and the top
-rebuilt from its final stage; on that build `signoff run
-signoff/chest.toml --only ir,slack,electrical,routing` passed all four
-(drop 1.85% of VDD at `clkdist_north_1` and 1.68% of VSS at `u_lane5`
-against 2.0%; setup +36.1 ps, hold +2.2 ps), and the own clock check and
-flat timing passed (pins 3.9 / 4.1 ps apart, worst register +6.9 / -7.5 ps,
-port registers' mean +0.2 / -0.6 ps; flat setup +18.6 ps, hold +5.6 ps at
-FF).
-
-On the same build the `dwell` ECO then ran on the fixed base (106 cells
-added at the top, 0 moved, 48 swept), its netlist was proved equal to the
-patched RTL, and the own checks of the `dwell` layouts passed (top clock
-check: pins 4.0 / 4.5 ps apart, worst register +7.0 / -8.1 ps, port
-registers' mean +0.1 / -0.8 ps; flat setup +18.5 ps, hold +5.9 ps at FF),
-and `make handoff` built the views of both revisions.
-
-Release 1.1 is not signed off yet. Still to run: the whole runs of the
-fixed top and its `dwell` revision, one `make signoff` of the fix from a
-clean checkout, and `signoff run --release` of every level of both
-revisions.
 
 ## Release 1.0
 
@@ -126,61 +114,58 @@ Release 1.0 run, After the release):
 
 ## Targets and results
 
-`base` figures come from the first release 1.1 run (`make signoff` of
-commit `9263ff0`, its whole runs, own checks and flat timing) unless they
-name another run. `dwell` figures come from the same run's own checks on
-the `dwell` layouts and the `dwell` lane's whole run; the `dwell` top has no
-whole run in release 1.1 yet, so its sign-off figures are release 1.0's and
-say so. "Flat" figures come from the project's own flat timing of the whole
-chip with every lane copy's parasitics; the memories have typical-only
-views, so paths through them are estimates.
+Every figure comes from the release 1.1 run (`make signoff` of commit
+`5a7d6c9`, [Release 1.1 run](runs/release_1_1.rst)): its whole
+`--release` runs of the four levels, its own checks and its flat timing.
+"Flat" figures come from the project's own flat timing of the whole chip
+with every lane copy's parasitics; the memories have typical-only views, so
+paths through them are estimates.
 
 | target | limit | `base` | `dwell` | where from | status |
 |---|---|---|---|---|---|
-| core clock, setup at SS with OCV | 909 ps | lane +27.2 ps, top +36.1 ps; flat +18.6 ps | lane +27.2 ps, top +21.3 ps (release 1.0); flat +18.5 ps | whole runs, flat timing | met |
+| core clock, setup at SS with OCV | 909 ps | lane +27.2 ps, top +36.1 ps; flat +18.6 ps | lane +27.2 ps, top +36.2 ps; flat +18.5 ps | whole runs, flat timing | met |
 | AXI4-Lite clock | 1,818 ps, synchronous | no failing path in the top's slack check | as `base` | whole runs | met |
 | scan shift clock | 10 ns | flat `shift` setup +698.6 ps | +698.6 ps | flat timing | met |
-| hold at SS and FF | 8 ps uncertainty | lane +6.4 ps, top +2.0 ps; flat FF +5.7 ps (`func`), +5.6 ps (`shift`) | lane +6.4 ps; flat FF +5.5 / +5.8 ps | whole runs, flat timing | met |
-| port budgets | 360 / 410 in, 340 out, 900 AXI | slack checks pass at both levels | lane's slack check passes; top not run in release 1.1 | whole runs | met for `base` |
-| slew, capacitance | Liberty and 320 ps | pass; top worst 0.245 ns | top 0.304 ns (release 1.0) | whole runs | met |
+| hold at SS and FF | 8 ps uncertainty | lane +6.4 ps, top +2.2 ps; flat FF +5.6 ps (`func`), +5.9 ps (`shift`) | lane +6.4 ps, top +2.0 ps; flat FF +5.9 / +5.9 ps | whole runs, flat timing | met |
+| port budgets | 360 / 410 in, 340 out, 900 AXI | slack checks pass at both levels | as `base` | whole runs | met |
+| slew, capacitance | Liberty and 320 ps | pass; top worst 0.245 ns | pass; top worst 0.280 ns | whole runs | met |
 | lane utilization | 52% | 52.36% | 52.36% | own check | met |
 | outline | 24,490 um2 lane, 250,000 um2 top | 24,358 and 249,559 um2 | frozen at the base's | whole runs (`die_area_um2`, `frozen`) | met |
 | channels between lanes | at most 12 um | 11.93 um | frozen | floorplan | met |
 | pin edges and order | south and west, interleaved estimates | floorplan check 35 of 35 at the top, 27 of 27 in the lane | frozen (`pins`, `pin_order`) | placement checks, `frozen` | met |
-| SLVT share | at most 32% of cells | lane 15.66%, top 19.65%, chip 15.97% | as `base` within 0.01% (release 1.0: 15.66%, 20.15%, 16.00%) | own check | met |
-| static IR drop | 3% per rail (lane 1.0%, top 2.0%) | lane 0.67% / 0.70%; top 1.85% / 1.68% (VDD / VSS, lanes' power counted) on `9e11285` (`--only ir`), 1.47% / 2.15% on `9263ff0` | top not run in release 1.1 | whole runs, `--only ir` | met on `9e11285` |
+| SLVT share | at most 32% of cells | lane 15.66%, top 19.65%, chip 15.97% | lane 15.66%, top 19.67%, chip 15.97% | own check | met |
+| static IR drop | 3% per rail (lane 1.0%, top 2.0%) | lane 0.67% / 0.70%; top 1.85% / 1.68% (VDD / VSS, lanes' power counted) | lane 0.67% / 0.70%; top 1.86% / 1.68% | whole runs | met |
 | lane port registers | within 10 ps of their mean (own check) | 6.3 ps at SS, 4.4 ps at FF | 6.3 / 4.4 ps | own clock check | met |
-| lane clock pins matched | 10 ps (own check) | 3.5 ps at SS, 3.5 ps at FF; 3.9 / 4.1 ps on `9e11285` | 3.8 / 3.6 ps; 4.0 / 4.5 ps on `9e11285` | own clock check | met |
-| top registers at the lanes' insertion delay | within 10 ps (own check) | port registers' mean +1.5 / -0.1 ps; single registers up to +6.7 / -6.7 ps; on `9e11285` +0.2 / -0.6 and +6.9 / -7.5 ps | +1.5 / -0.2 ps; +6.9 / -6.8 ps; on `9e11285` +0.1 / -0.8 and +7.0 / -8.1 ps | own clock check | met |
-| ECO size | 300 cells added or moved in the lane, 150 at the top | | lane 5 added, 0 moved; top 106 added, 0 moved (48 swept) on `9e11285` | ECO stage; `goals` of the `dwell` lane's run | met in the ECO stage |
-| ECO frozen | clock tree, macros, pins, outline | | 0 changes to clock tree, pins, pin order, outline and placement in the lane; top not judged in release 1.1 | `frozen` | met in the lane |
+| lane clock pins matched | 10 ps (own check) | 3.9 ps at SS, 4.1 ps at FF | 4.0 / 4.5 ps | own clock check | met |
+| top registers at the lanes' insertion delay | within 10 ps (own check) | port registers' mean +0.2 / -0.6 ps; single registers up to +6.9 / -7.5 ps | +0.1 / -0.8 ps; +7.0 / -8.1 ps | own clock check | met |
+| ECO size | 300 cells added or moved in the lane, 150 at the top | | lane 5 added, 0 moved; top 106 added, 0 moved (48 swept) | ECO stage; `goals` of the `dwell` runs | met |
+| ECO frozen | clock tree, macros, pins, outline | | 0 changes to clock tree, pins, pin order, outline and placement at both levels | `frozen` | met |
 | fixed latency | at most 16 cycles | 14 cycles, held by an RTL assertion | as `base` | bench | met in RTL |
 | lane throughput | at most 22,916 cycles a beam-layer | 20,480 (`beam_layer_cycles`) | 20,480, with the five `dwell` runs | sign-off bench | met |
 | solve time | at most 80 cycles | 78 (`solve_cycles`) | 78 | sign-off bench | met |
 | size | about 29,000 cells a lane, 16,000 at the top | 45,033 a lane at `TAPS` = 3 after synthesis, 25,804 at the top | 44,601 a lane, 26,215 at the top | synthesis | over the estimate, with `TAPS` chosen by the rule of the specification |
 | macros | 8 x (4 + `TAPS`) | 56 | 56 | RTL | as planned for `TAPS` = 3 |
-| coverage | 90% of lines and branches | lane 99.3% and 97.7%, top 99.2% and 98.3% | lane 99.3% and 97.7%; top 99.2% and 98.5% (release 1.0) | whole runs | met, in CI |
-| mutants | 85% of 30, 70% of 20 in control | lane 96.7% and 85%, top 96.7% and 100% | lane 96.7% and 85%; top 100% and 100% (testbench of `2a5abca`) | whole runs | met, in CI |
-| power | | lane 57.3 mW, top with lanes 470.0 mW | lane 57.3 mW, top with lanes 469.8 mW (release 1.0) | whole runs | recorded |
+| coverage | 90% of lines and branches | lane 99.3% and 97.7%, top 99.2% and 98.3% | lane 99.3% and 97.7%, top 99.2% and 98.5% | whole runs | met, in CI |
+| mutants | 85% of 30, 70% of 20 in control | lane 96.7% and 85%, top 96.7% and 100% | lane 96.7% and 85%, top 100% and 100% | whole runs | met, in CI |
+| power | | lane 57.3 mW, top with lanes 470.0 mW | lane 57.3 mW, top with lanes 470.0 mW | whole runs | recorded |
 
 ## Status
 
-The design is not signed off: no `make signoff` has yet ended with every
-level in SIGNOFF PASS and every own check passing.
+Release 1.1 is signed off: its `make signoff` of commit `5a7d6c9`, from a
+clean checkout and an empty build folder, ended `sign-off: every level and
+check passed`, each level's whole run with `--release` in SIGNOFF PASS
+([Release 1.1 run](runs/release_1_1.rst)).
 
 Closed in release 1.1: the own clock check at the top, at both corners in
 both revisions, by the new clock distribution (release 1.0's miss and its
-four attempts are in [Closure of the first full pass](runs/closure.rst)).
+four attempts are in [Closure of the first full pass](runs/closure.rst)),
+and with it the one `make signoff` that passes every level and every own
+check.
 
 What stays open:
 
-- The top's whole run on the fix of commit `9e11285`: its `--only ir` run
-  gave 1.85% of VDD at the west channel node, within the 2.0% but with
-  little to spare, and the other checks of a whole run have not been run
-  on it.
-- The `dwell` top's whole run on the release 1.1 base (its ECO and own
-  checks passed), then one `make signoff` from a clean checkout and the
-  `--release` runs of every level.
+- The top's static drop on VDD is 1.85% against 2.0%, at the west channel
+  node's clock island: within the limit, with little to spare.
 - Left from the review of the clock structure (design review K2, K6, K7):
   the middle register tree parts from every lane at the centre, the balance
   stage moves a tree one cell at a time, and the global-route step repairs
@@ -190,6 +175,12 @@ What stays open:
   subcarrier), since 106 PRBs keep the old signal covariance rule; two-pilot
   subbands below 0 dB and subbands of 5 to 15 pilots at 10 to 20 dB lose
   0.3 to 1.8 dB against the old rule (design review E2, E3).
+- The lane's latency assertion looks back across a core reset; the reset
+  runs' pulses miss its window, pulses elsewhere fail it (Verification,
+  Reset runs).
+- The customer's answer on the `dwell` behaviour with every symbol marked
+  (Integration notes, Dwell revision); the `dwell` sign-off does not rest on
+  it.
 
 ## Dwell revision
 
@@ -260,7 +251,9 @@ Other targets: `make final-lane`, `make final-top` (each level to GDS),
 `make eco-lane eco-top` (the dwell ECO), `make handoff` (for each revision
 in `build/handoff/base` and `build/handoff/dwell`: GDS, LEF, Liberty for
 each corner, netlist, SPEF, and the SDC of each sign-off mode), `make
-picture-routed`, `make cases` (regenerates the testbench cases from the
+picture-routed`, `make insertion-report` (the clock insertion delays of
+the routed top at both corners, with and without derate, for the
+integration notes), `make cases` (regenerates the testbench cases from the
 model).
 Flow targets take `NUM_CORES`; results repeat exactly only at the same
 count, and the release run was built at 6.
