@@ -156,3 +156,15 @@ check-ir-split-case:
 checks-own: checks-layout check-ir-split check-ir-split-case
 checks-layout: check-utilization-lane check-utilization-case check-slvt check-slvt-case check-clock-lane \
   check-clock-lane-case check-clock-top check-clock-top-case
+
+# cells by kind, hold buffers by endpoint and clock cells of each routed level
+CELL_REPORT_RUN = CELL_ODB=$(1) CELL_CLOCK_PORTS='$(2)' CELL_REPORT=$(CHECKS)/cell_report_$(3).txt \
+  $(PNR_EXE) -exit -no_splash -threads $(NUM_CORES) flow/scripts/cell_report.tcl > $(CHECKS)/cell_report_$(3).log 2>&1 || \
+  { grep -m1 "^FAIL\|^\[ERROR\|^Error" $(CHECKS)/cell_report_$(3).log; exit 1; }
+.PHONY: cell-report
+cell-report:
+	mkdir -p $(CHECKS)
+	rm -f $(CHECKS)/cell_report_lane.txt $(CHECKS)/cell_report_top.txt
+	@$(call CELL_REPORT_RUN,$(LANE_FINAL).odb,clk,lane)
+	@$(call CELL_REPORT_RUN,$(TOP_RESULTS)/6_final.odb,clk axil_clk,top)
+	cat $(CHECKS)/cell_report_lane.txt $(CHECKS)/cell_report_top.txt
