@@ -7,7 +7,7 @@ include tools/tools.mk
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
 LEF_DIR := $(PLATFORM_DIR)/lef
-STAGE := python3 scripts/stage.py
+STAGE := python3 scripts/stage.py --build $(abspath $(BUILD))
 
 # libraries
 FLAVOURS := LVT RVT SLVT
