@@ -5,8 +5,8 @@ The fourth round (commit ``0417a5a``) left the top failing ``ir`` and three
 of the project's own clock checks open.
 This record gives the diagnosis, the fixes and the trials that decided them,
 on trial builds of the fourth round's RTL at 6 threads.
-The release round that follows them is recorded in the README and in
-``runs/signoff.csv``.
+The release round that follows them is recorded below (Release run) and
+in ``runs/signoff.csv``.
 
 Static drop at the top
 ----------------------

@@ -7,6 +7,30 @@ ECO on the routed base databases, the hand-off views of both, one whole
 ``signoff run`` of each level at a time, and the project's own checks on
 the layouts of both revisions.
 
+Release 1.0 is commit ``ef5eae3``.
+Its sources, scripts and configurations are those of commit ``f2e5dea``,
+which this run built and signed off level by level, and the commits after
+it add the run's records, the pending list's figures and documents only.
+
+Dwell revision
+--------------
+
+The ``dwell`` revision drops the DMRS symbols that the descriptor marks as
+in a dwell transition from the covariance and the phase fit (Channel
+estimator specification, Dwell revision). It reads descriptor bits 24:22,
+which the ``base`` revision ignores (Integration notes, Dwell revision).
+Its RTL, model and tests are patches in ``eco/dwell`` (Dwell revision
+sources), and the base sources are unchanged.
+The ECO runs as scripted stages on the routed base databases (``eco.mk``,
+``flow/eco/``).
+The patched RTL is synthesized, the input cones of the changed registers
+are copied into the routed database and placed and routed incrementally,
+and each level's ECO netlist is proved equal to the patched RTL.
+It adds no flip-flop, so the scan chains and clock leaves are the base's.
+``signoff/chest_lane_dwell.toml`` and ``signoff/chest_dwell.toml`` judge
+it with the same locked limits, a ``[frozen]`` table against the routed
+base databases and a goal on the cells added and moved.
+
 How it ran
 ----------
 
@@ -122,7 +146,7 @@ The verdict lines of the four ``--release`` runs, from their logs:
    * - own clock check at the top, base
      - fail: lane pins 11.6 ps apart (SS), 14.2 ps (FF); single top
        registers up to +23.8 / -22.5 ps; port registers' mean +10.4 ps (SS,
-       fails by 0.4 ps) and -10.0 ps (FF, passes)
+       fails by 0.4 ps) and -10.0 ps (FF, passes); at most 10 ps each
    * - own clock check at the top, ``dwell``
      - fail: lane pins 12.0 / 14.0 ps; single registers +23.9 / -23.0 ps;
        port registers' mean +10.1 / -10.2 ps
@@ -168,9 +192,10 @@ the compare that keeps the longest solve in ``SOLVE_MAX`` stuck at 1, so
 that the register holds the last solve time.
 The chip testbench read ``SOLVE_MAX`` only at the end of a run, where the
 last solve (an edge subband, 78 cycles) is as long as the longest.
-Commit ``2a5abca`` reads it every 64 cycles during the traffic runs and
-fails where a read falls below the one before it with no clear or reset
-between, or exceeds the model's worst solve (Verification, Checks).
+Commit ``2a5abca`` changes the chip testbench only.
+It reads the register every 64 cycles during the traffic runs and fails
+where a read falls below the one before it with no clear or reset between,
+or exceeds the model's worst solve (Verification, Checks).
 On a copy of the RTL with the mutation the three traffic runs fail:
 
 ::

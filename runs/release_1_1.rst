@@ -8,6 +8,39 @@ views of both, one whole ``signoff run --release`` of each level at a
 time, and the project's own checks on the layouts of both revisions. The
 builds that led to it are in `Clock structure of release 1.1`.
 
+Release 1.1 is the sources of commit ``5a7d6c9``, which this run built and
+signed off.
+Its design sources are those of commit ``9e11285``, since ``5a7d6c9``
+renews the record (``runs/signoff.csv``) only.
+The commits after it add the run's records and documents, and a report
+target (``make insertion-report``, commit ``d91c218``) that no sign-off
+step reads.
+
+Changes from release 1.0
+------------------------
+
+Release 1.1 rebuilds the top's clock distribution so that the own clock
+check at the top, which release 1.0 failed, is met at its cause (Channel
+estimator specification, Clock structure).
+A trunk runs to the middle of the strip and nodes stand in the vertical
+channels between the lane columns.
+Branches of the same buffers and about the same wire reach all eight lane
+pins and the leaves of three register trees, spines bring the trees to the
+lanes' pins plus insertion at both corners, and a balance stage evens them
+out on the routed top.
+The builds that decided it are in `Clock structure of release 1.1`, with a
+table against release 1.0.
+Among them is the first release 1.1 run, of commit ``9263ff0``, whose top
+failed the static drop at 2.15% of VSS against 2.0%.
+Commit ``9e11285`` fixed it by spreading the channel nodes' cells over
+their island's rows.
+The structure had two reviews, rows C1 to C9 and K1 to K8 of the Design
+review.
+
+The release also makes the simulation scripts fail on a failing testbench
+(commits ``5adb1b2`` and ``d5a30f1``) and reads ``SOLVE_MAX`` across the
+core resets of the reset runs (commit ``54bc611``).
+
 How it ran
 ----------
 
@@ -142,6 +175,11 @@ Lines of the tops' logs, and the drop items of their ``report.json``:
        (``dwell`` 1.86% / 1.68%), together 2.52% / 2.39% (``dwell``
        2.53% / 2.39%; VDD / VSS; at most 1%, 2% and 3%); the case target
        refuses its three bad reports
+
+Release 1.1 is therefore signed off by the requirements' definition, which
+asks for one ``make signoff`` from a clean checkout with SIGNOFF PASS at
+every level and every own check passing. Here all four levels passed under
+the release bars.
 
 In this run the case targets of the scan shift (lane and top), the
 four-state reset, utilization, SLVT share, the lane's and the top's clock

@@ -106,5 +106,6 @@ The route gate of the top is set to -150 ps of setup for this pass, so that
 the top reached GDS and sign-off while the worst paths were still open; the
 last run passed it at -14.8 ps.
 A run takes about twelve minutes from synthesis to GDS.
-The flow's figures read both corners in one session; the sign-off figures
-are in the README.
+The flow's figures read both corners in one session.
+The top's first whole sign-off run is recorded in `Both levels, first full
+pass to GDS and sign-off` (First round).

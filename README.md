@@ -11,6 +11,12 @@ resource element.
 Eight hardened estimator lanes (`chest_lane`) and a top with the solver,
 dispatcher, phase fit, estimate register row and AXI4-Lite registers are
 built in ASAP7 for a 1.1 GHz core clock.
+The `dwell` revision also drops the DMRS symbols that the descriptor marks
+as in a dwell transition (bits 24:22, ignored by `base`) from the
+covariance and the phase fit.
+It is made by an ECO on the routed base databases and adds no flip-flop,
+with its RTL, model and tests as patches in `eco/dwell`
+([eco/README.rst](eco/README.rst)).
 
 ![Routed top: eight lanes in two rows, the top logic along the south edge, M7 wires to the north lanes](doc/images/top_routed.png)
 
@@ -18,107 +24,13 @@ The routed top of release 1.1 (the release run's build of commit
 `5a7d6c9`), drawn from its GDS by `make picture-routed` (the lane:
 [doc/images/lane_routed.png](doc/images/lane_routed.png)).
 
-## Release 1.1
-
-Release 1.1 is the sources of commit `5a7d6c9`, which its release run
-built and signed off; the commits after it add the run's records and
-documents, and a report target (`make insertion-report`, commit `d91c218`)
-that no sign-off step reads. Its design sources are those of commit `9e11285`
-(`5a7d6c9` renews the record, `runs/signoff.csv`, only).
-
-The release run, recorded in [Release 1.1 run](runs/release_1_1.rst): a
-fresh clone of `5a7d6c9` with an empty build folder and the
-specification's locked files beside it, `make NUM_CORES=6 SIGNOFF_JOBS=12
-SIGNOFF_FLAGS=--release signoff`, from 16:44 to 20:50 (UTC, 25 December
-2026). It built both levels of both revisions and their hand-off views,
-ran one whole `signoff run --release` of each level at a time and the
-project's own checks beside them, and ended
-
-    sign-off: every level and check passed
-
-- `chest_lane` and `chest`: SIGNOFF PASS, 29 and 30 checks, the release
-  bars applied (`record` compared with the figures renewed before the run).
-- `chest_lane_dwell` and `chest_dwell`: SIGNOFF PASS, 30 and 31
-  checks, the `frozen` table (clock tree, pins, pin order, outline,
-  placement) unchanged and the ECO within its cell goals.
-- Every own check passed in both revisions, the own clock check at the top
-  among them: lane pins 3.9 / 4.1 ps apart (slow / fast), the worst single
-  register +6.9 / -7.5 ps from its lane's pin plus insertion, the port
-  registers' mean +0.2 / -0.6 ps (`dwell`: 4.0 / 4.5, +7.0 / -8.1,
-  +0.1 / -0.8; at most 10 ps each).
-
-The design is signed off by the requirements' definition: one `make
-signoff` from a clean checkout ended with all four levels in SIGNOFF PASS
-under the release bars and every own check passing.
-
-Release 1.1 rebuilds the top's clock distribution so that the own clock
-check at the top is met at its cause (specification, Clock structure): a
-trunk to the middle of the strip, nodes in the vertical channels between the
-lane columns, branches of the same buffers and about the same wire to all
-eight lane pins and to the leaves of three register trees, spines that bring
-the trees to the lanes' pins plus insertion at both corners, and a balance
-stage on the routed top. The builds that decided it, the first release 1.1
-run of commit `9263ff0` (whose top failed the static drop at 2.15% of VSS
-against 2.0%, fixed in `9e11285` by spreading the channel nodes' cells over
-their island's rows) and a table against release 1.0 are in
-[Clock structure of release 1.1](runs/clock_structure.rst); its two reviews
-are rows C1 to C9 and K1 to K8 of [doc/design_review.rst](doc/design_review.rst).
-The release also makes the simulation scripts fail on a failing testbench
-and reads `SOLVE_MAX` across the core resets of the reset runs.
-
-## Release 1.0
-
-Release 1.0 is commit `ef5eae3`. Its sources, scripts and configurations
-are those of commit `f2e5dea`, which the release run built and signed off;
-the commits after it add the run's records, the pending list's figures and
-documents only. The run is recorded in
-[Release 1.0 run](runs/release.rst): a fresh clone of commit `88cf149`
-with an empty build folder, built at 6 threads, whose first `make signoff`
-stopped at the sign-off command's refusal of `--release` with `--record`,
-then brought to `f2e5dea`, whose `make signoff` in the same build folder
-kept the base stages (no input had changed) and ran one whole `signoff run`
-of each level of each revision at a time.
-
-Release 1.0 is not signed off by the requirements' definition, which asks
-for one `make signoff` with SIGNOFF PASS at every level and every own check
-passing: its `make signoff` ended `sign-off: not passed: checks-layout
-own-dwell`, because the own clock check at the top failed in both
-revisions. Each level was in SIGNOFF PASS:
-
-- `base`, lane and top: SIGNOFF PASS in `signoff run --release` (29 and 30
-  checks).
-- `dwell`, lane and top: SIGNOFF PASS in whole runs that wrote the revision's
-  first record (`--record`, 29 and 30 checks): the `frozen` table (clock
-  tree, pins, pin order, outline, placement) unchanged and the ECO within
-  its cell goals. A `signoff run --release` of each followed on the same
-  build: SIGNOFF PASS, 30 checks (lane) and 31 (top).
-- Own checks: equivalence of the routed top and of both ECO netlists, scan
-  shift of every chain, the four-state reset, utilization, SLVT share, lane
-  port register arrivals, flat timing and the drop split pass for both
-  revisions; the own clock check at the top fails for both (lane pins 11.6
-  ps apart at SS, single top registers up to 23.8 ps from the lanes' pins
-  plus insertion, against 10 ps each).
-
-### Since release 1.0
-
-Commit `2a5abca` changes the chip testbench only: the traffic runs read
-`SOLVE_MAX` during the case, which catches the control mutant that kept
-the last solve time in place of the longest (it had survived the top's
-draws). The layouts are release 1.0's, and on the release build (record:
-Release 1.0 run, After the release):
-
-- `base` and `dwell` top: SIGNOFF PASS in `signoff run --release` of
-  `2a5abca` (30 and 31 checks), control mutants 100% at both.
-- `base` and `dwell` lane: SIGNOFF PASS in `signoff run --release` of
-  `172da50` (29 and 30 checks), whose sources are those of `2a5abca`.
-
 ## Targets and results
 
 Every figure comes from the release 1.1 run (`make signoff` of commit
 `5a7d6c9`, [Release 1.1 run](runs/release_1_1.rst)): its whole
 `--release` runs of the four levels, its own checks and its flat timing.
 "Flat" figures come from the project's own flat timing of the whole chip
-with every lane copy's parasitics; the memories have typical-only views, so
+with every lane copy's parasitics. The memories have typical-only views, so
 paths through them are estimates.
 
 | target | limit | `base` | `dwell` | where from | status |
@@ -165,63 +77,47 @@ check.
 What stays open:
 
 - The top's static drop on VDD is 1.85% against 2.0%, at the west channel
-  node's clock island: within the limit, with little to spare.
-- Left from the review of the clock structure (design review K2, K6, K7):
-  the middle register tree parts from every lane at the centre, the balance
-  stage moves a tree one cell at a time, and the global-route step repairs
-  hold on the router's estimate of the clock (4,020 hold buffers at the
-  top against 2,608 in release 1.0).
+  node's clock island. It is within the limit, with little to spare.
+- Left from the review of the clock structure (Design review, K2, K6 and
+  K7): the middle register tree parts from every lane at the centre, the
+  balance stage moves a tree one cell at a time, and the global-route step
+  repairs hold on the router's estimate of the clock (4,020 hold buffers
+  at the top against 2,608 in release 1.0).
 - The 106-PRB edge level test stays an expected failure (0.946 at the last
-  subcarrier), since 106 PRBs keep the old signal covariance rule; two-pilot
+  subcarrier), since 106 PRBs keep the old signal covariance rule. Two-pilot
   subbands below 0 dB and subbands of 5 to 15 pilots at 10 to 20 dB lose
-  0.3 to 1.8 dB against the old rule (design review E2, E3).
-- The lane's latency assertion looks back across a core reset; the reset
-  runs' pulses miss its window, pulses elsewhere fail it (Verification,
+  0.3 to 1.8 dB against the old rule (Design review, E2 and E3).
+- The lane's latency assertion looks back across a core reset. The reset
+  runs' pulses miss its window, and pulses elsewhere fail it (Verification,
   Reset runs).
 - The customer's answer on the `dwell` behaviour with every symbol marked
-  (Integration notes, Dwell revision); the `dwell` sign-off does not rest on
+  (Integration notes, Dwell revision). The `dwell` sign-off does not rest on
   it.
 
-## Dwell revision
+## Releases
 
-The `dwell` revision drops DMRS symbols that the descriptor marks as in a
-dwell transition from the covariance and the phase fit (specification,
-Dwell revision; descriptor bits 24:22, which the `base` revision ignores:
-Integration notes, Dwell revision). Its RTL, model and tests are patches in `eco/dwell`
-([eco/README.rst](eco/README.rst)); the base sources are unchanged.
-The ECO runs as scripted stages on the routed base databases (`eco.mk`,
-`flow/eco/`): the patched RTL is synthesized, the changed registers' input
-cones are copied into the routed database, placed and routed
-incrementally, and each level's ECO netlist is proved equal to the patched
-RTL. It adds no flip-flop, so the scan chains and clock leaves are the
-base's. `signoff/chest_lane_dwell.toml` and `signoff/chest_dwell.toml`
-judge it with the same locked limits, a `[frozen]` table against the
-routed base databases and a goal on the cells added and moved.
+| release | commit | sign-off | run record |
+|---|---|---|---|
+| 1.0 | `ef5eae3` (sources of `f2e5dea`) | every level of both revisions in SIGNOFF PASS, but `make signoff` ended `not passed` on the own clock check at the top, so not signed off | [Release 1.0 run](runs/release.rst) |
+| 1.1 | `5a7d6c9` (design sources of `9e11285`) | signed off | [Release 1.1 run](runs/release_1_1.rst) |
+| 1.2 | in progress on `main` | no figures yet | |
 
-## Documents
-
-| document | content |
-|---|---|
-| [doc/plan.rst](doc/plan.rst) | specification: algorithm, arithmetic, cycle timing, throughput, latency, clocks, floorplan, budgets |
-| [doc/interface.rst](doc/interface.rst) | ports of both levels, descriptor, formats, pin order, registers, resets |
-| [doc/verification.rst](doc/verification.rst) | model, cases and testbench |
-| [doc/integration.rst](doc/integration.rst) | notes for chip integration |
-| [doc/design_review.rst](doc/design_review.rst) | review findings and their fixes |
-| [eco/README.rst](eco/README.rst) | the dwell revision's patches and testbench runs |
-| [runs/](runs/) | run table and records of the runs that decided something |
-| [tools/README.rst](tools/README.rst) | the synthesis, place-and-route, simulation and equivalence tools, their versions and the steps each runs |
-
-## Building and testing
+## Tools
 
 The project needs the machine's `signoff` command (the sign-off of every
 level), OpenROAD-flow-scripts in `$FLOW_HOME` with its ASAP7 platform,
-Verilator, Yosys, Python 3 with NumPy and pytest, and the tools that
-[tools/README.rst](tools/README.rst) lists.
+Verilator, Yosys, and Python 3 with NumPy and pytest.
+Synthesis, place and route, simulation and equivalence run on the tools
+that [tools/README.rst](tools/README.rst) lists with their versions and the
+steps each runs.
 Only a `signoff run` that ends in SIGNOFF PASS is signed off.
 
-The test command, which CI runs through `.ci/run`, is
+## Building and testing
 
-    make ci
+CI runs `bash .ci/run`, which checks for the tools, installs the model
+tests' Python packages, empties `build/` and runs the test command
+
+    make --no-print-directory ci NUM_CORES=4 CI_JOBS=4 SIGNOFF_JOBS=4
 
 It runs the model tests, the unit benches, `signoff run --only
 lock,design,bench,coverage,mutants` on both levels, the lane flow through
@@ -230,31 +126,47 @@ the equivalence of the placed lane netlist with the RTL, the lane views,
 the top's synthesis, and `signoff run --early` on both levels, and ends with
 a line `ci: N passed, M failed`.
 
-`make signoff` rebuilds both levels of both revisions (the `dwell`
-revision by its ECO on the routed base databases) and their hand-off views,
-runs one whole `signoff run` at a time of the lane and the top of `base`
-and then of `dwell`, and beside those runs the project's own checks: the
-equivalence of the routed top with its RTL (`equiv-top`) and of each ECO
-netlist with the patched RTL (`equiv-eco-lane`, `equiv-eco-top`), the scan
-shift of every chain and the four-state reset simulation (`signoff-own`),
-lane utilization, SLVT share and clock arrivals at the lane pins and port
-registers (`checks-layout`), flat timing of the whole chip at both corners
-in both modes (`flat-timing`), and the same checks on the `dwell` layouts
-(`own-dwell`); after the runs it splits the drop between the levels
-(`check-ir-split`, `ir-split-dwell`). Every step runs, and the target
-fails unless all four levels end in SIGNOFF PASS and every check passes.
-`SIGNOFF_FLAGS` (default `--record`) and `SIGNOFF_DWELL_FLAGS` pass
-`--release` or `--record` to the runs. Each own check has a case target
-that must see it fail on a bad input; the cases run on the base layouts.
+| target | what it does |
+|---|---|
+| `make final-lane`, `make final-top` | each level to GDS |
+| `make eco-lane eco-top` | the `dwell` ECO on the routed base databases |
+| `make handoff` | GDS, LEF, Liberty for each corner, netlist, SPEF and the SDC of each sign-off mode, for each revision in `build/handoff/base` and `build/handoff/dwell` |
+| `make signoff` | both levels of both revisions and their hand-off views, one whole `signoff run` at a time of the lane and the top of `base` and then of `dwell`, and the project's own checks beside them |
+| `make picture-routed` | the pictures of the routed lane and top from their GDS |
+| `make insertion-report` | the clock insertion delays of the routed top at both corners, with and without derate, for the integration notes |
 
-Other targets: `make final-lane`, `make final-top` (each level to GDS),
-`make eco-lane eco-top` (the dwell ECO), `make handoff` (for each revision
-in `build/handoff/base` and `build/handoff/dwell`: GDS, LEF, Liberty for
-each corner, netlist, SPEF, and the SDC of each sign-off mode), `make
-picture-routed`, `make insertion-report` (the clock insertion delays of
-the routed top at both corners, with and without derate, for the
-integration notes), `make cases` (regenerates the testbench cases from the
-model).
-Flow targets take `NUM_CORES`; results repeat exactly only at the same
-count, and the release run was built at 6.
+The own checks of `make signoff` are the equivalence of the routed top
+with its RTL (`equiv-top`) and of each ECO netlist with the patched RTL
+(`equiv-eco-lane`, `equiv-eco-top`), the scan shift of every chain and the
+four-state reset simulation (`signoff-own`), lane utilization, SLVT share
+and clock arrivals at the lane pins and port registers (`checks-layout`),
+flat timing of the whole chip at both corners in both modes
+(`flat-timing`), and the same checks on the `dwell` layouts (`own-dwell`).
+After the runs it splits the drop between the levels (`check-ir-split`,
+`ir-split-dwell`).
+Every step runs, and the target fails unless all four levels end in
+SIGNOFF PASS and every check passes.
+`SIGNOFF_FLAGS` (default `--record`) and `SIGNOFF_DWELL_FLAGS` pass
+`--release` or `--record` to the runs.
+Each own check has a case target that must see it fail on a bad input, and
+the cases run on the base layouts.
+
+`python3 model/gen_cases.py` writes the testbench cases in `tests/cases`
+again from the model.
+Flow targets take `NUM_CORES`. Results repeat exactly only at the same
+count, and the release runs were built at 6.
 `build/` holds every result and is never committed.
+
+## Documents and run records
+
+| document | content |
+|---|---|
+| [doc/plan.rst](doc/plan.rst) | specification: algorithm, arithmetic, cycle timing, throughput, latency, clocks, floorplan, budgets |
+| [doc/interface.rst](doc/interface.rst) | ports of both levels, descriptor, formats, pin order, registers, resets |
+| [doc/verification.rst](doc/verification.rst) | model, cases and testbench |
+| [doc/integration.rst](doc/integration.rst) | notes for chip integration |
+| [doc/design_review.rst](doc/design_review.rst) | review findings and their fixes |
+| [eco/README.rst](eco/README.rst) | the `dwell` revision's patches and testbench runs |
+| [runs/runs.rst](runs/runs.rst) | table of the runs that decided something, each with its record under `runs/`, the release runs among them |
+| [runs/signoff.csv](runs/signoff.csv) | the sign-off record, the main figures of each level that a `--release` run compares with |
+| [tools/README.rst](tools/README.rst) | the synthesis, place-and-route, simulation and equivalence tools, their versions and the steps each runs |
