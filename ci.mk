@@ -48,13 +48,14 @@ check-placement-case: place-lane
 	    "macro_unfixed constraints/chest_lane.sdc not fixed" \
 	    "supply_open constraints/chest_lane.sdc supply pins unconnected"
 
-# unit testbenches on cases with one expected word changed
+# unit testbenches on cases with one expected word changed, but for the
+# latency bench, which reads no case files
 UNIT_BENCHES := $(patsubst tests/unit/%_tb.sv,%,$(wildcard tests/unit/*_tb.sv))
 UNIT_EXPECTED := chest_lane_covariance=bins.hex chest_lane_intake=expect.hex chest_lane_output=est.hex \
   chest_phase_fit=fits.hex@msb chest_solver=writes.hex
 .PHONY: check-unit-case
 check-unit-case:
-	for bench in $(UNIT_BENCHES); do \
+	for bench in $(filter-out chest_lane_latency,$(UNIT_BENCHES)); do \
 	  file=; \
 	  for entry in $(UNIT_EXPECTED); do \
 	    case $$bench in $${entry%%=*}*) file=$${entry#*=};; esac; \
@@ -62,6 +63,24 @@ check-unit-case:
 	  [ -n "$$file" ] || { echo "no expected file is named for $$bench"; exit 1; }; \
 	  bash scripts/unit_case.sh $$bench $$file $(BUILD)/unit_case || exit 1; \
 	done
+
+# The latency bench with every estimate held one cycle, which the rotation's
+# latency assertion must refuse. It builds in a copy, because the passing run
+# of the same bench may build beside it.
+LATENCY_CASE := $(abspath $(BUILD))/unit_case/chest_lane_latency
+.PHONY: check-unit-latency-case
+check-unit-latency-case:
+	rm -rf $(LATENCY_CASE)
+	mkdir -p $(LATENCY_CASE)/tests
+	cp -r rtl models $(LATENCY_CASE)/
+	cp -r tests/unit $(LATENCY_CASE)/tests/
+	@if $(LATENCY_CASE)/tests/unit/run.sh chest_lane_latency 1 +late > $(LATENCY_CASE)/run.out 2>&1; then \
+	  tail -n 5 $(LATENCY_CASE)/run.out; \
+	  echo "chest_lane_latency passed with late estimates"; exit 1; \
+	fi
+	@grep -m 1 "Assertion failed in .*estimate_latency_check" $(LATENCY_CASE)/run.out || \
+	  { tail -n 5 $(LATENCY_CASE)/run.out; echo "chest_lane_latency failed without the latency assertion"; exit 1; }
+	@echo "chest_lane_latency refused late estimates"
 
 # continuous integration
 # Every step reports, pass or fail, and a step whose input failed counts as
@@ -73,7 +92,7 @@ CI_STEP = bash scripts/ci_step.sh $(CI_DIR)
 # The flow's targets hand several stages to one make call, which must then
 # run them in order, so the steps call make without the job server.
 CI_MAKE = $(MAKE) --no-print-directory -j1
-CI_STEPS := model $(addprefix unit-,$(UNIT_BENCHES)) unit-case signoff-lane signoff-top \
+CI_STEPS := model $(addprefix unit-,$(UNIT_BENCHES)) unit-case unit-latency-case signoff-lane signoff-top \
   synth-lane floorplan-lane global-place-lane place-lane check-placement-lane check-placement-case \
   check-floorplan-lane check-floorplan-case equiv-lane early-lane cts-lane route-lane final-lane views-lane \
   synth-top early-top
@@ -89,7 +108,7 @@ ci:
 # longest chains first
 ci-steps: ci-signoff-lane ci-signoff-top ci-early-top ci-early-lane ci-equiv-lane ci-check-placement-lane \
   ci-check-placement-case ci-check-floorplan-lane ci-check-floorplan-case ci-model \
-  $(addprefix ci-unit-,$(UNIT_BENCHES)) ci-unit-case
+  $(addprefix ci-unit-,$(UNIT_BENCHES)) ci-unit-case ci-unit-latency-case
 
 # model and units
 ci-model:
@@ -100,6 +119,9 @@ $(addprefix ci-unit-,$(UNIT_BENCHES)): ci-unit-%:
 
 ci-unit-case:
 	@$(CI_STEP) unit-case -- $(CI_MAKE) check-unit-case
+
+ci-unit-latency-case:
+	@$(CI_STEP) unit-latency-case --show 2 -- $(CI_MAKE) check-unit-latency-case
 
 # sign-off of the sources
 ci-signoff-lane:

@@ -401,17 +401,38 @@ After every ``axil_rst_n`` pulse a read of ``SOLVER_CFG`` and a write of
 cycle after the reset, and a later read of ``SCRATCH`` shows the other
 bytes at their reset value.
 
-The lane's latency assertion in the rotation stage
-(``$past(sub_start, 12) |-> est_valid``) looks back across a core reset.
-A pulse that begins within 12 cycles after a ``sub_start`` makes it fail,
-although the design behaves as specified, since ``est_valid`` stays low
-while the lane is in reset.
-The pulses of ``reset_core`` and ``reset_both`` are asserted at edges 590
-and 1181 of the case and miss that window.
-On a scratch copy of the testbench, pulses at edges 630, 670, 1183, 1191
-and 1295 met it and failed.
-The assertion is left as it stands in the frozen RTL, so the reset runs
-depend on where their pulses fall.
+The lane's latency assertion in the rotation stage checks that
+``est_valid`` is high 12 cycles after every ``sub_start``.
+A core reset clears the output path and holds ``est_valid`` low, so an
+attempt is checked only when ``rst_n`` is high in all 13 samples from the
+``sub_start`` to the estimate, and a reset anywhere in them drops it.
+The second check, that every rise of ``est_valid`` has its ``sub_start`` 12
+cycles before, keeps its attempts across a reset, because a reset never
+raises ``est_valid``.
+The reset runs therefore pass wherever their pulses fall.
+On a scratch copy of the testbench that delays the arming of either pulse,
+``reset_core`` and ``reset_both`` passed with first pulses at edges 590 to
+670 and second pulses at edges 1181 to 1261, where the earlier form failed
+at edges 598, 630, 670, 1191, 1221 and 1261.
+
+The unit testbench ``chest_lane_latency_tb`` drives the lane's output path
+(pilot buffer, tap store, both interpolators and the rotation) from a random
+start.
+It asserts an 8-cycle ``rst_n`` pulse in each cycle from 0 to 12 after the
+first and after the second ``sub_start`` of a one-PRB beam-layer, 26 pulses
+in all, and then runs a whole beam-layer to its 132 estimates.
+The earlier form of the assertion failed 14 times over the 26 pulses in the
+four-state simulator.
+From a random start in the two-state build it failed 4 cycles after the
+first reset, on a ``sub_start`` sampled before the reset had acted.
+With ``+late`` the testbench delays the time weighting's output by one
+cycle, and ``check-unit-latency-case`` passes only when the latency
+assertion fires on it, which it does 12 cycles after the first
+``sub_start``.
+CI runs the testbench as ``unit-chest_lane_latency`` and the case as
+``unit-latency-case``.
+With the new assertion the sign-off bench check of the lane passed all seven
+runs.
 
 Register run
 ~~~~~~~~~~~~

@@ -287,7 +287,25 @@ module chest_lane_rotate (
   // 12 cycles from the first pilot-buffer read of a subcarrier to its first
   // estimate here. the lane and chip output registers make it 14, against a
   // limit of 16
-  assert property (@(posedge clk) disable iff (!rst_n) $past(sub_start, 12) |-> est_valid);
-  assert property (@(posedge clk) disable iff (!rst_n) $rose(est_valid) |-> $past(sub_start, 12));
+  // a reset within the 12 cycles clears the pipeline and drops the attempt.
+  // rst_n is sampled in the antecedent, since a sampled value in the disable
+  // condition needs a clock argument that Verilator does not take
+  property estimate_latency;
+    @(posedge clk) disable iff (!rst_n)
+      $past(sub_start, 12)
+        && $past(rst_n, 1) && $past(rst_n, 2) && $past(rst_n, 3) && $past(rst_n, 4)
+        && $past(rst_n, 5) && $past(rst_n, 6) && $past(rst_n, 7) && $past(rst_n, 8)
+        && $past(rst_n, 9) && $past(rst_n, 10) && $past(rst_n, 11) && $past(rst_n, 12)
+        |-> est_valid;
+  endproperty
+
+  // est_valid cannot rise out of a reset, so this check needs no such window
+  property estimate_origin;
+    @(posedge clk) disable iff (!rst_n)
+      $rose(est_valid) |-> $past(sub_start, 12);
+  endproperty
+
+  estimate_latency_check: assert property (estimate_latency);
+  estimate_origin_check: assert property (estimate_origin);
 
 endmodule
