@@ -197,6 +197,7 @@ module chest_lane
   chest_lane_covariance u_covariance (
     .clk          (clk),
     .rst_n        (lane_rst_n),
+    .test_mode    (test_mode),
     .ls_valid     (ls_valid),
     .ls_data      (ls_data),
     .ls_subband   (ls_subband),

@@ -7,6 +7,7 @@ module chest_lane_covariance #(
 ) (
   input  logic                    clk,
   input  logic                    rst_n,
+  input  logic                    test_mode,
 
   input  logic                    ls_valid,
   input  logic [PILOT_W-1:0]      ls_data,
@@ -257,13 +258,14 @@ module chest_lane_covariance #(
     assign overflow[2*k+1] = over_im;
 
     chest_regfile_32x46 u_bank (
-      .clk     (clk),
-      .rd_en   (bank_rd_en),
-      .rd_addr (bank_rd_addr),
-      .rd_data (rd_data),
-      .wr_en   (wr_en_q),
-      .wr_addr (wr_addr_q),
-      .wr_data (wr_data)
+      .clk         (clk),
+      .test_enable (test_mode),
+      .rd_en       (bank_rd_en),
+      .rd_addr     (bank_rd_addr),
+      .rd_data     (rd_data),
+      .wr_en       (wr_en_q),
+      .wr_addr     (wr_addr_q),
+      .wr_data     (wr_data)
     );
 
     assign bank_data[k] = rd_data;

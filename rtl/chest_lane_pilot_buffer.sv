@@ -86,12 +86,13 @@ module chest_lane_pilot_buffer (
     assign macro_addr[m] = write_here ? wr_addr[7:0] : rd_addr[7:0];
 
     chest_sram_256x128 u_sram (
-      .clk   (clk),
-      .ce    (macro_ce[m]),
-      .we    (macro_we[m]),
-      .addr  (macro_addr[m]),
-      .wdata (wr_word),
-      .rdata (macro_rdata[m])
+      .clk         (clk),
+      .test_enable (test_mode),
+      .ce          (macro_ce[m]),
+      .we          (macro_we[m]),
+      .addr        (macro_addr[m]),
+      .wdata       (wr_word),
+      .rdata       (macro_rdata[m])
     );
 
     // each side serves one port at a time

@@ -9,6 +9,7 @@ module chest_lane_covariance_tb;
 
   logic clk = 1'b0;
   logic rst_n = 1'b0;
+  logic test_mode = 1'b0;
   logic ls_valid = 1'b0;
   logic [31:0] ls_data = '0;
   logic [4:0] ls_subband = '0;
