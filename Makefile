@@ -233,13 +233,16 @@ ROUTE_HOLD_FLOOR ?= -5
 # The top's first pass goes on to GDS and sign-off with the long paths
 # between the lanes and the strip still open (runs/top_first_route.rst).
 TOP_ROUTE_SETUP_FLOOR ?= -150
+# The top's hold is not repaired on the global routes, whose clock estimate
+# is 100 to 170 ps slow, and only a far miss there stops the run.
+TOP_ROUTE_HOLD_FLOOR ?= -50
 
 .PHONY: cts-lane route-lane final-lane
 cts-lane: place-lane
 	$(STAGE) --stamp $(LANE)/stamps/cts \
 	  $(addprefix --input ,$(LANE_RESULTS)/3_place.odb $(LANE_RESULTS)/3_place.sdc $(LANE_LAYOUT_FILES) \
 	    flow/scripts/cts_prepare.tcl flow/scripts/cts_repair.tcl flow/scripts/lane_cts_prepare.tcl \
-	    flow/scripts/lane_cts_repair.tcl) -- \
+	    flow/scripts/lane_cts_repair.tcl flow/scripts/scan_restitch.tcl) -- \
 	  sh -c "$(LANE_LAYOUT_ORFS) do-4_1_cts do-4_cts"
 
 # detailed routing starts only from a global route without overflow and
@@ -258,7 +261,8 @@ route-lane: cts-lane
 
 final-lane: route-lane
 	$(STAGE) --stamp $(LANE)/stamps/final \
-	  $(addprefix --input ,$(LANE_RESULTS)/5_2_route.odb $(LANE_RESULTS)/5_1_grt.sdc $(LANE_LAYOUT_FILES)) -- \
+	  $(addprefix --input ,$(LANE_RESULTS)/5_2_route.odb $(LANE_RESULTS)/5_1_grt.sdc $(LANE_LAYOUT_FILES) \
+	    flow/scripts/route_hold_repair.tcl) -- \
 	  sh -c "$(LANE_LAYOUT_ORFS) do-5_3_fillcell do-5_route do-5_route.sdc do-6_1_fill do-6_1_fill.sdc \
 	    do-6_final.sdc do-6_report do-gds"
 
@@ -273,26 +277,28 @@ cts-top: place-top
 	$(STAGE) --stamp $(TOP)/stamps/cts \
 	  $(addprefix --input ,$(TOP_RESULTS)/3_place.odb $(TOP_RESULTS)/3_place.sdc $(TOP_LAYOUT_FILES) \
 	    flow/scripts/cts_prepare.tcl flow/scripts/cts_repair.tcl flow/scripts/top_cts_prepare.tcl \
-	    flow/scripts/top_cts_repair.tcl flow/scripts/top_clock.tcl $(LANE_INSERTION_FILES)) -- \
+	    flow/scripts/top_cts_repair.tcl flow/scripts/top_clock.tcl flow/scripts/scan_restitch.tcl \
+	    $(LANE_INSERTION_FILES)) -- \
 	  sh -c "$(TOP_LAYOUT_ORFS) do-4_1_cts do-4_cts"
 
 route-top: cts-top
 	$(STAGE) --stamp $(TOP)/stamps/route \
 	  $(addprefix --input ,$(TOP_RESULTS)/4_cts.odb $(TOP_RESULTS)/4_cts.sdc $(TOP_LAYOUT_FILES) \
 	    flow/scripts/route_gate.py flow/scripts/top_grt_prepare.tcl) \
-	  --setting '$(ROUTE_ADJUSTMENT) $(TOP_ROUTE_SETUP_FLOOR) $(ROUTE_HOLD_FLOOR)' -- \
+	  --setting '$(ROUTE_ADJUSTMENT) $(TOP_ROUTE_SETUP_FLOOR) $(TOP_ROUTE_HOLD_FLOOR)' -- \
 	  sh -c "$(TOP_LAYOUT_ORFS) do-5_1_grt && \
 	    python3 flow/scripts/route_gate.py --metrics $(TOP_LOGS)/5_1_grt.json \
 	      --congestion $(TOP_REPORTS)/congestion_post_recover_power.rpt \
 	      --adjustment $(ROUTE_ADJUSTMENT) --setup-floor $(TOP_ROUTE_SETUP_FLOOR) \
-	      --hold-floor $(ROUTE_HOLD_FLOOR) && \
+	      --hold-floor $(TOP_ROUTE_HOLD_FLOOR) && \
 	    $(TOP_LAYOUT_ORFS) do-5_2_route"
 
 final-top: route-top
 	$(STAGE) --stamp $(TOP)/stamps/final \
 	  $(addprefix --input ,$(TOP_RESULTS)/5_2_route.odb $(TOP_RESULTS)/5_1_grt.sdc $(TOP_LAYOUT_FILES) \
 	    $(LANE_RESULTS)/6_final.gds flow/scripts/upper_layer_rc.tcl flow/scripts/top_fill_prepare.tcl \
-	    flow/scripts/top_clock.tcl flow/scripts/top_clock_balance.tcl $(LANE_INSERTION_FILES)) -- \
+	    flow/scripts/top_clock.tcl flow/scripts/top_clock_balance.tcl flow/scripts/route_hold_repair.tcl \
+	    $(LANE_INSERTION_FILES)) -- \
 	  sh -c "$(TOP_LAYOUT_ORFS) do-5_3_fillcell do-5_route do-5_route.sdc do-6_1_fill do-6_1_fill.sdc \
 	    do-6_final.sdc do-6_report do-gds"
 

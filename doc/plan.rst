@@ -391,6 +391,11 @@ gate.
 
 Every flip-flop is a scan flip-flop except the synchronizer stages.
 A lane has four chains stitched by location.
+Once the clock tree is built, each level orders its chains again by leaf
+net, so that neighbours in a chain hang on the same leaf buffer or clock gate
+and hold repair has no skew between leaves to buffer on their shift path.
+A chain passes to another leaf only where the balanced lengths force it, and
+every chain stays within one flip-flop of the others.
 Top chain k runs through the first half of the top's own segment k, then
 lane k's four chains and then the rest of the segment, so that both ends of
 the chain are top registers near the ports.
@@ -435,13 +440,15 @@ Lane utilization is the standard-cell area (logic, buffers, clock cells and
 taps, no fill) over the core area less the macros, with a target of 52% on
 the final layout.
 
-The lane core is 159.52 x 148.50 um (die 161.68 x 150.66 um).
-It is derived from the area of synthesis at ``TAPS`` = 3, which is 7,367 um2
-of cells, with 814 um2 more for the scan flip-flops and 11.2% for the tree,
+The lane core is 156.87 x 146.07 um (die 159.03 x 148.23 um).
+It is derived from the area of synthesis at ``TAPS`` = 3, which is 7,340 um2
+of cells, with 814 um2 more for the scan flip-flops and 6.5% for the tree,
 buffers and hold repair, at 52% beside 5,924 um2 of macros and with the
 core about 11 um wider than tall.
-The growth of 11.2% is the one measured from the netlist with its scan
-flip-flops to the routed lane, where it was 10% in the first estimate.
+The growth of 6.5% is the one measured from the netlist with its scan
+flip-flops to the routed lane once hold was repaired on extracted wires and
+the chains were ordered by leaf (release 1.1 grew 11.2% and had a lane die
+of 161.68 x 150.66 um).
 Its four pilot-buffer macros (16.72 x 84 um each) fill the northern 84 um
 as two facing pairs.
 Side A has macro 0 mirrored with its pins to the east
@@ -454,13 +461,13 @@ output registers and every lane pin on the south edge.
 Banks 0 and 1 stand back to back, and bank 2 faces the pins of bank 1 across
 a 16 um column.
 
-The top core is 690.71 x 358.02 um (die 692.87 x 360.18 um), a rectangle
-of 1.92:1 with its long edge to the south.
+The top core is 680.13 x 352.62 um (die 682.29 x 354.78 um), a rectangle
+of 1.93:1 with its long edge to the south.
 Lanes 0 to 3 form the south row from west to east and lanes 4 to 7 the
 north row, all unrotated.
 Plain channels of 12 um separate the columns and the rows and carry only
 top wires.
-A strip 42.66 um tall along the south edge holds the top logic: the
+A strip 42.12 um tall along the south edge holds the top logic: the
 estimate register row under its pins, the dispatcher, solver and phase fit
 in the middle, and the AXI4-Lite block at the west end next to its pins.
 The strip takes all the height that the outline leaves below the lanes, less
@@ -495,6 +502,42 @@ the run record RTL freeze gives them.
 The built lane core lies 0.4 um under the 52% outline in each direction,
 because the outline follows the area of synthesis and the growth factor
 before the lane is built.
+
+Outline of release 1.2
+~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.2 repairs hold after routing on extracted wires with a margin of
+3 ps instead of 15 ps before routing, and orders the scan chains by leaf
+(`Hold repair`_), which took the routed lane from 9,306 um2 to about
+8,790 um2 of standard cells on the release 1.1 outline, 49.6% of its core.
+The outline is therefore derived again at 52% from the new growth, with the
+same pins, pin order and macro arrangement, and the top follows from the
+lane's size by the same rules.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.1
+     - release 1.2
+   * - growth from synthesis with scan flip-flops to routed cells
+     - 11.2%
+     - 6.5%
+   * - lane core
+     - 159.52 x 148.50 um
+     - 156.87 x 146.07 um
+   * - lane die
+     - 161.68 x 150.66 um, 24,358 um2
+     - 159.03 x 148.23 um, 23,573 um2
+   * - top core
+     - 690.71 x 358.02 um
+     - 680.13 x 352.62 um
+   * - top die
+     - 692.87 x 360.18 um, 249,559 um2
+     - 682.29 x 354.78 um, 242,063 um2
+   * - top strip
+     - 42.66 um
+     - 42.12 um
 The lanes close M1 to M6, M7 runs north and south, and M8 and M9 carry
 power, so every signal between a lane and the top runs east and west only in
 the strip and in the row channel.
@@ -671,6 +714,60 @@ They get rails while the power grid is built, and come back with taps when
 the clock tree is built, so that placement puts nothing else there.
 The ``dwell`` revision adds no flip-flop and leaves every clock cell and
 clock net of the base in place.
+
+Lane clock
+~~~~~~~~~~
+
+The lane's tree is built by the tree builder from ``BUFx8`` and ``BUFx12``
+cells with a skew bound of 25 ps, and the port registers have a branch of
+their own, fed from the net of the main tree at which they come to the
+mean arrival of the other registers at both corners.
+
+The clock pin of a memory draws its internal power on every edge, whether
+or not the memory is enabled, and the memories are idle most of the time
+(the covariance banks are used while the pilots of a beam-layer arrive and
+while the solver reads them, the pilot buffer once for four pilots and
+once for each word that the output path reads).
+Each memory is therefore clocked through its own clock gate, enabled by the
+access of that cycle: a pilot-buffer macro by its chip enable, and a
+covariance bank by its read or write enable, with one gate for both of the
+bank's clock pins, because the accumulate loop runs from the read port to
+the write port and must see no skew between them.
+The gate's test enable is ``test_mode``, so every memory is clocked in
+``shift`` mode.
+The tree builder would give the memories a tree of their own, clocked well
+ahead of the registers, so their clock pins are held off the tree while it
+is built.
+Afterwards each gate moves up beside the leaf buffer that clocked it, and
+each memory pin gets a ``BUFx8`` of its own beside it, fed from the gate.
+The gate's delay then stands in for the leaf buffer's, and the memory is
+clocked about one buffer's delay after the registers around it.
+
+Hold repair
+~~~~~~~~~~~
+
+Hold is repaired at both corners in three steps.
+After the tree, on the placement estimate of the wires, and after global
+routing, on the global routes, ends that miss hold get buffers with no
+margin.
+At the top, the global routes put the distribution's arrivals 100 to
+170 ps later than its extracted wires, so hold is not repaired there, and
+the placement estimate, which tracks the extracted clock, serves instead.
+After detailed routing each level is extracted, and the ends that miss the
+routed hold margin get buffers, whose nets alone are routed again.
+
+The routed hold margin covers what the flow's own extraction misses
+against sign-off's.
+On the routed layouts of release 1.1 the flow's final report gave hold
+slack 2.5 ps (lane) and 2.6 ps (top) above sign-off's at the fast corner,
+so the margin is 3 ps.
+No margin is kept before routing, because the estimate there misses the
+extracted hold slack by up to 28 ps at one end in a hundred (median 0 ps,
+measured by ``flow/scripts/hold_estimate.tcl`` on the routed lane of
+release 1.1), which no fixed margin covers without padding every other
+end; the routed step repairs those ends on their real wires.
+Release 1.1 kept 15 ps of hold margin before routing, which took 7,394
+hold buffers in the lane and 4,020 at the top.
 
 Budgets
 -------

@@ -13,7 +13,11 @@ export LAYOUT_SDC_FILE = $(SDC_FILE)
 export CTS_MEMORY_MASTERS =
 export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_ARGS = -buf_list {BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL} -no_inverters -no_insertion_delay -max_skew 6
-export HOLD_SLACK_MARGIN = 15
+# Hold is repaired without margin on the placement estimate after the tree,
+# and again on extracted wires after detailed routing, with the margin that
+# covers what the flow's extraction misses against sign-off.
+export HOLD_SLACK_MARGIN = 0
+export ROUTE_HOLD_MARGIN = 3
 export SETUP_SLACK_MARGIN = 0
 
 # routing

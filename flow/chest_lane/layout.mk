@@ -8,12 +8,14 @@ export LAYOUT_SDC_FILE = $(SDC_FILE)
 export CTS_MEMORY_MASTERS = fakeram_256x128 fakeregfile_32x46
 export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_ARGS = -buf_list {BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL} -no_inverters -max_skew 25
-# The memories' inputs need 50 ps of hold, and hold at the top reads a few
-# ps worse than in the lane alone.
-export HOLD_SLACK_MARGIN = 15
+# Hold is repaired without margin on the estimated wires, and again on the
+# extracted ones after detailed routing (flow/scripts/route_hold_repair.tcl).
+export HOLD_SLACK_MARGIN = 0
 export SETUP_SLACK_MARGIN = 0
 
 # routing
 export MIN_CLK_ROUTING_LAYER = M4
+export PRE_FILLCELL_TCL = $(PROJECT_DIR)/flow/scripts/route_hold_repair.tcl
+export ROUTE_HOLD_MARGIN = 3
 # the kit has no antenna rules
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1

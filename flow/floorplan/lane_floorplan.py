@@ -29,7 +29,7 @@ def main():
     parser.add_argument("--lef", action="append", required=True)
     parser.add_argument("--out", required=True)
     parser.add_argument("--utilization", type=float, default=0.52)
-    parser.add_argument("--growth", type=float, default=1.112, help="clock tree, buffers and hold repair")
+    parser.add_argument("--growth", type=float, default=1.065, help="clock tree, buffers and hold repair")
     parser.add_argument("--wider", type=float, default=11.0, help="core width less core height, um")
     parser.add_argument("--core", type=float, nargs=2, metavar=("WIDTH", "HEIGHT"), help="a frozen core size, um")
     parser.add_argument("--margin", type=float, default=1.08)

@@ -42,6 +42,7 @@ proc net_driver {net} {
 # made it about 90 ps late.
 set units [$block getDbUnitsPerMicron]
 set memory_buffer [[ord::get_db] findMaster BUFx8_ASAP7_75t_SL]
+set moved_gates [dict create]
 set index 0
 foreach entry $::memory_clock_pins {
   lassign $entry inst pin net_name
@@ -62,6 +63,25 @@ foreach entry $::memory_clock_pins {
       set best_distance $distance
     }
   }
+  # A memory behind its own clock gate has a buffer fed from the gate, and
+  # the gate moves up beside the leaf buffer that clocked it, so that the
+  # gate's delay stands in for the leaf buffer's.
+  set gate [net_driver $root]
+  if {$gate ne "NULL" && [string match ICG* [[$gate getMaster] getName]]} {
+    set feed $root
+  } else {
+    set gate NULL
+  }
+  if {$gate ne "NULL" && ![dict exists $moved_gates [$gate getName]]} {
+    dict set moved_gates [$gate getName] 1
+    set gate_clock [$gate findITerm CLK]
+    set leaf_driver [net_driver [$gate_clock getNet]]
+    if {$leaf_driver ne "NULL" && [string match BUF* [[$leaf_driver getMaster] getName]]} {
+      $gate_clock disconnect
+      $gate_clock connect [[$leaf_driver findITerm A] getNet]
+      puts "[$gate getName] moved up beside [$leaf_driver getName]"
+    }
+  }
   set buffer [odb::dbInst_create $block $memory_buffer clkbuf_memory_$index]
   set net [odb::dbNet_create $block clknet_memory_$index]
   $net setSigType CLOCK
@@ -73,6 +93,12 @@ foreach entry $::memory_clock_pins {
   puts "[$inst getName]/$pin by [$buffer getName] from [$feed getName]"
   incr index
 }
+
+# scan chains by leaf net
+# The chains were stitched by location before the tree existed, and hold repair
+# buffered every shift path that crosses between two leaves. They are put in
+# order again here, ahead of the port buffers and the first repair.
+source $::env(PROJECT_DIR)/flow/scripts/scan_restitch.tcl
 
 # output ports that share a net with logic
 # A scan chain can end on a flip-flop whose output also feeds logic, so that

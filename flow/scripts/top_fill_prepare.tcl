@@ -26,3 +26,4 @@ set_propagated_clock [all_clocks]
 balance::run [list [lane_insertion_delay $::env(LANE_VIEWS)/chest_lane_insertion_slow.txt] \
   [lane_insertion_delay $::env(LANE_VIEWS)/chest_lane_insertion_fast.txt]]
 write_db $::env(RESULTS_DIR)/5_2_route_balanced.odb
+source $::env(PROJECT_DIR)/flow/scripts/route_hold_repair.tcl

@@ -6,6 +6,14 @@ proc ::repair_design_helper {} {
   puts "global route: buffering from placement and the tree kept"
 }
 
+# The global routes put the distribution's arrivals 100 to 170 ps later
+# than its extracted wires, so hold is not repaired on them. Hold is
+# repaired after the tree on the placement estimate, which tracks the
+# extracted clock, and after routing on extracted wires.
+proc ::repair_timing_helper {args} {
+  repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns $::env(TNS_END_PERCENT) -verbose
+}
+
 # Clock wires run on M6 and M7, the layers of the distribution's rule: on M4
 # and M5 the strip's signal wires pushed the branches to the south lanes into
 # detours that the branches to the north lanes, in the free row channel, did
