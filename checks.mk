@@ -154,17 +154,47 @@ check-ir-split-case:
 
 # the top joins with its routed layout and its sign-off run
 checks-own: checks-layout check-ir-split check-ir-split-case
-checks-layout: check-utilization-lane check-utilization-case check-slvt check-slvt-case check-clock-lane \
+checks-layout: cell-report cell-report-case check-utilization-lane check-utilization-case check-slvt check-slvt-case check-clock-lane \
   check-clock-lane-case check-clock-top check-clock-top-case
 
-# cells by kind, hold buffers by endpoint and clock cells of each routed level
-CELL_REPORT_RUN = CELL_ODB=$(1) CELL_CLOCK_PORTS='$(2)' CELL_REPORT=$(CHECKS)/cell_report_$(3).txt \
+# cells by kind, hold buffers by endpoint and clock cells of each routed
+# level. Release 1.2 holds each level to a quarter of release 1.1's hold
+# buffers (7,394 in the lane, 4,020 at the top).
+LANE_HOLD_BUFFERS_MAX ?= 1848
+TOP_HOLD_BUFFERS_MAX ?= 1005
+CELL_REPORT_RUN = CELL_ODB=$(1) CELL_CLOCK_PORTS='$(2)' CELL_REPORT=$(CHECKS)/cell_report_$(3).txt CELL_HOLD_MAX=$(4) \
   $(PNR_EXE) -exit -no_splash -threads $(NUM_CORES) flow/scripts/cell_report.tcl > $(CHECKS)/cell_report_$(3).log 2>&1 || \
   { grep -m1 "^FAIL\|^\[ERROR\|^Error" $(CHECKS)/cell_report_$(3).log; exit 1; }
 .PHONY: cell-report
 cell-report:
 	mkdir -p $(CHECKS)
 	rm -f $(CHECKS)/cell_report_lane.txt $(CHECKS)/cell_report_top.txt
-	@$(call CELL_REPORT_RUN,$(LANE_FINAL).odb,clk,lane)
-	@$(call CELL_REPORT_RUN,$(TOP_RESULTS)/6_final.odb,clk axil_clk,top)
+	@$(call CELL_REPORT_RUN,$(LANE_FINAL).odb,clk,lane,$(LANE_HOLD_BUFFERS_MAX))
+	@$(call CELL_REPORT_RUN,$(TOP_RESULTS)/6_final.odb,clk axil_clk,top,$(TOP_HOLD_BUFFERS_MAX))
 	cat $(CHECKS)/cell_report_lane.txt $(CHECKS)/cell_report_top.txt
+	grep -h "hold buffers:" $(CHECKS)/cell_report_lane.log $(CHECKS)/cell_report_top.log
+
+# hold slack on the flow's wire estimate against extraction at the fast
+# corner, on each routed level: the basis of the flow's hold margins
+HOLD_ESTIMATE_RUN = HOLD_LIB_FILES='$(2)' HOLD_ODB=$(1).odb HOLD_SPEF=$(1).spef HOLD_SDC=$(3) \
+  HOLD_REPORT=$(CHECKS)/hold_estimate_$(4).txt PLATFORM_DIR=$(PLATFORM_DIR) \
+  $(PNR_EXE) -exit -no_splash -threads $(NUM_CORES) flow/scripts/hold_estimate.tcl > $(CHECKS)/hold_estimate_$(4).log 2>&1 || \
+  { grep -m1 "^FAIL\|^\[ERROR\|^Error" $(CHECKS)/hold_estimate_$(4).log; exit 1; }
+.PHONY: hold-estimate
+hold-estimate: views-lane
+	mkdir -p $(CHECKS)
+	rm -f $(CHECKS)/hold_estimate_lane.txt $(CHECKS)/hold_estimate_top.txt
+	@$(call HOLD_ESTIMATE_RUN,$(LANE_FINAL),$(FAST_LANE_LIBS),constraints/chest_lane.sdc,lane)
+	@$(call HOLD_ESTIMATE_RUN,$(TOP_RESULTS)/6_final,$(FAST_TOP_LIBS),constraints/chest.sdc,top)
+	head -n 4 $(CHECKS)/hold_estimate_lane.txt $(CHECKS)/hold_estimate_top.txt
+
+# the routed lane against a tenth of its own hold buffers
+.PHONY: cell-report-case
+cell-report-case:
+	mkdir -p $(CHECKS)/cell_report_case
+	@if CELL_ODB=$(LANE_FINAL).odb CELL_CLOCK_PORTS=clk CELL_REPORT=$(CHECKS)/cell_report_case/lane.txt CELL_HOLD_MAX=100 \
+	    $(PNR_EXE) -exit -no_splash -threads $(NUM_CORES) flow/scripts/cell_report.tcl > $(CHECKS)/cell_report_case/lane.log 2>&1; then \
+	  echo "the hold buffer limit passed a lane over it"; exit 1; \
+	fi
+	@grep "^FAIL hold buffers" $(CHECKS)/cell_report_case/lane.log
+	@echo "hold buffer limit refused the case"

@@ -100,3 +100,13 @@ registers = ["u_solver.u_front.*", "u_solver.u_arbiter.*", "u_solver.busy", "u_s
   "u_solver.u_writer.run", "u_solver.u_writer.slv_wr*", "u_solver.u_writer.u*", "u_phase_fit.lane*",
   "u_phase_fit.pos*", "u_phase_fit.present*", "grant_lane", "slv_grant"]
 reason = "198 solver and phase fit registers, re-encoded by synthesis, whose next states differ from the RTL's only outside the reachable states; the equivalence checker proves the netlist equal to the RTL"
+
+# release 1.2: chip power with the lanes, and a smaller outline than
+# release 1.1's 249,559 um2
+[[goal]]
+figure = "power_mw"
+max = 425
+
+[[goal]]
+figure = "die_area_um2"
+max = 245000

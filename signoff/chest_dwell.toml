@@ -108,3 +108,13 @@ reason = "asynchronous reset input, released through two axil_clk stages"
 [[retimed]]
 registers = ["u_solver.*", "u_phase_fit.*", "grant_lane", "slv_grant"]
 reason = "synthesis merges and re-encodes solver and phase fit registers; the equivalence checker proves the final netlist equal to the RTL with registers not paired"
+
+# release 1.2: chip power with the lanes, and a smaller outline than
+# release 1.1's 249,559 um2
+[[goal]]
+figure = "power_mw"
+max = 425
+
+[[goal]]
+figure = "die_area_um2"
+max = 245000

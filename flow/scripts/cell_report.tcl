@@ -306,3 +306,12 @@ lappend lines "" "clock ports traced: $::env(CELL_CLOCK_PORTS), [array size cloc
 set report [open $::env(CELL_REPORT) w]
 puts $report [join $lines \n]
 close $report
+
+# hold buffer limit of the release
+if {[info exists ::env(CELL_HOLD_MAX)]} {
+  if {$count(hold buffers) > $::env(CELL_HOLD_MAX)} {
+    puts "FAIL hold buffers: $count(hold buffers), more than $::env(CELL_HOLD_MAX)"
+    exit 1
+  }
+  puts "PASS hold buffers: $count(hold buffers), at most $::env(CELL_HOLD_MAX)"
+}
