@@ -15,7 +15,9 @@ clock structure of release 1.1, which worked its cases on the first plan of
 that structure (a trunk, an H-tree to column nodes in the strip and
 branches of one length routed with turns), and rows K1 to K8 from a review
 of the structure as revised after the trial builds (channel nodes, three
-register trees, the balance stage).
+register trees, the balance stage), and rows P1 to P8 from the review of
+release 1.2's changes for power and area (memory clock gates, scan order by
+leaf, hold repair on extracted wires, the outline derived again).
 
 .. list-table::
    :header-rows: 1
@@ -486,8 +488,10 @@ register trees, the balance stage).
        delay on paths from the lanes to the top that routed wires do not
        need.
      - Not changed in release 1.1: hold buffers rose from 2,608 to 4,020,
-       and flat setup is +18.6 ps against +14.5 ps in release 1.0. Hold
-       repair on extracted wires after routing is left for a later build.
+       and flat setup is +18.6 ps against +14.5 ps in release 1.0.
+       Release 1.2 repairs no hold on the global routes at the top, and
+       repairs hold on extracted wires after routing (row P3). Setup is
+       still repaired on the global routes (row P3).
      - Flat timing, and the hold buffer count in the run record.
    * - K8
      - low
@@ -496,3 +500,82 @@ register trees, the balance stage).
      - The table now has the node buffer: root, four trunk buffers, level
        1, foot, node, branch and leaf.
      - Specification, Clock structure.
+   * - P1
+     - high
+     - The routed hold margin of 3 ps rested on one figure per level (the
+       worst hold slack in the flow against sign-off's, 2.5 and 2.6 ps on
+       release 1.1) at the fast corner only, while release 1.2 leaves many
+       ends just above the margin, where each end's own gap decides.
+     - Measured end by end on a release 1.2 lane (trial build 5): sign-off
+       minus flow hold slack over the 878 ends under 20 ps is -2.8 ps at
+       worst and -0.3 ps in the median at the fast corner, alike in
+       ``func`` and ``shift``. At the slow corner no end is under 20 ps
+       in the flow (gap at worst -3.6 ps). The margin stays 3 ps.
+     - ``scripts/hold_gap.py`` against each sign-off run's tables; sign-off
+       hold at both corners in both modes.
+   * - P2
+     - medium
+     - The repair after routing sizes its buffers on estimated wires of
+       their new nets and was not extracted again, so an end could be left
+       short of the margin, and a hold buffer could take setup slack.
+     - The stage extracts again after each pass, up to three passes, until
+       the worst hold slack meets the margin, and hold repair may not break
+       setup. Each pass reports its buffers and both slacks.
+     - Route stage log; sign-off setup and hold.
+   * - P3
+     - medium
+     - At the top the global routes put the clock 100 to 170 ps late, so
+       setup repair there also works on a wrong clock, and a setup miss
+       between the top and the lanes would first show after routing.
+     - Hold repair is off on the global routes, and the placement
+       estimate, which tracks the extracted clock at the top (register
+       clock arrivals -3.0 ps in the median and at most +0.1 ps at one in
+       a hundred, ``make hold-estimate``), carries the hold repair. Setup
+       repair on the global routes is kept, because it has met timing on
+       every build; its figures are not used to judge the clock.
+     - Sign-off setup of the routed top and flat timing.
+   * - P4
+     - high
+     - The lane outline at 52% leaves almost no room, and the growth of
+       6.5% was measured on the old outline without showing that the
+       memory gates and their buffers are in it.
+     - The lane with every change, gates included, was routed on the new
+       outline: 51.76% utilization (own check, 51 to 53%), 8,793 um2 of
+       standard cells (trial build 5).
+     - Own utilization check on every build.
+   * - P5
+     - medium
+     - Gate, wire and buffer put the memories behind the registers around
+       them, which takes setup from the forwarded-sum register of the
+       accumulate loop and adds hold on every memory input.
+     - Measured: one level up, the memories came 35 to 46 ps after the
+       mean register arrival at the slow corner (release 1.1: 11 to
+       21 ps). The gate now moves up two levels, which gives 8 to 21 ps
+       at the slow corner and 1 to 11 ps at the fast one (trial build 6).
+     - Sign-off setup of the loop; hold buffer count.
+   * - P6
+     - medium
+     - The gate's enable has less time than the memory pin that it
+       mirrors, and the ECO adds logic to the bank's write enable.
+     - No change: the enables come from registers through at most two
+       gates, and the ECO changes only the input of a register earlier in
+       the pipeline. The gates' enables had 207 ps of setup slack or more
+       at the slow corner on trial build 5.
+     - Sign-off clock gating checks of both revisions.
+   * - P7
+     - medium
+     - Leaf order can make a chain pass between clock trees in either
+       direction, and the hops into and out of each lane's chains cross
+       between separately built trees without a latch.
+     - No change: the reordering keeps the clock order of the first
+       stitch (``axil_clk`` before ``clk``, rising edges before falling),
+       so a chain passes between the clocks once, through its lockup
+       latch. The hops into and out of the lanes are timed in ``shift``
+       mode by flat timing across the levels.
+     - Flat timing in ``shift`` mode; scan shift simulation of the top.
+   * - P8
+     - low
+     - The order of the leaves within a chain was not stated.
+     - The specification states it: leaf groups follow a serpentine over
+       their centroids, and each group is walked by position.
+     - Scan chain report of each build.

@@ -394,8 +394,12 @@ A lane has four chains stitched by location.
 Once the clock tree is built, each level orders its chains again by leaf
 net, so that neighbours in a chain hang on the same leaf buffer or clock gate
 and hold repair has no skew between leaves to buffer on their shift path.
-A chain passes to another leaf only where the balanced lengths force it, and
-every chain stays within one flip-flop of the others.
+The leaf groups follow a serpentine over their centroids and each group is
+walked by position, a chain passes to another leaf only at a group's end or
+where the balanced lengths force it, and every chain stays within one
+flip-flop of the others.
+The clock order of the first stitch is kept, so a chain passes between the
+clocks once, through its lockup latch.
 Top chain k runs through the first half of the top's own segment k, then
 lane k's four chains and then the rest of the segment, so that both ends of
 the chain are top registers near the ports.
@@ -738,10 +742,14 @@ The gate's test enable is ``test_mode``, so every memory is clocked in
 The tree builder would give the memories a tree of their own, clocked well
 ahead of the registers, so their clock pins are held off the tree while it
 is built.
-Afterwards each gate moves up beside the leaf buffer that clocked it, and
-each memory pin gets a ``BUFx8`` of its own beside it, fed from the gate.
-The gate's delay then stands in for the leaf buffer's, and the memory is
-clocked about one buffer's delay after the registers around it.
+Afterwards each gate moves up two levels, beside the buffer that feeds the
+leaf buffer that clocked it, and each memory pin gets a ``BUFx8`` of its own
+beside it, fed from the gate.
+The gate and that buffer then stand in for the two buffers above the
+registers, and the memories are clocked 8 to 21 ps after the mean register
+arrival at the slow corner and 1 to 11 ps at the fast one (release 1.1: 11
+to 21 ps and 7 to 17 ps).
+The gates' enables come from registers through at most two gates.
 
 Hold repair
 ~~~~~~~~~~~
@@ -754,13 +762,19 @@ At the top, the global routes put the distribution's arrivals 100 to
 170 ps later than its extracted wires, so hold is not repaired there, and
 the placement estimate, which tracks the extracted clock, serves instead.
 After detailed routing each level is extracted, and the ends that miss the
-routed hold margin get buffers, whose nets alone are routed again.
+routed hold margin get buffers, whose nets alone are routed again, with the
+clock cells held in place.
+The level is extracted again after each pass, up to three passes, and hold
+repair may not break setup.
 
 The routed hold margin covers what the flow's own extraction misses
 against sign-off's.
 On the routed layouts of release 1.1 the flow's final report gave hold
-slack 2.5 ps (lane) and 2.6 ps (top) above sign-off's at the fast corner,
-so the margin is 3 ps.
+slack 2.5 ps (lane) and 2.6 ps (top) above sign-off's at the fast corner.
+End by end, on a routed lane of release 1.2, sign-off's hold slack lay at
+most 2.8 ps under the flow's over the ends within 20 ps of a miss at the
+fast corner, in both modes, and no end came within 20 ps at the slow
+corner, so the margin is 3 ps.
 No margin is kept before routing, because the estimate there misses the
 extracted hold slack by up to 28 ps at one end in a hundred (median 0 ps,
 measured by ``flow/scripts/hold_estimate.tcl`` on the routed lane of

@@ -11,7 +11,9 @@ export CTS_ARGS = -buf_list {BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL} -no_inverte
 # Hold is repaired without margin on the estimated wires, and again on the
 # extracted ones after detailed routing (flow/scripts/route_hold_repair.tcl).
 export HOLD_SLACK_MARGIN = 0
-export SETUP_SLACK_MARGIN = 0
+# With no setup margin the routed lane of release 1.2 met setup by 6 ps in
+# the flow, against 19 ps in release 1.1; 10 ps gave 26 ps.
+export SETUP_SLACK_MARGIN = 10
 
 # routing
 export MIN_CLK_ROUTING_LAYER = M4

@@ -64,8 +64,10 @@ foreach entry $::memory_clock_pins {
     }
   }
   # A memory behind its own clock gate has a buffer fed from the gate, and
-  # the gate moves up beside the leaf buffer that clocked it, so that the
-  # gate's delay stands in for the leaf buffer's.
+  # the gate moves up two levels, beside the buffer that feeds the leaf
+  # buffer that clocked it, so that the gate and the memory's buffer stand
+  # in for those two buffers. One level up left the memories 35 to 46 ps
+  # behind the registers at the slow corner.
   set gate [net_driver $root]
   if {$gate ne "NULL" && [string match ICG* [[$gate getMaster] getName]]} {
     set feed $root
@@ -75,11 +77,16 @@ foreach entry $::memory_clock_pins {
   if {$gate ne "NULL" && ![dict exists $moved_gates [$gate getName]]} {
     dict set moved_gates [$gate getName] 1
     set gate_clock [$gate findITerm CLK]
-    set leaf_driver [net_driver [$gate_clock getNet]]
-    if {$leaf_driver ne "NULL" && [string match BUF* [[$leaf_driver getMaster] getName]]} {
+    set driver [net_driver [$gate_clock getNet]]
+    foreach level {1 2} {
+      if {$driver eq "NULL" || ![string match BUF* [[$driver getMaster] getName]]} {
+        break
+      }
+      set feed_net [[$driver findITerm A] getNet]
       $gate_clock disconnect
-      $gate_clock connect [[$leaf_driver findITerm A] getNet]
-      puts "[$gate getName] moved up beside [$leaf_driver getName]"
+      $gate_clock connect $feed_net
+      puts "[$gate getName] moved up beside [$driver getName]"
+      set driver [net_driver $feed_net]
     }
   }
   set buffer [odb::dbInst_create $block $memory_buffer clkbuf_memory_$index]

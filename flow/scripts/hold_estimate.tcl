@@ -55,6 +55,15 @@ proc percentile {values fraction} {
   return [lindex $sorted $index]
 }
 
+# each end's extracted slack, for a comparison with sign-off's
+if {[info exists ::env(HOLD_TSV)]} {
+  set table [open $::env(HOLD_TSV) w]
+  dict for {pin slack} $extracted {
+    puts $table "$pin\t$slack"
+  }
+  close $table
+}
+
 set report [open $::env(HOLD_REPORT) w]
 set misses {}
 set near {}

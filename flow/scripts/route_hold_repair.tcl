@@ -20,11 +20,6 @@ proc hold_buffer_count {} {
   return $count
 }
 
-extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
-report_worst_slack -min -digits 1
-report_worst_slack -max -digits 1
-set before [hold_buffer_count]
-
 # the clock cells keep their places, so that no arrival moves
 set held {}
 foreach inst [[ord::get_db_block] getInsts] {
@@ -36,17 +31,29 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 
-global_route -start_incremental
-repair_timing -hold -hold_margin $::env(ROUTE_HOLD_MARGIN) -hold_missed_only -verbose
-detailed_placement
-global_route -end_incremental
+# A buffer is sized on the estimate of its new nets, so each pass is
+# extracted again, up to three passes. Setup is guarded by the repair.
+set before [hold_buffer_count]
+extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
+for {set pass 1} {$pass <= 3} {incr pass} {
+  report_worst_slack -min -digits 1
+  report_worst_slack -max -digits 1
+  if {[sta::worst_slack -min] >= $::env(ROUTE_HOLD_MARGIN)} {
+    break
+  }
+  set count [hold_buffer_count]
+  global_route -start_incremental
+  repair_timing -hold -hold_margin $::env(ROUTE_HOLD_MARGIN) -hold_missed_only -verbose
+  detailed_placement
+  global_route -end_incremental
+  detailed_route -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
+    -verbose 0
+  extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
+  puts "hold on extracted wires, pass $pass: [expr {[hold_buffer_count] - $count}] buffers added"
+}
 foreach inst $held {
   $inst setPlacementStatus PLACED
 }
-detailed_route -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
-  -verbose 0
-
-extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
 report_worst_slack -min -digits 1
 report_worst_slack -max -digits 1
 puts "hold on extracted wires: [expr {[hold_buffer_count] - $before}] buffers added, [hold_buffer_count] in all"
