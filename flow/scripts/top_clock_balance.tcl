@@ -209,6 +209,24 @@ proc balance::tree {leaf_name target} {
   set now [balance::mean_arrivals $pins]
   set error [expr {max(abs([lindex $now 0] - [lindex $target 0]), abs([lindex $now 1] - [lindex $target 1]))}]
   set start $now
+
+  # A tree of four cells or fewer tries every mix of threshold voltages
+  # first: one step at a time left the middle tree 5 ps late at the slow
+  # corner, where only a pair of steps came nearer.
+  if {[llength $cells] <= 4} {
+    set best [list $error [balance::current $cells] $now]
+    foreach choice [balance::choices [llength $cells]] {
+      balance::set_flavours $cells $choice
+      set trial [balance::mean_arrivals $pins]
+      set trial_error [expr {max(abs([lindex $trial 0] - [lindex $target 0]), abs([lindex $trial 1] - [lindex $target 1]))}]
+      if {$trial_error < [lindex $best 0] - 0.1} {
+        set best [list $trial_error $choice $trial]
+      }
+    }
+    lassign $best error choice now
+    balance::set_flavours $cells $choice
+  }
+
   while {$error > 0.5} {
     set best {}
     foreach inst $cells {
