@@ -477,9 +477,11 @@ leaf, hold repair on extracted wires, the outline derived again).
      - low
      - The balance stage moves a tree's cells one step at a time and can
        stop outside the 2 ps share although a combination would meet it.
-     - Not changed: on build 8 the west tree ended 3.8 ps from its target
-       at the slow corner, and the worst register 6.7 ps from its target.
-       A search over every combination of a tree's cells is not built.
+     - Not changed in release 1.1: on build 8 the west tree ended 3.8 ps
+       from its target at the slow corner, and the worst register 6.7 ps
+       from its target. In release 1.2 a tree of four cells or fewer tries
+       every mix (the middle tree went from 5.2 to 1.2 ps off its target);
+       the longer east and ``axil_clk`` trees still move one step at a time.
      - Balance stage log of each build.
    * - K7
      - medium

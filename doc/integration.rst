@@ -5,6 +5,41 @@ Integration notes
 It is placed as one macro, with its pins on the south and west edges, and
 takes its supply from an M8 and M9 mesh over the whole die.
 
+Outline and pins
+----------------
+
+The figures below are those of release 1.2's sources (the build of commit
+``a9aadbf``, from the floorplan that the flow derives from the lane's
+area); the outline of release 1.1 was 692.87 x 360.18 um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - value
+   * - die
+     - 682.29 x 354.78 um, 242,063 um2, origin at the south-west corner
+   * - lane (``chest_lane``, eight copies)
+     - 159.03 x 148.23 um
+   * - ``clk``, ``rst_n``, ``axil_clk``, ``axil_rst_n``
+     - west edge at y = 2.08, 2.38, 2.70 and 2.96 um
+   * - AXI4-Lite (write address, write data and strobes, response, read
+       address, read data)
+     - west edge, y = 3.28 to 35.02 um
+   * - ``scan_en``, ``test_mode``, ``scan_in[7:0]``, ``scan_out[7:0]``
+     - west edge, y = 35.34 to 40.46 um
+   * - ``est_valid[7:0]``
+     - south edge, x = 2.08 to 20.12 um
+   * - ``est_data[255:0]``, in the equalizer's order
+     - south edge, x = 22.72 to 680.22 um
+   * - ``pil_valid``, ``pil_ready``, ``pil_data[31:0]``
+     - south edge, x = 331.15 to 337.81 um
+   * - ``dsc_valid``, ``dsc_ready``, ``dsc_data[63:0]``
+     - south edge, x = 338.00 to 351.12 um
+
+The order of the pins within each group is given in Interface, Pin order,
+and every pin's place in the block's LEF of ``make handoff``.
+
 Clocks
 ------
 
@@ -68,8 +103,8 @@ drop must be analysed again with the chip's own map.
 
 The block's clock insertion delay, from each clock pin to the mean clock
 arrival at a group of registers, is given below for the layout of release
-1.1 (the release run's build of commit ``5a7d6c9``, whose sources are
-those of ``9e11285``).
+1.2's sources (the build of commit ``a9aadbf``), with release 1.1's in
+parentheses (the release run's build of commit ``5a7d6c9``).
 "With derate" is the late arrival with the 5% OCV of the sign-off
 constraints, the figure that timing across the pins sees; "without" is the
 same arrival with the derates taken off.
@@ -87,28 +122,35 @@ flat timing, with every lane's own parasitics.
      - fast, with derate
      - fast, without
    * - top ``clk`` registers (4,168)
-     - 621.7 ps
-     - 592.1 ps
-     - 426.5 ps
-     - 406.2 ps
+     - 630.7 (621.7) ps
+     - 600.6 (592.1) ps
+     - 436.3 (426.5) ps
+     - 415.5 (406.2) ps
    * - top ``axil_clk`` registers (80)
-     - 623.5 ps
-     - 593.8 ps
-     - 429.1 ps
-     - 408.7 ps
+     - 632.6 (623.5) ps
+     - 602.5 (593.8) ps
+     - 431.9 (429.1) ps
+     - 411.3 (408.7) ps
    * - lane clock pins (eight)
-     - 423.0 ps
-     - 402.9 ps
-     - 294.4 ps
-     - 280.4 ps
+     - 435.2 (423.0) ps
+     - 414.4 (402.9) ps
+     - 303.2 (294.4) ps
+     - 288.8 (280.4) ps
    * - registers of the eight lanes, mean of each lane
-     - 627.7 to 632.0 ps
+     - 641.9 to 644.7 (627.7 to 632.0) ps
      - not measured
-     - 425.4 to 430.6 ps
+     - 434.6 to 439.3 (425.4 to 430.6) ps
      - not measured
 
 The chip's clock tree should reach the two clock pins with the same skew
 that it keeps between its own register groups.
+
+At the locked sustained workload the block draws 244.5 mW on release 1.2's
+sources (470.0 mW in release 1.1): the top's own cells 11.0 mW and each
+lane 29.2 mW, of which 19.4 mW are its memories (the specification's
+17.0 mW and 2.4 mW from their Liberty), by the sign-off's power check on
+the build of ``a9aadbf``. The memories' power rests on their typical-only
+models and the specification's assumption, so these figures are estimates.
 
 Hand-off views
 --------------

@@ -671,9 +671,10 @@ in the same footprint, so that no wire changes.
 Each lane pin's leaf and branch buffer take one of nine choices, and all
 pins are brought to one arrival chosen so that the worst pin is nearest at
 both corners.
-Each register tree's branch buffer, leaf and spine buffers are then moved
-one step at a time while the worse corner comes nearer to the lanes' mean
-pin arrival plus insertion.
+Each register tree's branch buffer, leaf and spine buffers are then set
+while the worse corner comes nearer to the lanes' mean pin arrival plus
+insertion: a tree of four cells or fewer tries every mix, and a longer one
+moves one step at a time.
 A threshold-voltage step changes a buffer's delay about 2.5 times as much
 at the slow corner as at the fast one, while the wire differences that it
 makes up scale about 1.2 times, so the step is chosen at both corners.

@@ -152,3 +152,25 @@ Both levels of both revisions have reached GDS and sign-off.
      - top 111 tracks at the last global-route pass
      - 0 at both levels
      - as release 1.0
+   * - Release 1.2, trial builds 1 to 7
+     - lane, and the top of builds 3 to 5
+     - GDS; partial sign-off runs (``power``, ``slack``, ``ir``) of the
+       lane of builds 3 to 5
+     - lane +18.7 to +21.1 ps (builds 3 to 5)
+     - 0
+     - lane +0.6 to +5.5 ps at FF (builds 3 to 5)
+     - within the router's reserve
+     - 0
+     - lane 156.87 x 146.07 um from build 5
+   * - Release 1.2, build of ``a9aadbf``
+     - both, base and ``dwell`` ECO
+     - GDS, ECO, own layout checks, sign-off runs of the lane (``power``,
+       ``slack``, ``ir``, ``clocks``, ``electrical``, ``placement``,
+       ``routing``, ``goals``) and of the top (the same, without the
+       lanes' power), lane record renewed
+     - lane +30.0 ps, top +32.2 ps
+     - 0
+     - lane +6.4 ps, top +1.5 ps at FF
+     - within the router's reserve
+     - 0 at both levels
+     - lane 156.87 x 146.07 um, top 680.13 x 352.62 um

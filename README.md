@@ -66,33 +66,50 @@ paths through them are estimates.
 Release 1.1 is signed off: its `make signoff` of commit `5a7d6c9`, from a
 clean checkout and an empty build folder, ended `sign-off: every level and
 check passed`, each level's whole run with `--release` in SIGNOFF PASS
-([Release 1.1 run](runs/release_1_1.rst)).
+([Release 1.1 run](runs/release_1_1.rst)). The targets table above is that
+run's.
 
-Closed in release 1.1: the own clock check at the top, at both corners in
-both revisions, by the new clock distribution (release 1.0's miss and its
-four attempts are in [Closure of the first full pass](runs/closure.rst)),
-and with it the one `make signoff` that passes every level and every own
-check.
+Release 1.2 (power and area recovery) is built on `main` but not signed
+off: no `make signoff` of it has run yet
+([Release 1.2](runs/release_1_2.rst)). Each memory's clock now runs only in
+cycles that access it, hold is repaired on extracted wires after routing,
+the scan chains are ordered by clock leaf, and the outline is derived
+again at 52%. Partial sign-off runs of the build of `a9aadbf` gave:
+
+| figure | goal | release 1.1 | release 1.2 build of `a9aadbf` |
+|---|---|---|---|
+| lane power at the locked workload | at most 51.5 mW | 57.3 mW | 29.2 mW (`power`) |
+| chip power, top with lanes | at most 425 mW | 470.0 mW | 244.5 mW: the top's own 11.0 mW (`power`, run without a whole lane run) and eight lanes at 29.2 mW |
+| hold buffers | a quarter of release 1.1 | lane 7,394, top 4,020 | lane 1,171, top 749 (`make cell-report`) |
+| lane die | smaller, at 52% | 24,358 um2 | 23,573 um2, utilization 51.68% |
+| top die | smaller | 249,559 um2 | 242,063 um2 |
+| setup at SS, hold at FF | met | lane +27.2 / +6.4 ps, top +36.1 / +2.2 ps | lane +30.0 / +6.4 ps, top +32.2 / +1.5 ps (`slack`) |
+| lane static drop | 1.0% | 0.67% / 0.70% | 0.58% (`ir`) |
 
 What stays open:
 
-- The top's static drop on VDD is 1.85% against 2.0%, at the west channel
-  node's clock island. It is within the limit, with little to spare.
+- Release 1.2 needs its records renewed and one `make signoff` from a
+  clean checkout; the top's record and both `dwell` records are not
+  renewed yet.
+- The own clock check at the top fails at the fast corner on release 1.2:
+  single registers up to +11.8 ps from their lane's pin plus insertion
+  against 10 ps (+8.3 ps at the slow corner passes), listed in
+  `signoff/pending` after three attempts (Release 1.2, Top clock check).
 - Left from the review of the clock structure (Design review, K2, K6 and
-  K7): the middle register tree parts from every lane at the centre, the
-  balance stage moves a tree one cell at a time, and the global-route step
-  repairs hold on the router's estimate of the clock (4,020 hold buffers
-  at the top against 2,608 in release 1.0).
+  K7): the middle register tree parts from every lane at the centre, trees
+  of more than four cells are balanced one step at a time, and the top
+  still repairs setup on the global router's clock estimate.
 - The 106-PRB edge level test stays an expected failure (0.946 at the last
   subcarrier), since 106 PRBs keep the old signal covariance rule. Two-pilot
   subbands below 0 dB and subbands of 5 to 15 pilots at 10 to 20 dB lose
   0.3 to 1.8 dB against the old rule (Design review, E2 and E3).
-- The lane's latency assertion looks back across a core reset. The reset
-  runs' pulses miss its window, and pulses elsewhere fail it (Verification,
-  Reset runs).
 - The customer's answer on the `dwell` behaviour with every symbol marked
   (Integration notes, Dwell revision). The `dwell` sign-off does not rest on
   it.
+
+Closed on `main` since release 1.1: the lane's latency assertion no longer
+looks back across a core reset (Verification, Reset runs), and a build
+folder copied to another path keeps its stages.
 
 ## Releases
 
@@ -100,7 +117,7 @@ What stays open:
 |---|---|---|---|
 | 1.0 | `ef5eae3` (sources of `f2e5dea`) | every level of both revisions in SIGNOFF PASS, but `make signoff` ended `not passed` on the own clock check at the top, so not signed off | [Release 1.0 run](runs/release.rst) |
 | 1.1 | `5a7d6c9` (design sources of `9e11285`) | signed off | [Release 1.1 run](runs/release_1_1.rst) |
-| 1.2 | in progress on `main` | no figures yet | |
+| 1.2 | in progress on `main` (build of `a9aadbf`) | partial runs only, not signed off | [Release 1.2](runs/release_1_2.rst) |
 
 ## Tools
 
@@ -134,12 +151,15 @@ a line `ci: N passed, M failed`.
 | `make signoff` | both levels of both revisions and their hand-off views, one whole `signoff run` at a time of the lane and the top of `base` and then of `dwell`, and the project's own checks beside them |
 | `make picture-routed` | the pictures of the routed lane and top from their GDS |
 | `make insertion-report` | the clock insertion delays of the routed top at both corners, with and without derate, for the integration notes |
+| `make cell-report` | cells and area by kind, hold buffers by the endpoint they protect, clock cells and SLVT share of both routed levels, with release 1.2's hold buffer limits |
+| `make hold-estimate` | the flow's hold estimate against extraction on both routed levels |
 
 The own checks of `make signoff` are the equivalence of the routed top
 with its RTL (`equiv-top`) and of each ECO netlist with the patched RTL
 (`equiv-eco-lane`, `equiv-eco-top`), the scan shift of every chain and the
-four-state reset simulation (`signoff-own`), lane utilization, SLVT share
-and clock arrivals at the lane pins and port registers (`checks-layout`),
+four-state reset simulation (`signoff-own`), lane utilization, SLVT share,
+hold buffers against release 1.2's limits and clock arrivals at the lane
+pins and port registers (`checks-layout`),
 flat timing of the whole chip at both corners in both modes
 (`flat-timing`), and the same checks on the `dwell` layouts (`own-dwell`).
 After the runs it splits the drop between the levels (`check-ir-split`,
