@@ -32,18 +32,18 @@ chest_dwell,timed_endpoints,21176
 chest_dwell,wire_length_um,912047
 chest_lane,bench_beam_layer_cycles,20480
 chest_lane,bench_solve_cycles,78
-chest_lane,cell_area_um2,9195.24
-chest_lane,core_area_um2,23688.1
-chest_lane,die_area_um2,24358.1
+chest_lane,cell_area_um2,8675.74
+chest_lane,core_area_um2,22914
+chest_lane,die_area_um2,23573
 chest_lane,excepted_endpoints,0
 chest_lane,exceptions,4
-chest_lane,hold_slack_ns,0.006411
+chest_lane,hold_slack_ns,0.006376
 chest_lane,period_ns,0.909
-chest_lane,power_mw,57.3453
-chest_lane,setup_slack_ns,0.027183
-chest_lane,synth_cells,45033
-chest_lane,timed_endpoints,46552
-chest_lane,wire_length_um,372640
+chest_lane,power_mw,29.1763
+chest_lane,setup_slack_ns,0.030007
+chest_lane,synth_cells,44710
+chest_lane,timed_endpoints,46566
+chest_lane,wire_length_um,392474
 chest_lane_dwell,bench_beam_layer_cycles,20480
 chest_lane_dwell,bench_solve_cycles,78
 chest_lane_dwell,cell_area_um2,9195.74
