@@ -318,3 +318,19 @@ own run's power, as sign-off does.
 The lane's SLVT share rose with the 10 ps setup margin, which upsized and
 swapped cells on the longest paths; it stays under the 32% ceiling, and
 the lane's leakage rose from 1.85 to 1.95 mW.
+
+Lane record and whole run
+-------------------------
+
+The lane's record was renewed on this build in a run of its own
+(``--only bench,size,placement,routing,power,slack,constrained,exceptions
+--record``, 14 figures written), and a whole run of the lane followed on
+the same build:
+
+.. code-block:: text
+
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF PASS chest_lane: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+That run is not the release run: the top's and the ``dwell`` levels'
+whole runs, and ``make signoff`` from a clean checkout, are still to come.

@@ -1,19 +1,19 @@
 name,figure,value
 chest,bench_beam_layer_cycles,20480
 chest,bench_solve_cycles,78
-chest,cell_area_um2,5316.44
-chest,core_area_um2,139870
-chest,die_area_um2,249559
+chest,cell_area_um2,5061.37
+chest,core_area_um2,135706
+chest,die_area_um2,242063
 chest,excepted_endpoints,16
 chest,exceptions,6
-chest,hold_slack_ns,0.002172
+chest,hold_slack_ns,0.001547
 chest,max_delays_ns,0.909
 chest,period_ns,0.909
-chest,power_mw,469.985
-chest,setup_slack_ns,0.036071
-chest,synth_cells,25804
+chest,power_mw,244.45
+chest,setup_slack_ns,0.032155
+chest,synth_cells,25529
 chest,timed_endpoints,21176
-chest,wire_length_um,907224
+chest,wire_length_um,926193
 chest_dwell,bench_beam_layer_cycles,20480
 chest_dwell,bench_solve_cycles,78
 chest_dwell,cell_area_um2,5321.58
@@ -46,16 +46,16 @@ chest_lane,timed_endpoints,46566
 chest_lane,wire_length_um,392474
 chest_lane_dwell,bench_beam_layer_cycles,20480
 chest_lane_dwell,bench_solve_cycles,78
-chest_lane_dwell,cell_area_um2,9195.74
-chest_lane_dwell,core_area_um2,23688.1
-chest_lane_dwell,die_area_um2,24358.1
+chest_lane_dwell,cell_area_um2,8676.16
+chest_lane_dwell,core_area_um2,22914
+chest_lane_dwell,die_area_um2,23573
 chest_lane_dwell,eco_cells,5
 chest_lane_dwell,excepted_endpoints,0
 chest_lane_dwell,exceptions,4
-chest_lane_dwell,hold_slack_ns,0.006411
+chest_lane_dwell,hold_slack_ns,0.006376
 chest_lane_dwell,period_ns,0.909
-chest_lane_dwell,power_mw,57.345
-chest_lane_dwell,setup_slack_ns,0.027182
-chest_lane_dwell,synth_cells,44601
-chest_lane_dwell,timed_endpoints,46552
-chest_lane_dwell,wire_length_um,372866
+chest_lane_dwell,power_mw,29.176
+chest_lane_dwell,setup_slack_ns,0.030006
+chest_lane_dwell,synth_cells,44829
+chest_lane_dwell,timed_endpoints,46566
+chest_lane_dwell,wire_length_um,392613
