@@ -167,7 +167,8 @@ Both levels of both revisions have reached GDS and sign-off.
      - GDS, ECO, own layout checks, sign-off runs of the lane (``power``,
        ``slack``, ``ir``, ``clocks``, ``electrical``, ``placement``,
        ``routing``, ``goals``) and of the top (the same, without the
-       lanes' power), lane record renewed
+       lanes' power), records of the lane, the top and the ``dwell`` lane
+       renewed, whole run of the lane (SIGNOFF PASS, 29 checks)
      - lane +30.0 ps, top +32.2 ps
      - 0
      - lane +6.4 ps, top +1.5 ps at FF
