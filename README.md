@@ -84,7 +84,7 @@ again at 52%. Partial sign-off runs of the build of `a9aadbf` gave:
 | lane die | smaller, at 52% | 24,358 um2 | 23,573 um2, utilization 51.68% |
 | top die | smaller | 249,559 um2 | 242,063 um2 |
 | setup at SS, hold at FF | met | lane +27.2 / +6.4 ps, top +36.1 / +2.2 ps | lane +30.0 / +6.4 ps, top +32.2 / +1.5 ps (`slack`) |
-| lane static drop | 1.0% | 0.67% / 0.70% | 0.58% (`ir`) |
+| static drop, worse rail | lane 1.0%, top 2.0% | lane 0.70%, top 1.85% | lane 0.58%, top 0.90% with the lanes' power (`ir`) |
 
 What stays open:
 
