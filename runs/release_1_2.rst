@@ -306,8 +306,9 @@ own run's power, as sign-off does.
      - 20.48%, 16.13%
    * - static drop: lane; top (with the lanes' power)
      - 0.67% / 0.70%; 1.85% / 1.68%
-     - 0.58% (worse rail); top 0.89% without the lanes' power, not yet
-       measured with it
+     - 0.58% (worse rail); top 0.90% (worse rail) with the lanes' power,
+       from a run of ``ir``, ``levels`` and ``grid`` beside the lane's whole
+       run
    * - top clock check: pins, worst register, port registers' mean
      - 3.9 / 4.1 ps; +6.9 / -7.5 ps; +0.2 / -0.6 ps
      - 3.4 / 3.6 ps; +8.3 / +11.8 ps (fails at FF); +0.4 / +2.6 ps
@@ -334,3 +335,10 @@ the same build:
 
 That run is not the release run: the top's and the ``dwell`` levels'
 whole runs, and ``make signoff`` from a clean checkout, are still to come.
+
+A run of the top's ``ir``, ``levels`` and ``grid`` beside the lane's whole
+run passed all three, with a static drop of 0.90% on the worse rail
+(release 1.1: 1.85% on VDD at the west channel node), now that each lane
+draws 29.2 mW.
+A dry run of CI on a fresh clone of ``279d815`` with an empty home folder
+ended ``ci: 30 passed, 0 failed`` in 12 min 27 s.
