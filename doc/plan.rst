@@ -507,6 +507,35 @@ The built lane core lies 0.4 um under the 52% outline in each direction,
 because the outline follows the area of synthesis and the growth factor
 before the lane is built.
 
+The lanes close M1 to M6, M7 runs north and south, and M8 and M9 carry
+power, so every signal between a lane and the top runs east and west only in
+the strip and in the row channel.
+The top's rows end at the strip, so that no cell stands in a channel and the
+north lanes reach the strip over the south lanes on M7.
+
+Lanes route on M1 to M6 and the top on M1 to M7, with M8 and M9 for power.
+The lane grid has M1 and M2 rails with M5 and M6 straps, reaches the
+macros' M4 supply pins and brings the lane's supply pins out on M6.
+The core straps stand 5.4 um apart and cross each pilot memory many times,
+but a 6.08 um covariance bank only once, so each bank has M5 straps of its
+own every 1.35 um that feed its M4 bars along their length.
+The top grid adds an M8 and M9 mesh, straps of 1.6 um every 5.4 um on
+each layer, with via stacks through M7 to the lanes' M6 straps.
+The static drop limit of 3% per rail is shared as 1.0% in the lane and
+2.0% at the top, because the drops of the two levels add.
+It is computed with 3.5 mW per 256x128 macro and 1.0 mW per 32x46 macro,
+and the top takes each lane's power from the lane's own analysis.
+
+The top is fed from flip-chip bumps in a checkerboard on a 21.6 um grid,
+VDD and VSS alternating, so that each rail has a bump every 43.2 um in both
+directions (128 bumps a rail on the die).
+Each bump stands over an M9 strap of its own rail, and its 16 um pad meets
+that strap along 16 um.
+The drop analysis takes the points where the pads meet the straps as the
+supplies' sources.
+The lane's analysis feeds its grid at its M6 supply pins, so the two drops
+add at the lane's pins.
+
 Outline of release 1.2
 ~~~~~~~~~~~~~~~~~~~~~~
 
@@ -542,34 +571,6 @@ lane's size by the same rules.
    * - top strip
      - 42.66 um
      - 42.12 um
-The lanes close M1 to M6, M7 runs north and south, and M8 and M9 carry
-power, so every signal between a lane and the top runs east and west only in
-the strip and in the row channel.
-The top's rows end at the strip, so that no cell stands in a channel and the
-north lanes reach the strip over the south lanes on M7.
-
-Lanes route on M1 to M6 and the top on M1 to M7, with M8 and M9 for power.
-The lane grid has M1 and M2 rails with M5 and M6 straps, reaches the
-macros' M4 supply pins and brings the lane's supply pins out on M6.
-The core straps stand 5.4 um apart and cross each pilot memory many times,
-but a 6.08 um covariance bank only once, so each bank has M5 straps of its
-own every 1.35 um that feed its M4 bars along their length.
-The top grid adds an M8 and M9 mesh, straps of 1.6 um every 5.4 um on
-each layer, with via stacks through M7 to the lanes' M6 straps.
-The static drop limit of 3% per rail is shared as 1.0% in the lane and
-2.0% at the top, because the drops of the two levels add.
-It is computed with 3.5 mW per 256x128 macro and 1.0 mW per 32x46 macro,
-and the top takes each lane's power from the lane's own analysis.
-
-The top is fed from flip-chip bumps in a checkerboard on a 21.6 um grid,
-VDD and VSS alternating, so that each rail has a bump every 43.2 um in both
-directions (128 bumps a rail on the die).
-Each bump stands over an M9 strap of its own rail, and its 16 um pad meets
-that strap along 16 um.
-The drop analysis takes the points where the pads meet the straps as the
-supplies' sources.
-The lane's analysis feeds its grid at its M6 supply pins, so the two drops
-add at the lane's pins.
 
 Clock structure
 ---------------
