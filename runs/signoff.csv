@@ -19,7 +19,7 @@ chest_dwell,bench_solve_cycles,78
 chest_dwell,cell_area_um2,5321.58
 chest_dwell,core_area_um2,139870
 chest_dwell,die_area_um2,249559
-chest_dwell,eco_cells,106
+chest_dwell,eco_cells,104
 chest_dwell,excepted_endpoints,16
 chest_dwell,exceptions,6
 chest_dwell,hold_slack_ns,0.002025
@@ -49,7 +49,7 @@ chest_lane_dwell,bench_solve_cycles,78
 chest_lane_dwell,cell_area_um2,8676.16
 chest_lane_dwell,core_area_um2,22914
 chest_lane_dwell,die_area_um2,23573
-chest_lane_dwell,eco_cells,5
+chest_lane_dwell,eco_cells,4
 chest_lane_dwell,excepted_endpoints,0
 chest_lane_dwell,exceptions,4
 chest_lane_dwell,hold_slack_ns,0.006376
