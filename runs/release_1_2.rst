@@ -342,3 +342,13 @@ run passed all three, with a static drop of 0.90% on the worse rail
 draws 29.2 mW.
 A dry run of CI on a fresh clone of ``279d815`` with an empty home folder
 ended ``ci: 30 passed, 0 failed`` in 12 min 27 s.
+
+The ``eco_cells`` rows of both ``dwell`` levels were renewed by runs of
+``frozen`` and ``goals`` alone (lane 4, top 104 cells; ``frozen`` passed at
+both levels against the new base), and a whole run of the ``dwell`` lane
+followed:
+
+.. code-block:: text
+
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS chest_lane_dwell: 30 passed; not applicable: antenna, rebuilt, levels, faults

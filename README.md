@@ -89,9 +89,9 @@ again at 52%. Partial sign-off runs of the build of `a9aadbf` gave:
 What stays open:
 
 - Release 1.2 needs one `make signoff` from a clean checkout. On the build
-  of `a9aadbf` the lane's whole run ended SIGNOFF PASS (29 checks, record
-  16 of 16), and the records of the lane, the top and the `dwell` lane are
-  renewed; the `dwell` top's record and both `eco_cells` rows are not.
+  of `a9aadbf` the whole runs of the lane (SIGNOFF PASS, 29 checks) and of
+  the `dwell` lane (30 checks) passed, each with its renewed record, and
+  the top's record is renewed; no whole run of either top has run yet.
 - The own clock check at the top fails at the fast corner on release 1.2:
   single registers up to +11.8 ps from their lane's pin plus insertion
   against 10 ps (+8.3 ps at the slow corner passes), listed in
