@@ -352,3 +352,18 @@ followed:
 
    PASS  record       17 of 17 items passed, 0 s
    SIGNOFF PASS chest_lane_dwell: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+The ``dwell`` top's record run (``--only bench,size,frozen,placement,
+routing,power,slack,constrained,exceptions --record``) failed ``slack`` and
+was stopped before it wrote its record:
+
+.. code-block:: text
+
+   FAIL  slack        40 of 42 items passed, 269 s
+           fail hold/func/FF: -0.003573 ns (at least 0), u_lane2/fit_dwell[1] to lane_present[7]$_DFF_P_/D; 1 of 10274 endpoints miss
+
+The path is the ECO's new one from the dwell bits into the fit's presence
+mask. In release 1.1 the base's 15 ps of hold margin left delay on that
+register's input, and the ECO script repairs no hold, so its changed nets
+now need a hold repair on extracted wires within the 150-cell budget. The
+miss stands in ``signoff/pending``.

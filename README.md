@@ -92,6 +92,10 @@ What stays open:
   of `a9aadbf` the whole runs of the lane (SIGNOFF PASS, 29 checks) and of
   the `dwell` lane (30 checks) passed, each with its renewed record, and
   the top's record is renewed; no whole run of either top has run yet.
+- The `dwell` top misses hold at FF by 3.6 ps on the ECO's new path from
+  lane 2's dwell bits into the fit's presence mask (its record run on the
+  build of `a9aadbf`, listed in `signoff/pending`): the base no longer
+  leaves 15 ps of hold margin there, and the ECO script repairs no hold.
 - The own clock check at the top fails at the fast corner on release 1.2:
   single registers up to +11.8 ps from their lane's pin plus insertion
   against 10 ps (+8.3 ps at the slow corner passes), listed in
