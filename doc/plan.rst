@@ -95,7 +95,8 @@ the product
 arithmetically by 12 bits (floor), and the result is added to bin s(j) of
 bank k.
 Each component of the sum saturates to the signed 23-bit range
-[-4194304, 4194303].
+[-4194304, 4194303], and `Solve`_ gives the taps of a subband with a
+saturated bin.
 Pilots are accumulated in arrival order.
 The banks start every beam-layer at zero.
 The solver clears each bin when it reads it, and after reset the lane
@@ -251,14 +252,23 @@ subband,
   c(``TAPS`` - 1/2) = c(``TAPS`` - 1) + (c(``TAPS`` - 1) - c(``TAPS`` - 2)) / 2,
 
 tap by tap, which stays bounded where A is close to rank one.
-When r(0) is zero (an empty subband), or when a pivot of the factorization
-is below r(0) >> ``pivot_shift`` (default 8), the solver writes the
-interpolation taps instead:
+The solver writes the interpolation taps instead when r(0) is zero (an
+empty subband), when a part of any of the subband's bins is at either end of
+the 23-bit range (4194303 or -4194304), or when a pivot of the
+factorization is below r(0) >> ``pivot_shift`` (default 8):
 
 - 1 on pilot t for an integer t,
 - one half on each neighbour for a half t below ``TAPS`` - 1,
 - -1/2 on pilot ``TAPS`` - 2 and 3/2 on pilot ``TAPS`` - 1 for
   t = ``TAPS`` - 1/2.
+
+A bin at the end of its range has stopped growing while the other lags of
+its subband go on, so A no longer matches the lags.
+With r(0) at the end of its range and r(1) and r(2) below it, A can be
+nearly singular along a second difference with every pivot above the
+threshold, and the taps of a pilot position then reach the 16-bit limit.
+The interpolation taps give no noise reduction, but they follow the
+channel at any pilot level.
 
 The fixed-point rules follow in `Solver arithmetic`_.
 
@@ -1097,8 +1107,10 @@ Each part of tap i of window position u is then
 
 saturated to 16 bits.
 Both forms take the solutions in units of 2^-15 and round the same way.
-An empty subband, or one whose pivot fell below the threshold, writes the
-interpolation taps instead.
+A subband that `Solve`_ leaves unsolved (empty, with a bin at the end of
+its range, or with a pivot below the threshold) writes the interpolation
+taps instead.
+The test of the range reads the bins as they arrive, before normalization.
 
 **Multiply unit.** The factorization and the substitution run as two
 sequences, each in the order given above, that share one complex multiply

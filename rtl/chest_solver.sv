@@ -211,6 +211,7 @@ module chest_solver #(
 
   // normalization and the solve
   logic               empty;
+  logic               railed;
   logic signed [17:0] diagonal;
   logic signed [17:0] threshold;
   logic signed [17:0] lag_re [1:TAPS-1];
@@ -229,6 +230,7 @@ module chest_solver #(
     .pivot_shift  (pivot_shift),
     .gain         (gain),
     .empty        (empty),
+    .railed       (railed),
     .diagonal     (diagonal),
     .threshold    (threshold),
     .lag_re       (lag_re),
@@ -248,6 +250,7 @@ module chest_solver #(
     .rst_n     (rst_n),
     .init      (busy && slot == SLOT_BITS'(INIT)),
     .empty     (empty),
+    .railed    (railed),
     .diagonal  (diagonal),
     .threshold (threshold),
     .lag_re    (lag_re),

@@ -7,6 +7,7 @@ module chest_solver_core #(
 
   input  logic               init,
   input  logic               empty,
+  input  logic               railed,
   input  logic signed [17:0] diagonal,
   input  logic signed [17:0] threshold,
   input  logic signed [17:0] lag_re [1:TAPS-1],
@@ -54,6 +55,7 @@ module chest_solver_core #(
 
   logic signed [17:0] threshold_q;
   logic               empty_q;
+  logic               railed_q;
   logic               pivot_low;
 
   // right-hand sides: b_i = q(i - t) for t = T0 down to 0
@@ -403,6 +405,7 @@ module chest_solver_core #(
       end
       threshold_q <= threshold;
       empty_q <= empty;
+      railed_q <= railed;
     end else begin
       for (int i = 0; i < TAPS; i++) begin
         if (f_result_valid && f_wb_to == TO_D && f_wb_k == IB'(i)) begin
@@ -498,7 +501,7 @@ module chest_solver_core #(
     end
   end
 
-  assign fallback = empty_q || pivot_low;
+  assign fallback = empty_q || railed_q || pivot_low;
   assign x_re = b_re;
   assign x_im = b_im;
 

@@ -12,6 +12,7 @@ module chest_solver_front #(
   input  logic [15:0]                      gain,
 
   output logic                             empty,
+  output logic                             railed,
   output logic signed [17:0]               diagonal,
   output logic signed [17:0]               threshold,
   output logic signed [17:0]               lag_re [1:TAPS-1],
@@ -103,7 +104,21 @@ module chest_solver_front #(
   logic signed [17:0] gain_re;
   logic signed [17:0] gain_im;
   logic               norm_empty;
+  logic               norm_railed;
   logic               lag1_zero;
+
+  // a bin that saturated no longer matches the other lags, and the matrix
+  // can be nearly singular without failing the pivot test
+  logic               rail_hit;
+
+  always_comb begin
+    rail_hit = 1'b0;
+    for (int part = 0; part < 2 * TAPS; part++) begin
+      if (cov_bins[23*part +: 23] == 23'h3fffff || cov_bins[23*part +: 23] == 23'h400000) begin
+        rail_hit = 1'b1;
+      end
+    end
+  end
 
   always_ff @(posedge clk) begin
     r0n <= normalize(25'(r0), lead);
@@ -114,6 +129,7 @@ module chest_solver_front #(
     gain_re <= normalize(gained_re, lead);
     gain_im <= normalize(gained_im, lead);
     norm_empty <= r0 <= 23'sd0;
+    norm_railed <= rail_hit;
     lag1_zero <= cov_bins[46 +: 46] == '0;
   end
 
@@ -145,5 +161,6 @@ module chest_solver_front #(
   assign lag_re = norm_re;
   assign lag_im = norm_im;
   assign empty = norm_empty;
+  assign railed = norm_railed;
 
 endmodule

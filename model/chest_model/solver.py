@@ -3,6 +3,7 @@ from dataclasses import dataclass
 import numpy as np
 
 from . import TAPS
+from .covariance import BIN_MAX, BIN_MIN
 
 # word formats, every value in units of 2^-15 of the normalized r(0)
 FRACTION = 15
@@ -159,6 +160,10 @@ class SubbandSolve:
         r0 = bins[0][0]
         self.empty = r0 <= 0
 
+        # a bin that saturated no longer matches the other lags, and the
+        # matrix can be nearly singular without failing the pivot test
+        self.railed = any(part in (BIN_MAX, BIN_MIN) for bin in bins for part in bin)
+
         # lag 1 scaled for q(0) by the pilot count
         self.pilots = pilots
         self.gain = gain(pilots)
@@ -224,7 +229,7 @@ class SubbandSolve:
                 for i in range(k, T):
                     M[i, k] = fms(M[i, k], L[i, j], M[k, j], FRACTION, MATRIX_BITS,
                                   conj_b=True, real=(i == k))
-        self.fallback = self.empty or fail
+        self.fallback = self.empty or self.railed or fail
         self.L = L
         self.inverse = inverse
 
