@@ -462,6 +462,15 @@ foreach name [dict keys $touched] {
   }
 }
 repair_design -slew_margin 20 -cap_margin 20
+set repaired [llength [$block getInsts]]
+
+# Hold of the paths that end on a changed net is repaired here with a margin
+# of its own. The estimate of the global route, the flow's extraction and
+# sign-off's differ by several picoseconds at single endpoints, and the
+# routed base leaves no margin on a path that the change lengthens or
+# shortens.
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin 0
+set hold_buffers [expr {[llength [$block getInsts]] - $repaired}]
 unset_dont_touch [get_cells *]
 unset_dont_touch [get_nets *]
 set buffers {}
@@ -470,7 +479,7 @@ foreach inst [$block getInsts] {
     lappend buffers $inst
   }
 }
-puts "eco: [llength $buffers] buffers from the repair of the changed nets"
+puts "eco: [llength $buffers] buffers from the repair of the changed nets, $hold_buffers of them for hold"
 lappend added {*}$buffers
 legalise $buffers
 drop_wires $buffers
