@@ -1382,9 +1382,11 @@ the solver's arbiter by these rules:
   that last used it.
 - A drained beam-layer moves into the solve slot in the first cycle in which
   that slot is empty, which is two cycles after ``slv_done`` of the previous
-  beam-layer reaches the lane pin.
-- The lane's request register sets one cycle after both the solve slot is
-  full and the previous beam-layer's ``out_taps_done`` has been seen, and
+  beam-layer reaches the lane pin, and the slot is full from the cycle after
+  the move.
+- The lane's request register sets one cycle after the first cycle in which
+  the solve slot is full and the previous beam-layer's ``out_taps_done`` has
+  been seen, which it is from the cycle after that pulse.
   ``slv_req`` follows at the lane pin one cycle later.
   At the lane pin it falls three cycles after ``slv_grant``.
 - The solver queues requests in the order in which ``slv_req`` rises, lanes
