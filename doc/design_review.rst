@@ -559,10 +559,12 @@ leaf, hold repair on extracted wires, the outline derived again).
      - medium
      - The gate's enable has less time than the memory pin that it
        mirrors, and the ECO adds logic to the bank's write enable.
-     - No change: the enables come from registers through at most two
-       gates, and the ECO changes only the input of a register earlier in
-       the pipeline. The gates' enables had 207 ps of setup slack or more
-       at the slow corner on trial build 5.
+     - No change: in the synthesized lane a bank's enable comes from
+       registers through five gates (the forward match, a compare of two
+       subband numbers, is part of its read enable) and a pilot-buffer
+       macro's through three or four, and the ECO changes only the input of
+       a register earlier in the pipeline. The gates' enables had 207 ps of
+       setup slack or more at the slow corner on trial build 5.
      - Sign-off clock gating checks of both revisions.
    * - P7
      - medium

@@ -761,7 +761,10 @@ The gate and that buffer then stand in for the two buffers above the
 registers, and the memories are clocked 8 to 21 ps after the mean register
 arrival at the slow corner and 1 to 11 ps at the fast one (release 1.1: 11
 to 21 ps and 7 to 17 ps).
-The gates' enables come from registers through at most two gates.
+In the synthesized lane a pilot-buffer macro's enable comes from registers
+through three or four gates.
+A bank's enable comes through five, because its read enable holds the
+forward match, a compare of two 5-bit subband numbers.
 
 Hold repair
 ~~~~~~~~~~~
