@@ -157,7 +157,7 @@ Allocation descriptor
      - ignored
    * - 47:32
      - ``tag``
-     - beam-layer tag, kept for status only
+     - beam-layer tag, ignored
    * - 63:48
      - reserved
      - ignored
@@ -190,7 +190,8 @@ They leave subcarrier by subcarrier, from subcarrier 0 upwards, and within a
 subcarrier in slot symbol order, skipping the DMRS symbols.
 The estimates of one beam-layer leave on consecutive cycles, and ``est_valid``
 of the lane is high for exactly that many cycles.
-``est_data`` keeps its last value when ``est_valid`` is low.
+``est_data`` keeps its last value when ``est_valid`` is low, except in the
+two cycles after ``rst_n`` asserts (`Resets`_).
 An estimate has I in bits 15:0 and Q in bits 31:16, two's complement.
 There is no back-pressure on the estimate port.
 
@@ -372,7 +373,7 @@ Byte strobes apply to read-write registers.
    * - 0x00C
      - ``STATUS``
      - RO
-     -
+     - 0
      - bits 7:0 lane busy, bits 15:8 lane ready, bit 16 solver busy
    * - 0x010
      - ``SOLVE_MAX``
@@ -383,7 +384,7 @@ Byte strobes apply to read-write registers.
      - ``CLEAR``
      - WO
      -
-     - writing 1 to bit 0 clears ``SOLVE_MAX``, ``SAT_FLAGS`` and the counters, whatever the byte strobes
+     - writing 1 to bit 0 clears ``SOLVE_MAX``, ``SAT_FLAGS`` and the counters, whatever the byte strobes, and reads 0
    * - 0x018
      - ``SAT_FLAGS``
      - RO
@@ -400,17 +401,70 @@ Byte strobes apply to read-write registers.
      - 0
      - beam-layers that lane l has completed, bits 15:0, wrapping, l = 0 to 7
 
-A read accepted in the same ``axil_clk`` cycle as a write returns the value
-from before the write.
 Writes are taken when both the address and the data channel are valid, and
 ``awready`` and ``wready`` rise together for one cycle.
 A new write is not taken while its response waits for ``bready``, and a new
 read is not taken while its data waits for ``rready``.
+A write takes effect at the ``axil_clk`` edge that ends its handshake, and a
+read returns the registers as they stand just before the edge that ends its
+handshake.
+A read accepted in the same ``axil_clk`` cycle as a write therefore returns
+the value from before the write, and a read accepted in a later cycle
+returns the written value.
 
 ``SOLVER_CFG`` reaches the solver of the ``clk`` domain as an ordinary timed
 path (Channel estimator specification, Clocks and modes).
-A change takes effect with the next subband solve.
-Status registers are sampled from the ``clk`` domain in the same way.
+Each subband solve takes the value that stands in its slot cycle 0, the
+cycle before its ``slv_rd`` (Channel estimator specification, Solver
+arithmetic, Schedule).
+
+The status registers (``STATUS``, ``SOLVE_MAX``, ``SAT_FLAGS``,
+``DSC_COUNT`` and ``DONE_COUNT``) belong to the ``clk`` domain, so a read
+returns the values that they hold in the second ``clk`` cycle of the
+``axil_clk`` cycle of its handshake.
+Each shows an event of cycle t (Verification, Cycle numbering) from the
+cycle that the table gives.
+
+.. list-table::
+   :header-rows: 1
+
+   * - register
+     - event in cycle t
+     - shown from cycle
+   * - ``DSC_COUNT``
+     - descriptor taken at the port
+     - t + 2
+   * - ``DONE_COUNT[l]``
+     - last estimate of a beam-layer of lane l at the port
+     - t
+   * - ``SAT_FLAGS`` bit l
+     - pilot of lane l taken at the port whose product saturates a covariance sum
+     - t + 10
+   * - ``SOLVE_MAX``
+     - last ``slv_wr`` of a subband at the lane pin
+     - t + 1
+   * - ``STATUS`` lane busy, set
+     - descriptor of the lane taken at the port
+     - t + 5
+   * - ``STATUS`` lane busy, clear
+     - last estimate of a beam-layer at the port, when the lane holds no other
+     - t + 1
+   * - ``STATUS`` lane ready
+     - change of the lane's ready condition (Channel estimator specification, Cycle timing)
+     - t + 2
+   * - ``STATUS`` solver busy, set
+     - ``slv_grant`` at a lane pin
+     - t + 1
+   * - ``STATUS`` solver busy, clear
+     - ``slv_done`` at a lane pin, with no ``slv_grant`` in t + 1
+     - t + 2
+
+A write of 1 to bit 0 of ``CLEAR`` taken in the ``axil_clk`` cycle of
+``clk`` cycles w and w + 1 clears ``SOLVE_MAX``, ``SAT_FLAGS`` and the
+counters at the end of cycles w + 2 and w + 3, so they hold 0 in cycles
+w + 3 and w + 4.
+An event that the table would show in either of those cycles is not
+counted, and events shown from cycle w + 5 on count from 0.
 
 Resets
 ------
@@ -427,7 +481,7 @@ own domain.
      - keeps
    * - ``rst_n``
      - 8 ``clk`` cycles
-     - dispatcher, lanes, solver, phase fit, estimate row, status sources
+     - dispatcher, lanes, solver, phase fit, ``est_valid``, status sources
      - ``SOLVER_CFG``, ``SCRATCH`` and the AXI4-Lite slave
    * - ``axil_rst_n``
      - 4 ``axil_clk`` cycles
@@ -443,11 +497,23 @@ The ready outputs of a domain (``pil_ready``, ``dsc_ready``, and
 output, one cycle before the logic behind them takes the reset, so no
 transfer is accepted while that logic is in reset.
 They rise again only after that logic has left reset.
-A transfer in flight when its domain's reset asserts is lost, and its
-response is not given.
+A beam-layer that has not left completely when ``rst_n`` asserts is lost,
+including one whose descriptor or pilot is taken in that cycle.
+The first ``axil_clk`` edge that samples ``axil_rst_n`` low still ends a
+handshake whose ready was high, and that access takes effect.
+A write of ``CLEAR`` clears, a write of ``SOLVER_CFG`` or ``SCRATCH`` holds
+the written value for one ``axil_clk`` cycle before the reset clears it, and
+a read returns its data.
+Its response, like any response still waiting at that edge, stands in the
+next ``axil_clk`` cycle only and is lost unless it is taken there.
 After ``rst_n`` the lanes clear their covariance banks (32 cycles) before
 ``dsc_ready`` rises.
 During ``rst_n`` alone the AXI4-Lite slave keeps working and reads the
 status registers at their reset values.
 During ``axil_rst_n`` alone ``SOLVER_CFG`` returns to its reset value, and the
 core, which keeps working, uses that value from its next subband solve.
+
+``est_data`` is not reset.
+When ``rst_n`` asserts in cycle c while a lane sends estimates, that lane's
+``est_data`` takes the lane's next two values in cycles c + 2 and c + 3,
+after ``est_valid`` has fallen, and then keeps its value.
