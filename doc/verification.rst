@@ -186,6 +186,30 @@ The comparison with the other rules that were considered, and the losses
 that remain at low SNR and in subbands of 5 to 15 pilots, are in the design
 review (rows A1 and E1 to E3).
 
+The gains are measured at an rms pilot level of a quarter of full scale
+(-12 dBFS).
+They hold from about -35 dBFS up to the level at which a subband's r(0)
+reaches the rail.
+The lower end is set by the floor of the lag products, which are shifted
+right by 12 bits before they are accumulated, so the part of each product
+that is lost grows as the level falls.
+On a noise-free four-path channel at 106 PRBs the estimates keep an NMSE
+(error over the data symbols, relative to the channel's power) of -37 dB
+down to -35 dBFS, and it lies between -38 and -22 dB at -40 dBFS and between
+-36 and -16 dB at -45 dBFS over seeds 0 to 15.
+The gains of the table stay within 0.25 dB of their values down to
+-35 dBFS, while at -40 dBFS the four-path channel at 30 dB loses them all
+(-4.5 dB).
+At the upper end, r(0) of a subband of w pilots and N DMRS symbols sums
+N w products abs(h)^2 >> 12, so it reaches 4194303 at abs(h) of about
+sqrt(4194303 x 4096 / (N w)), which is 16,900 or -5.7 dBFS at 106 PRBs
+(w = 20) and three DMRS symbols.
+A frequency-selective channel brings its strongest subbands there first, on
+the four-path channel from about -10 dBFS rms.
+Above that level a subband's taps are the interpolation taps (Channel
+estimator specification, Solve), which follow a clean channel but give no
+noise reduction.
+
 Testbench
 ---------
 
@@ -345,8 +369,12 @@ Each of the three runs asserts its reset in both cycles.
 
 With a pulse asserted in cycle a and released after cycle a + 7, the
 following must hold.
-The three cycles before the readies must fall cover the two synchronizer
-stages and the ready register.
+The rows are bounds that the design meets with a cycle or more to spare.
+The synchronizer clears both its stages as soon as the reset asserts, so
+``pil_ready`` and ``dsc_ready`` are low from cycle a + 1 and ``est_valid``
+from a + 2 (Channel estimator specification, Cycle timing), and the
+AXI4-Lite readies and responses from the first and the second ``axil_clk``
+cycle after the first edge that samples ``axil_rst_n`` low.
 
 .. list-table::
    :header-rows: 1
