@@ -279,7 +279,7 @@ The cycles below count at the lane pins.
    * - ``sts_done``
      - out
      - 1
-     - one-cycle pulse after the last estimate of a beam-layer
+     - one-cycle pulse in the cycle of the last estimate of a beam-layer at the lane pins
    * - ``sts_sat``
      - out
      - 1
