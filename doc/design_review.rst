@@ -15,9 +15,10 @@ clock structure of release 1.1, which worked its cases on the first plan of
 that structure (a trunk, an H-tree to column nodes in the strip and
 branches of one length routed with turns), and rows K1 to K8 from a review
 of the structure as revised after the trial builds (channel nodes, three
-register trees, the balance stage), and rows P1 to P8 from the review of
+register trees, the balance stage), rows P1 to P8 from the review of
 release 1.2's changes for power and area (memory clock gates, scan order by
-leaf, hold repair on extracted wires, the outline derived again).
+leaf, hold repair on extracted wires, the outline derived again), and rows
+B1 to B3 from the review of the rule for saturated covariance bins.
 
 .. list-table::
    :header-rows: 1
@@ -583,3 +584,47 @@ leaf, hold repair on extracted wires, the outline derived again).
      - The specification states it: leaf groups follow a serpentine over
        their centroids, and each group is walked by position.
      - Scan chain report of each build.
+   * - B1
+     - high
+     - Each part of a bin saturates on its own. A clean one-path channel at
+       83 PRBs and -4.5 dBFS (A = 19,436) put r(0) of 31 subbands at
+       4194303 with r(1) and r(2) below it. The loaded matrix was nearly
+       singular along a second difference with pivots of 66,558, 3,376 and
+       1,283 against a threshold of 255, the taps of a pilot position came
+       out at the 16-bit limit, and the estimates had -4.5 dB NMSE (-35 to
+       -51 dB at the neighbouring levels).
+     - A subband with a part of any bin at either end of the 23-bit range
+       writes the interpolation taps (Channel estimator specification,
+       Solve). The model gives -50.8 dB on that channel from A = 19,000 to
+       full scale.
+     - Model accuracy test of that channel at the levels from 12,000 to
+       full scale; solver unit jobs with r(0), or r(0) and r(1), at the
+       rail; case ``mixed``, compared cycle by cycle.
+   * - B2
+     - medium
+     - The floor of the 12-bit product shift biases every lag, the
+       imaginary parts of r(1) and r(2) included, and at low levels gives
+       the same near-singular solve with no bin at the rail. A flat channel
+       at 40 dB and -48 dBFS (subband of 20 pilots, r(0) = (240, 0),
+       r(1) = (228, -25), r(2) = (216, -20)) passes the pivot test with
+       pivots 62,400, 7,148 and 320 against 240, its taps reach the 16-bit
+       limit, and the model gives -15.5 dB against -40.8 dB with the
+       interpolation taps. The four-path channel at 30 dB gives -25.5 dB at
+       -40 dBFS against -31.2 dB.
+     - No change. The case lies below the pilot level range of the
+       accuracy figures (Verification, Estimator accuracy), whose lower end
+       is set by this floor. Rounding the products, or a range test on the
+       solutions, would change the solve of subbands that have no bin at
+       the rail.
+     - Model runs of the review (seeds 0 to 3).
+   * - B3
+     - low
+     - At 0 dB SNR near full scale (flat channel, signal at -8 dBFS, signal
+       and noise at -4.9 dBFS) r(0) reaches the rail while the matrix stays
+       well conditioned, and 115 of 128 subbands now take the interpolation
+       taps: -1.5 dB NMSE against -5.2 dB with the previous solve.
+     - No change. The interpolation taps are the bound that the rule
+       keeps at every level, and a solve that keeps a saturated bin can be
+       poor without a pivot or range test failing (-29.5 dB at A = 19,400
+       on the clean channel of B1).
+     - Model runs of the review (seeds 0 to 3).
