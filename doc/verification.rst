@@ -149,6 +149,11 @@ full scale.
    * - ``test_saturated_bins``, ``test_empty_subband_gives_interpolation``
      - bins at the rails, empty bins
      - the rules of Channel estimator specification, Solve
+   * - ``test_clean_channel_at_every_pilot_level``
+     - one noise-free path, 83 PRBs at pilot amplitudes of 12,000 to 32,767,
+       and 106, 50 and 40 PRBs with one to three DMRS symbols where r(0), or
+       r(0) and r(1), reach the rail
+     - NMSE over every data resource element at most -30 dB
 
 Subbands of 16 pilots and more take q(0) without the gain, so a 106-PRB
 allocation gives the same taps as before the gain was introduced.

@@ -1,7 +1,7 @@
 import numpy as np
 import pytest
 
-from chest_model import TAPS, channel, covariance, intake, output, phase, solver
+from chest_model import TAPS, channel, covariance, intake, output, phase, solver, top
 from chest_model.descriptor import Descriptor
 
 SEEDS = range(4)
@@ -212,35 +212,77 @@ def test_rank_one_bins_long_subband(pilots):
     assert worst[-1] < 0.2 + 1.5 / pilots
 
 
-def test_saturated_bins():
-    """bins at the rails give fallback taps or taps that pass the tone they describe"""
-    top = (1 << 22) - 1
-    cases = {
-        "all lags at the rail": ([(top, 0)] * TAPS, 0.0),
-        "rail with alternating lags": ([(top, 0), (-top - 1, 0), (top, 0), (-top - 1, 0)], np.pi),
-        "rail in every part": ([(top, 0), (top, top), (top, -top - 1), (-top - 1, top)], None),
-        "rail at r(0) only": ([(top, 0)] + [(0, 0)] * (TAPS - 1), None),
-        "rail at r(0), lags of one LSB": ([(top, 0)] + [(1, -1)] * (TAPS - 1), None),
-    }
-    for pilots in (2, 20):
-        for name, (bins, omega) in cases.items():
-            solve = solver.SubbandSolve(bins, pilots, None, TAPS)
-            taps = [np.asarray(solve.taps_for(u)) for u in range(2 * TAPS)]
-            print(f"\n{name}, {pilots} pilots: fallback {solve.fallback}, "
-                  f"largest tap {max(np.abs(c).max() for c in taps)}")
-            assert solve.n[1:] == [solver.SubbandSolve(bins, 2, None, TAPS).n[k] for k in range(1, TAPS)]
-            if solve.fallback or omega is None:
-                continue
-            for u in range(2 * TAPS - 1):
-                expected = 1.0 if u % 2 == 0 else np.cos(omega / 2)
-                assert abs(tone_response(taps[u], omega, u / 2) - expected) < 0.06
-        uncorrelated = solver.SubbandSolve(cases["rail at r(0), lags of one LSB"][0], pilots, None, TAPS)
-        assert all(not np.asarray(uncorrelated.taps_for(u)).any() for u in range(2 * TAPS))
+def interpolation_taps(u, taps):
+    """taps of window position u in a subband that the solver leaves unsolved"""
+    one = 1 << 14
+    c = np.zeros((taps, 2), dtype=np.int64)
+    if u == 2 * taps - 1:
+        c[taps - 2, 0] = -one // 2
+        c[taps - 1, 0] = 3 * one // 2
+    elif u % 2 == 0:
+        c[u // 2, 0] = one
+    else:
+        c[u // 2, 0] = one // 2
+        c[u // 2 + 1, 0] = one // 2
+    return c
 
-        # without lag-1 products q(0) stays r(0), so every set passes a flat channel
-        single = solver.SubbandSolve(cases["rail at r(0) only"][0], pilots, None, TAPS)
-        for u in range(2 * TAPS):
-            assert abs(tone_response(single.taps_for(u), 0.0, u / 2) - 1.0) < 0.03
+
+def marked_bins(pilots, taps, high, low):
+    """bins of strong tones with parts set to high or low"""
+    level = (1 << 22) - 2
+
+    # every subset of lags, each lag of the subset taking the real or the
+    # imaginary part at either end over four variants
+    tone = [level * max(pilots - k, 0) / pilots * np.exp(0.1j * k) for k in range(taps)]
+    for subset in range(1, 1 << taps):
+        for variant in range(4):
+            bins = [[int(z.real), int(z.imag)] for z in tone]
+            for k in range(taps):
+                if subset >> k & 1:
+                    part, end = divmod((k + variant) % 4, 2)
+                    bins[k][part] = low if end else high
+            yield bins
+
+    # one part alone, in a flat tone whose lag k already lies near that end,
+    # so that the pivot test passes
+    for k in range(taps):
+        for part in range(2):
+            for end in range(2):
+                turn = 0.1 if k == 0 else (part * 0.5 + end) * np.pi / k
+                bins = [[int(level * np.cos(turn * i)), int(level * np.sin(turn * i))] for i in range(taps)]
+                bins[k][part] = low if end else high
+                yield bins
+
+
+@pytest.mark.parametrize("taps", sorted({TAPS, 4, 5}))
+def test_saturated_bins(taps):
+    """a part of any bin at either end of the 23-bit range gives the
+    interpolation taps, and one LSB inside the range does not"""
+    high = (1 << 22) - 1
+    low = -(1 << 22)
+    for pilots in (1, 2, 8, 15, 16, 20):
+        solved = 0
+        for bins in marked_bins(pilots, taps, high, low):
+            solve = solver.SubbandSolve(bins, pilots, None, taps)
+            assert solve.fallback, (pilots, bins, solve.pivots)
+            for u in range(2 * taps):
+                assert np.array_equal(solve.taps_for(u), interpolation_taps(u, taps)), (pilots, bins, u)
+
+        for bins in marked_bins(pilots, taps, high - 1, low + 1):
+            solve = solver.SubbandSolve(bins, pilots, None, taps)
+            unsolved = bins[0][0] <= 0 or min(solve.pivots) < solve.threshold
+            assert solve.fallback == unsolved, (pilots, bins, solve.pivots)
+            if unsolved:
+                for u in range(2 * taps):
+                    assert np.array_equal(solve.taps_for(u), interpolation_taps(u, taps))
+            else:
+                solved += 1
+                assert any(not np.array_equal(solve.taps_for(u), interpolation_taps(u, taps))
+                           for u in range(2 * taps))
+        print(f"\n{taps} taps, {pilots} pilots: {solved} subbands one LSB inside the range solved")
+
+        # at least every single part in a flat tone, but for a negative r(0)
+        assert solved >= 4 * taps - 1
 
 
 def test_empty_subband_gives_interpolation():
@@ -248,6 +290,72 @@ def test_empty_subband_gives_interpolation():
     assert solve.fallback
     for u in range(2 * TAPS):
         assert abs(tone_response(solve.taps_for(u), 0.0, u / 2) - 1.0) < 1e-9
+
+
+def tone_nmse(desc, amplitude, turns_per_symbol):
+    """NMSE of the estimates over every data resource element of a clean
+    one-path channel, and the lags whose bins reach either end of the range"""
+    desc = desc.clamped()
+    positions = desc.pos[:desc.symbols]
+
+    def response(subcarriers, symbols):
+        turns = 0.282 - 0.365 * subcarriers[:, None] / 4096 + turns_per_symbol * np.asarray(symbols)[None, :]
+        return amplitude * np.exp(2j * np.pi * turns)
+
+    pilots = channel.quantize(response(np.arange(0, desc.K, 2), positions).T.ravel())
+    words, _, _, _ = top.beam_layer(desc, pilots)
+    estimate = channel.unpack(words).reshape(desc.K, -1)
+    truth = response(np.arange(desc.K), desc.data_symbols)
+    nmse = db(np.sum(np.abs(estimate - truth) ** 2) / np.sum(np.abs(truth) ** 2))
+
+    bins, _ = covariance.covariance_bins(desc, intake.ls_estimates(desc, pilots), TAPS)
+    ends = (bins[:, :desc.S] == covariance.BIN_MAX) | (bins[:, :desc.S] == covariance.BIN_MIN)
+    return nmse, tuple(k for k in range(TAPS) if ends[k].any())
+
+
+REPORTED = Descriptor.unpack(0x2DCB53)
+ONE_SYMBOL = Descriptor(nprb=106, dmrs_count=1, pos=[2, 0, 0])
+TWO_SYMBOLS = Descriptor(nprb=106, dmrs_count=2, pos=[2, 11, 0])
+TWO_SYMBOLS_50 = Descriptor(nprb=50, dmrs_count=2, pos=[2, 11, 0])
+EIGHT_PILOT_SUBBANDS = Descriptor(nprb=40)
+
+# descriptor, pilot amplitude and the lags of the design whose bins reach the
+# rail in some subband. The extra shapes sit at levels where the solver before
+# the rule for saturated bins gave -3 to -14 dB.
+TONE_LEVELS = [
+    (REPORTED, 12000.0, ()),
+    (REPORTED, 14000.0, ()),
+    (REPORTED, 16000.0, ()),
+    (REPORTED, 19000.0, (0,)),
+    (REPORTED, 19400.0, (0,)),
+    (REPORTED, 19436.3, (0,)),
+    (REPORTED, 19500.0, (0,)),
+    (REPORTED, 19800.0, (0, 1)),
+    (REPORTED, 21000.0, (0, 1, 2)),
+    (REPORTED, 32767.0, (0, 1, 2)),
+    (ONE_SYMBOL, 30020.0, (0,)),
+    (ONE_SYMBOL, 30220.0, (0, 1)),
+    (TWO_SYMBOLS, 21220.0, (0,)),
+    (TWO_SYMBOLS, 21360.0, (0, 1)),
+    (TWO_SYMBOLS_50, 30540.0, (0,)),
+    (TWO_SYMBOLS_50, 32040.0, (0, 1)),
+    (EIGHT_PILOT_SUBBANDS, 28120.0, (0,)),
+    (EIGHT_PILOT_SUBBANDS, 30220.0, (0, 1)),
+]
+
+
+@pytest.mark.parametrize("desc, amplitude, railed", TONE_LEVELS,
+                         ids=[f"{d.prbs}prb-{d.symbols}dmrs-{a:g}" for d, a, _ in TONE_LEVELS])
+def test_clean_channel_at_every_pilot_level(desc, amplitude, railed):
+    """a noise-free one-path channel is followed at every pilot level, with
+    and without saturated bins"""
+    # a single DMRS symbol gives a constant phase model, so that channel holds still in time
+    turns_per_symbol = 0.022 if desc.symbols > 1 else 0.0
+    nmse, ends = tone_nmse(desc, amplitude, turns_per_symbol)
+    print(f"\n{desc.prbs} PRB, {desc.symbols} DMRS symbols, amplitude {amplitude:g}: "
+          f"lags at the rail {list(ends)}, NMSE {nmse:.1f} dB")
+    assert [k in ends for k in range(min(TAPS, 3))] == [k in railed for k in range(min(TAPS, 3))]
+    assert nmse <= -30.0
 
 
 def edge_levels(nprb):
