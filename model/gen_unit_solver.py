@@ -18,8 +18,17 @@ OUT = ROOT / "tests" / "cases" / "unit" / "chest_solver"
 BIN_MAX = (1 << 22) - 1
 BIN_MIN = -(1 << 22)
 
-# lane, pin cycle of the request (None: right after the lane's last done),
-# bins kind, nprb, load_shift, pivot_shift
+# parts one LSB inside the range, which the solver must not take as saturated
+INSIDE_MAX = BIN_MAX - 1
+INSIDE_MIN = BIN_MIN + 1
+
+# jobs after the first ones take no random delay, so that adding them leaves
+# the draws and vectors of the earlier jobs as they were
+AFTER_DONE = "after done"
+
+# lane, pin cycle of the request (None: right after the lane's last done,
+# AFTER_DONE: the same without the random delay), bins kind, nprb,
+# load_shift, pivot_shift
 JOBS = [
     (0, 8, "channel", 106, 6, 8),
     (3, 8, "mixed", 50, 6, 8),
@@ -38,6 +47,10 @@ JOBS = [
     (7, None, "mixed", 98, 6, 8),
     (4, None, "channel", 17, 6, 8),
     (0, None, "weak", 6, 6, 8),
+    (2, AFTER_DONE, "railed", 106, 6, 8),
+    (5, AFTER_DONE, "inside", 106, 6, 8),
+    (1, AFTER_DONE, "railed", 40, 6, 8),
+    (6, AFTER_DONE, "inside", 40, 6, 8),
 ]
 
 # jobs whose descriptor reaches the solver in the middle of the lane's
@@ -46,9 +59,10 @@ JOBS = [
 EARLY_DESCRIPTOR = {15}
 
 
-def bins_channel(rng, desc, taps):
+def bins_channel(rng, desc, taps, level=None):
     snr = float(rng.choice([5.0, 15.0, 30.0]))
-    level = float(rng.choice([0.05, 0.25, 0.6]))
+    if level is None:
+        level = float(rng.choice([0.05, 0.25, 0.6]))
     ch = channel.generate(desc.prbs, desc.symbols, desc.pos, desc.occ, seed=int(rng.integers(1 << 30)),
                           snr_db=snr, level=level)
     h = intake.ls_estimates(desc, ch.pilots)
@@ -94,9 +108,56 @@ def subband_kind(rng, kind, taps):
     return b
 
 
+def rail_patterns(taps):
+    """the lags at the rail of a strong tone, then one part alone at either end"""
+    patterns = [("tone", 1), ("tone", 2)]
+    patterns += [("part", k, part, end) for k in range(taps) for part in range(2) for end in range(2)]
+    return patterns
+
+
+def marked_subband(rng, pattern, pilots, taps, top, bottom):
+    """bins of a tone with parts at top or bottom, every other part kept between them"""
+    b = np.zeros((taps, 2), dtype=np.int64)
+    if pattern[0] == "tone":
+        # the real parts of the first lags pass top and the next stays below,
+        # as a tone accumulated over the subband's pilots does
+        railed = pattern[1]
+        omega = rng.uniform(-0.02, 0.02)
+        share = [max(pilots - k, 0) / pilots for k in range(taps)]
+        low = top / (share[railed - 1] * np.cos(omega * (railed - 1)))
+        high = top / (share[railed] * np.cos(omega * railed))
+        level = rng.uniform(low, high)
+        for k in range(taps):
+            b[k] = [int(level * share[k] * np.cos(omega * k)), int(level * share[k] * np.sin(omega * k))]
+        return np.clip(b, bottom, top)
+
+    # a flat tone whose lag k lies near the chosen end of that part, so that
+    # the pivot test alone would keep the subband
+    _, k, part, end = pattern
+    level = INSIDE_MAX - int(rng.integers(0, 2000))
+    turn = rng.uniform(-0.5, 0.5) if k == 0 else (part * 0.5 + end) * np.pi / k
+    for i in range(taps):
+        b[i] = [int(level * np.cos(turn * i)), int(level * np.sin(turn * i))]
+    b = np.clip(b, INSIDE_MIN, INSIDE_MAX)
+    b[k, part] = bottom if end else top
+    return b
+
+
 def job_bins(rng, kind, desc, taps):
     if kind == "channel":
         return bins_channel(rng, desc, taps)
+    if kind in ("railed", "inside"):
+        # every third subband from an ordinary channel, the others through the
+        # patterns in turn, at the ends of the range or one LSB inside them
+        top, bottom = (BIN_MAX, BIN_MIN) if kind == "railed" else (INSIDE_MAX, INSIDE_MIN)
+        bins = bins_channel(rng, desc, taps, level=0.2)
+        patterns = rail_patterns(taps)
+        counts = solver.pilot_counts(desc)
+        marked = [s for s in range(desc.S) if s % 3 != 2]
+        for n, s in enumerate(marked):
+            pattern = patterns[n % len(patterns)]
+            bins[:, s, :] = marked_subband(rng, pattern, counts[s], taps, top, bottom)
+        return bins
     bins = np.zeros((taps, 32, 2), dtype=np.int64)
     kinds = ["empty", "saturated", "rank", "noise", "small", "random"]
     for s in range(desc.S):
@@ -121,10 +182,11 @@ def generate(taps, root=OUT):
     requests = []
     previous = {}
     for n, (lane, at, *_) in enumerate(JOBS):
-        if at is None:
+        if at in (None, AFTER_DONE):
             grants = solver.grant_schedule(requests, nsb[:n], taps)
             m = previous[lane]
-            at = grants[m] + solver.service_cycles(nsb[m], taps) + 5 + int(rng.integers(0, 40))
+            delay = int(rng.integers(0, 40)) if at is None else 0
+            at = grants[m] + solver.service_cycles(nsb[m], taps) + 5 + delay
         requests.append((at, lane))
         previous[lane] = n
     grants = solver.grant_schedule(requests, nsb, taps)
