@@ -26,10 +26,14 @@ dwell-source:
 	  $(addprefix --input ,$(DWELL_APPLY) $(wildcard eco) rtl model tb tests designs models) -- \
 	  sh -c "rm -rf $(DWELL_SOURCE) && bash $(DWELL_APPLY) $(DWELL_SOURCE)"
 
-# patch of one level: ECO_PATCH BASE_RESULTS NEW_SYNTH LIBS OUT
+# instances of each level whose RTL the dwell patch leaves as it is
+LANE_ECO_UNCHANGED := u_ctrl u_intake u_phase_sum u_pilot_buffer u_tap_store u_freq_interp u_time_interp u_rotate
+TOP_ECO_UNCHANGED := u_reset_sync u_dispatch u_solver u_phase_fit u_est_out u_axil_regs
+
+# patch of one level: ECO_PATCH BASE_RESULTS NEW_SYNTH LIBS OUT UNCHANGED
 ECO_PATCH = python3 flow/eco/eco_patch.py --base $(1)/1_2_yosys.v --base-registers $(1)/registers.tsv \
   --new $(2)/1_2_yosys.v --new-registers $(2)/registers.tsv --layout $(1)/6_final.def --lib $(3) \
-  --prefix dwell --out $(4)
+  --prefix dwell --out $(4) --unchanged $(5)
 
 # insertion, placement and routing of a patch on a routed database:
 # ECO_INSERT BASE_ODB PATCH SETTINGS
@@ -66,9 +70,9 @@ route-eco-lane: synth-eco-lane $(DWELL_LANE_BASE)
 	$(STAGE) --stamp $(DWELL_LANE)/stamps/route \
 	  $(addprefix --input ,$(addprefix $(LANE_RESULTS)/,6_final.odb 6_final.def 5_1_grt.sdc 1_2_yosys.v registers.tsv) \
 	    $(DWELL_LANE_SYNTH)/1_2_yosys.v $(DWELL_LANE_SYNTH)/registers.tsv $(ECO_FILES) constraints/chest_lane.sdc) \
-	  --setting '$(LANE_ECO_CELLS) $(ECO_HOLD_MARGIN)' -- \
+	  --setting '$(LANE_ECO_CELLS) $(ECO_HOLD_MARGIN) $(LANE_ECO_UNCHANGED)' -- \
 	  sh -c "mkdir -p $(DWELL_LANE_RESULTS) $(DWELL_LANE_REPORTS) && \
-	    $(call ECO_PATCH,$(LANE_RESULTS),$(DWELL_LANE_SYNTH),$(SLOW_CELL_LIBS) $(MACRO_LIBS),$(DWELL_LANE)/patch.tcl) && \
+	    $(call ECO_PATCH,$(LANE_RESULTS),$(DWELL_LANE_SYNTH),$(SLOW_CELL_LIBS) $(MACRO_LIBS),$(DWELL_LANE)/patch.tcl,$(LANE_ECO_UNCHANGED)) && \
 	    cp $(LANE_RESULTS)/5_1_grt.sdc $(DWELL_LANE_RESULTS)/5_1_grt.sdc && \
 	    $(call ECO_INSERT,$(LANE_RESULTS)/6_final.odb,$(DWELL_LANE)/patch.tcl,$(LANE_ECO_SETUP)) \
 	      > $(DWELL_LANE)/eco_insert.log 2>&1 || { tail -n 20 $(DWELL_LANE)/eco_insert.log; exit 1; }; \
@@ -150,9 +154,9 @@ route-eco-top: synth-eco-top $(DWELL_TOP_BASE)
 	  $(addprefix --input ,$(addprefix $(TOP_RESULTS)/,6_final.odb 6_final.def 5_1_grt.sdc 1_2_yosys.v registers.tsv) \
 	    $(DWELL_TOP_SYNTH)/1_2_yosys.v $(DWELL_TOP_SYNTH)/registers.tsv $(ECO_FILES) constraints/chest.sdc \
 	    $(DWELL_LANE_VIEW_FILES)) \
-	  --setting '$(TOP_ECO_CELLS) $(ECO_HOLD_MARGIN)' -- \
+	  --setting '$(TOP_ECO_CELLS) $(ECO_HOLD_MARGIN) $(TOP_ECO_UNCHANGED)' -- \
 	  sh -c "mkdir -p $(DWELL_TOP_RESULTS) $(DWELL_TOP_REPORTS) && \
-	    $(call ECO_PATCH,$(TOP_RESULTS),$(DWELL_TOP_SYNTH),$(SLOW_DWELL_TOP_LIBS),$(DWELL_TOP)/patch.tcl) && \
+	    $(call ECO_PATCH,$(TOP_RESULTS),$(DWELL_TOP_SYNTH),$(SLOW_DWELL_TOP_LIBS),$(DWELL_TOP)/patch.tcl,$(TOP_ECO_UNCHANGED)) && \
 	    cp $(TOP_RESULTS)/5_1_grt.sdc $(DWELL_TOP_RESULTS)/5_1_grt.sdc && \
 	    $(call ECO_INSERT,$(TOP_RESULTS)/6_final.odb,$(DWELL_TOP)/patch.tcl,$(TOP_ECO_SETUP)) \
 	      > $(DWELL_TOP)/eco_insert.log 2>&1 || { tail -n 20 $(DWELL_TOP)/eco_insert.log; exit 1; }; \

@@ -243,6 +243,8 @@ def main():
     parser.add_argument("--layout", required=True, help="DEF of the routed base")
     parser.add_argument("--lib", nargs="+", required=True)
     parser.add_argument("--prefix", default="eco")
+    parser.add_argument("--unchanged", nargs="*", default=[],
+                        help="instances whose RTL the change leaves as it is")
     parser.add_argument("--out", required=True)
     options = parser.parse_args()
 
@@ -278,9 +280,19 @@ def main():
             return None
         return keys.of(netlist, net)
 
-    changed = [end for end in sorted(new_ends)
-               if end not in base_ends or end_key(new, new_ends[end]) != end_key(base, base_ends[end])]
-    removed = sorted(base_registers[owner] for owner in base_registers if owner not in new_registers)
+    # Synthesis of the changed RTL can encode the registers of a unit whose
+    # RTL did not change in another way, so such a unit's endpoints keep the
+    # base's logic. The equivalence of the result with the changed RTL
+    # proves that choice.
+    def unchanged(owner):
+        return any(owner.startswith(instance + ".") for instance in options.unchanged)
+
+    differing = [end for end in sorted(new_ends)
+                 if end not in base_ends or end_key(new, new_ends[end]) != end_key(base, base_ends[end])]
+    changed = [end for end in differing if not unchanged(end[0])]
+    kept = [end for end in differing if unchanged(end[0])]
+    removed = sorted(base_registers[owner] for owner in base_registers
+                     if owner not in new_registers and not unchanged(owner))
 
     # copy the gates that the base lacks, from each changed endpoint back to known nets
     cells = []
@@ -368,6 +380,8 @@ def main():
           f"{len(removed)} registers to remove")
     for owner, pin in changed:
         print(f"eco: changed {owner} {pin}")
+    for owner, pin in kept:
+        print(f"eco: kept as in the base, in a unit whose RTL is unchanged: {owner} {pin}")
     for flop in flops:
         print(f"eco: new flip-flop {flop['name']} ({flop['master']}), clocked like {len(flop['partners'])} base registers")
     kinds = Counter(function(cell["master"]) for cell in cells)
