@@ -92,6 +92,14 @@ if {$mode ne "shift"} {
   set_output_delay {*}$axil_outside -min 0 $axil_outputs
 }
 
+# In shift mode one tester clock reaches both clock ports, and the outputs
+# count from the core registers' mean arrival, which lies later than the
+# axil_clk registers'. The flow repairs their hold against that reference
+# too.
+if {$mode eq "flow"} {
+  set_output_delay {*}$core_outside -min 0 -add_delay $axil_outputs
+}
+
 # scan
 set scan_max 300
 if {$mode eq "shift"} {

@@ -849,6 +849,10 @@ At placement the longest of them took 167 ps of the 302 ps.
 
 In ``shift`` mode the tester takes 2 ns of the 10 ns period at every port of
 both levels.
+The AXI4-Lite outputs then count from the mean arrival of the ``clk``
+registers, which the derates put about 40 ps after the early arrival of the
+``axil_clk`` registers at the fast corner, so the flow also holds these
+outputs to that reference for hold.
 
 At the top's own ports the top takes what the outside budget leaves of each
 period.
