@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 import argparse
 import json
+import math
 import pathlib
 import re
 import sys
@@ -27,9 +28,13 @@ def main():
     text = report.read_text() if report.exists() else ""
     if not report.exists():
         print(f"no congestion report at {report}: no edge is marked")
+    # The router rounds the adjusted capacity down, so an edge of T tracks
+    # reports floor(T (1 - adjustment)), and T is the largest count that
+    # rounds to the reported capacity.
     for capacity, usage in re.findall(r"capacity:(\d+) usage:(\d+)", text):
         derated += 1
-        if int(usage) > int(capacity) / (1 - options.adjustment):
+        tracks = math.ceil((int(capacity) + 1) / (1 - options.adjustment) - 1e-9) - 1
+        if int(usage) > tracks:
             physical += 1
     print(f"gcell edges over the adjusted capacity {derated}, over the whole tracks {physical}")
     if physical:

@@ -321,6 +321,14 @@ proc distribution::spine {leaf_net target} {
     }
   }
   lassign $best error masters spacing off
+
+  # a tree already nearer its target than any spine makes it keeps none
+  set bare [expr {max(abs([lindex $need 0]), abs([lindex $need 1]))}]
+  if {$bare <= $error} {
+    puts [format "spine %s: tree %.1f / %.1f ps, %.1f / %.1f ps to add, no spine, %+.1f / %+.1f ps from target" \
+      $leaf $tree_slow $tree_fast {*}$need [expr {-[lindex $need 0]}] [expr {-[lindex $need 1]}]]
+    return {}
+  }
   set chain [spine_build $leaf_net $loads $masters $spacing]
   puts [format "spine %s: tree %.1f / %.1f ps, %.1f / %.1f ps to add, %s %g um apart, %+.1f / %+.1f ps from target" \
     $leaf $tree_slow $tree_fast {*}$need $masters $spacing {*}$off]

@@ -64,7 +64,9 @@ set target [list [expr {$pins_slow + [lindex $insertion 0]}] [expr {$pins_fast +
 puts [format "lane pins %.1f / %.1f ps, register target %.1f / %.1f ps" $pins_slow $pins_fast {*}$target]
 foreach tree $distribution::trees {
   set chain [distribution::spine $tree $target]
-  set_dont_touch [lmap inst $chain {$inst getName}]
+  if {[llength $chain]} {
+    set_dont_touch [lmap inst $chain {$inst getName}]
+  }
 }
 detailed_placement
 foreach inst $distribution::cells {
