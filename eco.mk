@@ -15,7 +15,7 @@ DWELL_TOP_BASE ?= final-top
 LANE_ECO_CELLS := 300
 TOP_ECO_CELLS := 150
 
-# hold margin of the changed paths at global route, in ps
+# hold margin of the changed paths on extracted wires, in ps
 ECO_HOLD_MARGIN := 10
 
 PNR = $(PNR_EXE) -exit -no_splash -threads $(NUM_CORES)
@@ -37,7 +37,8 @@ ECO_PATCH = python3 flow/eco/eco_patch.py --base $(1)/1_2_yosys.v --base-registe
 
 # insertion, placement and routing of a patch on a routed database:
 # ECO_INSERT BASE_ODB PATCH SETTINGS
-ECO_INSERT = ECO_BASE_ODB=$(1) ECO_PATCH=$(2) ECO_PREFIX=dwell ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) $(3) PLATFORM_DIR=$(PLATFORM_DIR) \
+ECO_INSERT = ECO_BASE_ODB=$(1) ECO_PATCH=$(2) ECO_PREFIX=dwell ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
+  ECO_DONT_USE='$(FLOW_DONT_USE)' $(3) PLATFORM_DIR=$(PLATFORM_DIR) \
   MIN_ROUTING_LAYER=M2 MIN_CLK_ROUTING_LAYER=M4 $(PNR) flow/eco/eco_insert.tcl
 
 # parasitics of both corners, and setup and hold in both sign-off modes:
@@ -70,7 +71,7 @@ route-eco-lane: synth-eco-lane $(DWELL_LANE_BASE)
 	$(STAGE) --stamp $(DWELL_LANE)/stamps/route \
 	  $(addprefix --input ,$(addprefix $(LANE_RESULTS)/,6_final.odb 6_final.def 5_1_grt.sdc 1_2_yosys.v registers.tsv) \
 	    $(DWELL_LANE_SYNTH)/1_2_yosys.v $(DWELL_LANE_SYNTH)/registers.tsv $(ECO_FILES) constraints/chest_lane.sdc) \
-	  --setting '$(LANE_ECO_CELLS) $(ECO_HOLD_MARGIN) $(LANE_ECO_UNCHANGED)' -- \
+	  --setting '$(LANE_ECO_CELLS) $(ECO_HOLD_MARGIN) $(LANE_ECO_UNCHANGED) $(FLOW_DONT_USE)' -- \
 	  sh -c "mkdir -p $(DWELL_LANE_RESULTS) $(DWELL_LANE_REPORTS) && \
 	    $(call ECO_PATCH,$(LANE_RESULTS),$(DWELL_LANE_SYNTH),$(SLOW_CELL_LIBS) $(MACRO_LIBS),$(DWELL_LANE)/patch.tcl,$(LANE_ECO_UNCHANGED)) && \
 	    cp $(LANE_RESULTS)/5_1_grt.sdc $(DWELL_LANE_RESULTS)/5_1_grt.sdc && \
@@ -154,7 +155,7 @@ route-eco-top: synth-eco-top $(DWELL_TOP_BASE)
 	  $(addprefix --input ,$(addprefix $(TOP_RESULTS)/,6_final.odb 6_final.def 5_1_grt.sdc 1_2_yosys.v registers.tsv) \
 	    $(DWELL_TOP_SYNTH)/1_2_yosys.v $(DWELL_TOP_SYNTH)/registers.tsv $(ECO_FILES) constraints/chest.sdc \
 	    $(DWELL_LANE_VIEW_FILES)) \
-	  --setting '$(TOP_ECO_CELLS) $(ECO_HOLD_MARGIN) $(TOP_ECO_UNCHANGED)' -- \
+	  --setting '$(TOP_ECO_CELLS) $(ECO_HOLD_MARGIN) $(TOP_ECO_UNCHANGED) $(FLOW_DONT_USE)' -- \
 	  sh -c "mkdir -p $(DWELL_TOP_RESULTS) $(DWELL_TOP_REPORTS) && \
 	    $(call ECO_PATCH,$(TOP_RESULTS),$(DWELL_TOP_SYNTH),$(SLOW_DWELL_TOP_LIBS),$(DWELL_TOP)/patch.tcl,$(TOP_ECO_UNCHANGED)) && \
 	    cp $(TOP_RESULTS)/5_1_grt.sdc $(DWELL_TOP_RESULTS)/5_1_grt.sdc && \

@@ -17,6 +17,9 @@ read_sdc $::env(ECO_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_propagated_clock [all_clocks]
 
+# the flow's barred cells, the hold delay cells among them, stay barred
+set_dont_use $::env(ECO_DONT_USE)
+
 # starting places, to count what moved
 set start_places [dict create]
 foreach inst [$block getInsts] {
@@ -462,15 +465,6 @@ foreach name [dict keys $touched] {
   }
 }
 repair_design -slew_margin 20 -cap_margin 20
-set repaired [llength [$block getInsts]]
-
-# Hold of the paths that end on a changed net is repaired here with a margin
-# of its own. The estimate of the global route, the flow's extraction and
-# sign-off's differ by several picoseconds at single endpoints, and the
-# routed base leaves no margin on a path that the change lengthens or
-# shortens.
-repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin 0
-set hold_buffers [expr {[llength [$block getInsts]] - $repaired}]
 unset_dont_touch [get_cells *]
 unset_dont_touch [get_nets *]
 set buffers {}
@@ -479,10 +473,73 @@ foreach inst [$block getInsts] {
     lappend buffers $inst
   }
 }
-puts "eco: [llength $buffers] buffers from the repair of the changed nets, $hold_buffers of them for hold"
+puts "eco: [llength $buffers] buffers from the repair of the changed nets"
 lappend added {*}$buffers
 legalise $buffers
 drop_wires $buffers
+
+# timing on the global route, before the detailed route commits to it
+estimate_parasitics -global_routing
+foreach corner {slow fast} {
+  puts [format "eco: %s corner on the global route, setup %.1f ps, hold %.1f ps" $corner \
+    [worst_slack -max -corner $corner] [worst_slack -min -corner $corner]]
+}
+
+detailed_route -output_drc $::env(ECO_REPORTS)/eco_route_drc.rpt -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
+  -top_routing_layer $::env(MAX_ROUTING_LAYER) -verbose 1
+set violations [detailed_route_num_drvs]
+puts "eco: $violations routing violations"
+
+# Hold of the paths that end on a changed net is repaired on extracted wires,
+# with a margin of its own, and every base cell and net held. The global
+# route's estimate puts the clock far too late for hold, and the flow's
+# extraction and sign-off's differ by several picoseconds at single
+# endpoints, where the routed base leaves no margin.
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+set changed_nets [dict keys $touched]
+global_route -start_incremental
+set_dont_touch [get_cells *]
+set_dont_touch [get_nets *]
+foreach inst $added {
+  unset_dont_touch [get_cells [$inst getName]]
+}
+foreach name $changed_nets {
+  if {[$block findNet $name] ne "NULL"} {
+    unset_dont_touch [get_nets $name]
+  }
+}
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
+unset_dont_touch [get_cells *]
+unset_dont_touch [get_nets *]
+set hold_buffers {}
+foreach inst [$block getInsts] {
+  if {![dict exists $start_places [$inst getName]] && [lsearch -exact $added $inst] < 0} {
+    lappend hold_buffers $inst
+  }
+}
+puts "eco: [llength $hold_buffers] hold buffers on the changed paths"
+
+# only the nets of the hold buffers are routed again
+set touched [dict create]
+if {[llength $hold_buffers]} {
+  lappend added {*}$hold_buffers
+  legalise $hold_buffers
+  drop_wires $hold_buffers
+  detailed_route -output_drc $::env(ECO_REPORTS)/eco_route_drc.rpt -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
+    -top_routing_layer $::env(MAX_ROUTING_LAYER) -verbose 1
+  set violations [detailed_route_num_drvs]
+  puts "eco: $violations routing violations after the hold repair"
+  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+} else {
+  global_route -end_incremental
+}
+foreach corner {slow fast} {
+  puts [format "eco: %s corner on extracted wires, setup %.1f ps, hold %.1f ps" $corner \
+    [worst_slack -max -corner $corner] [worst_slack -min -corner $corner]]
+}
+foreach name $changed_nets {
+  dict set touched $name 1
+}
 set rerouted [llength [dict keys $touched]]
 
 # counts
@@ -496,18 +553,6 @@ foreach inst [$block getInsts] {
 set summary [format "eco: %d cells added (%d flip-flops), %d moved, %d removed (%d registers, %d swept gates),\
   %d nets rerouted" [llength $added] [llength $new_flops] $moved [expr {$removed + $swept}] $removed $swept $rerouted]
 puts $summary
-
-# timing on the global route, before the detailed route commits to it
-estimate_parasitics -global_routing
-foreach corner {slow fast} {
-  puts [format "eco: %s corner on the global route, setup %.1f ps, hold %.1f ps" $corner \
-    [worst_slack -max -corner $corner] [worst_slack -min -corner $corner]]
-}
-
-detailed_route -output_drc $::env(ECO_REPORTS)/eco_route_drc.rpt -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
-  -top_routing_layer $::env(MAX_ROUTING_LAYER) -verbose 1
-set violations [detailed_route_num_drvs]
-puts "eco: $violations routing violations"
 
 set report [open $::env(ECO_REPORTS)/eco_counts.txt w]
 puts $report $summary
