@@ -675,6 +675,8 @@ lowers the ratio between the corners and a slower threshold voltage raises
 it.
 The spine is sized after the tree is built, on estimated wires, by trying
 the best few mixes of count, spacing and threshold voltage whole.
+A tree that lies nearer its target than any spine would bring it keeps
+none, since the balance stage after routing can only slow a tree.
 
 After detailed routing the pins and trees are evened out on extracted
 wires by the clock balance stage, with cells of another threshold voltage
