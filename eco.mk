@@ -41,6 +41,11 @@ ECO_INSERT = ECO_BASE_ODB=$(1) ECO_PATCH=$(2) ECO_PREFIX=dwell ECO_HOLD_MARGIN=$
   ECO_DONT_USE='$(FLOW_DONT_USE)' $(3) PLATFORM_DIR=$(PLATFORM_DIR) \
   MIN_ROUTING_LAYER=M2 MIN_CLK_ROUTING_LAYER=M4 $(PNR) flow/eco/eco_insert.tcl
 
+# the base's synthesized netlist with a patch, which sign-off compares the
+# layout with: ECO_NETLIST BASE_NETLIST PATCH OUT LIBS LEFS TOP
+ECO_NETLIST = ECO_BASE_NETLIST=$(1) ECO_PATCH=$(2) ECO_OUT_NETLIST=$(3) ECO_LIB_FILES='$(4)' ECO_LEF_FILES='$(5)' \
+  ECO_TOP=$(6) ECO_PREFIX=dwell TECH_LEF=$(TECH_LEF) $(PNR) flow/eco/eco_netlist.tcl
+
 # parasitics of both corners, and setup and hold in both sign-off modes:
 # ECO_CHECK RESULTS REPORTS SDC SLOW_LIBS FAST_LIBS
 ECO_CHECK = env PNR='$(PNR)' PLATFORM_DIR=$(PLATFORM_DIR) bash flow/eco/eco_check.sh $(1) $(2) $(3) '$(4)' '$(5)'
@@ -163,7 +168,18 @@ route-eco-top: synth-eco-top $(DWELL_TOP_BASE)
 	      > $(DWELL_TOP)/eco_insert.log 2>&1 || { tail -n 20 $(DWELL_TOP)/eco_insert.log; exit 1; }; \
 	    grep '^eco:' $(DWELL_TOP)/eco_insert.log"
 
-eco-top: route-eco-top
+# The ECO keeps the base's logic in the units whose RTL it leaves, so the
+# layout is compared with the base's synthesized netlist and the patch, and
+# not with the changed RTL's own synthesis, which encodes some of those
+# units' registers in another way.
+.PHONY: netlist-eco-top
+netlist-eco-top: route-eco-top
+	$(STAGE) --stamp $(DWELL_TOP)/stamps/netlist \
+	  $(addprefix --input ,$(TOP_RESULTS)/1_2_yosys.v $(DWELL_TOP)/patch.tcl flow/eco/eco_netlist.tcl $(DWELL_LANE_VIEW_FILES)) -- \
+	  sh -c "$(call ECO_NETLIST,$(TOP_RESULTS)/1_2_yosys.v,$(DWELL_TOP)/patch.tcl,$(DWELL_TOP)/eco_netlist.v,$(SLOW_DWELL_TOP_LIBS),$(CELL_LEFS) $(DWELL_LANE_VIEWS)/chest_lane.lef,chest) \
+	    > $(DWELL_TOP)/eco_netlist.log 2>&1 || { tail -n 20 $(DWELL_TOP)/eco_netlist.log; exit 1; }; grep '^eco netlist:' $(DWELL_TOP)/eco_netlist.log"
+
+eco-top: route-eco-top netlist-eco-top
 	$(STAGE) --stamp $(DWELL_TOP)/stamps/final \
 	  $(addprefix --input ,$(DWELL_TOP_RESULTS)/5_2_route.odb $(DWELL_TOP_RESULTS)/5_1_grt.sdc $(TOP_FLOW_FILES) \
 	    flow/chest/layout.mk constraints/chest.sdc $(DWELL_LANE_VIEW_FILES) $(DWELL_LANE_RESULTS)/6_final.gds \
@@ -177,7 +193,10 @@ eco-top: route-eco-top
 	cat $(DWELL_TOP_REPORTS)/eco_counts.txt $(DWELL_TOP_REPORTS)/timing_*.txt
 
 # The lanes' scan inputs are tied in the RTL and driven by the chains in the
-# netlist, so a copy of the netlist ties them too.
+# netlist, so a copy of the netlist ties them too. The ECO netlist holds the
+# base's logic and the patch, so the base's synthesis stages guide the proof;
+# with the stages of the changed RTL's own synthesis it found no relation
+# between the registers in 20 minutes.
 DWELL_TOP_EQUIV := $(DWELL_TOP)/equiv
 equiv-eco-top: eco-top
 	mkdir -p $(DWELL_TOP_EQUIV)
@@ -186,7 +205,7 @@ equiv-eco-top: eco-top
 	python3 scripts/tie_block_pins.py --netlist $(DWELL_TOP_EQUIV)/chest_routed.v --pin scan_in --width 4 --count 8 \
 	  --out $(DWELL_TOP_EQUIV)/chest.v
 	$(EQUIV) --work $(DWELL_TOP_EQUIV)/check --top chest --netlist $(DWELL_TOP_EQUIV)/chest.v \
-	  --stages $(DWELL_TOP_SYNTH)/stages --clock clk --clock axil_clk --constant scan_en=0 --constant test_mode=0 \
+	  --stages $(TOP_RESULTS)/stages --clock clk --clock axil_clk --constant scan_en=0 --constant test_mode=0 \
 	  --remove-port scan_out --threads $(NUM_CORES) --wall 1200 \
 	  --lib $(SLOW_DWELL_TOP_LIBS) -- $(DWELL_TOP_RTL)
 
