@@ -5,8 +5,12 @@ patience = 3
 # edge of clk, so paths between the two are timed together
 related_clocks = [["clk", "axil_clk"]]
 
+# The ECO keeps the base's logic in the units whose RTL the dwell patch
+# leaves as it is, so the layout is compared with the base's synthesized
+# netlist and the patch (make netlist-eco-top), which the equivalence
+# checker and the comparison with the RTL tie to the patched RTL.
 [files]
-synth = "build/dwell/chest/synth/1_2_yosys.v"
+synth = "build/dwell/chest/eco_netlist.v"
 def = "build/dwell/chest/results/asap7/chest/dwell/6_final.def"
 gds = "build/dwell/chest/results/asap7/chest/dwell/6_final.gds"
 
@@ -100,14 +104,25 @@ to = ["u_reset_sync.u_axil_sync.sync_stage1", "u_reset_sync.u_axil_sync.sync_sta
 modes = ["func"]
 reason = "asynchronous reset input, released through two axil_clk stages"
 
-# Synthesis shares and re-encodes registers of the solver and the phase fit,
-# which the register-by-register comparison with the RTL can't pair. The
-# equivalence checker proves the final netlist equal to the RTL with the
-# registers free (functional mode, lanes compared at their pins, the lanes'
-# scan inputs tied as in the RTL).
+# Synthesis re-encodes control registers of the solver and the phase fit's
+# request registers, whose next states then differ from the RTL's outside
+# the states that the design reaches. Run without this entry on the build
+# of the saturated-bin change (runs/saturated_bins.rst), the comparison with
+# the RTL reported 247 register bits of these 30 registers: the base's kind,
+# and the solver's pilot count and gain registers. The equivalence checker
+# proves the ECO netlist equal to the patched RTL with registers free (make
+# equiv-eco-top).
 [[retimed]]
-registers = ["u_solver.*", "u_phase_fit.*", "grant_lane", "slv_grant"]
-reason = "synthesis merges and re-encodes solver and phase fit registers; the equivalence checker proves the final netlist equal to the RTL with registers not paired"
+registers = [
+  "grant_lane", "slv_grant", "u_phase_fit.lane", "u_phase_fit.pos", "u_phase_fit.present",
+  "u_solver.busy", "u_solver.gain", "u_solver.grant", "u_solver.lane_select", "u_solver.last_count",
+  "u_solver.nprb", "u_solver.slot", "u_solver.slv_done", "u_solver.slv_rd", "u_solver.subband",
+  "u_solver.subbands", "u_solver.u_arbiter.older", "u_solver.u_arbiter.pending",
+  "u_solver.u_core.b_ok", "u_solver.u_core.s_i", "u_solver.u_core.s_j", "u_solver.u_core.s_phase",
+  "u_solver.u_core.s_r", "u_solver.u_core.s_run", "u_solver.u_core.u_multiply.op_valid",
+  "u_solver.u_front.cov_bins", "u_solver.u_writer.final_write", "u_solver.u_writer.run",
+  "u_solver.u_writer.slv_wr", "u_solver.u_writer.u"]
+reason = "synthesis re-encodes these solver and phase fit registers outside the reachable states"
 
 # release 1.2: chip power with the lanes, and a smaller outline than
 # release 1.1's 249,559 um2
