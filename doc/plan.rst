@@ -1582,3 +1582,14 @@ select of the skip flag and its gate on the first valid of the covariance)
 and one gate for each of the 24 presence flags at the top.
 It is made on the routed databases of the base revision, whose clock tree,
 macros, pins and lane outline are frozen.
+The patch is the difference between the base's synthesized netlist and the
+changed RTL's, endpoint by endpoint, except in units whose RTL the change
+leaves as it is (every unit but the top's own logic, and in the lane every
+unit but the covariance), which keep the base's logic wherever the two
+syntheses encode their registers differently.
+New gates take their inputs from the nearest buffered copy of each base
+signal, the changed nets are repaired for slew and load, and the hold of
+the paths that end on a changed net is repaired on extracted wires with a
+margin of 10 ps, with every base cell and net held.
+Sign-off compares the layout with the base's synthesized netlist and the
+patch, and the equivalence checker proves it equal to the changed RTL.
