@@ -8,6 +8,9 @@ and the build of the committed sources with its partial sign-off runs.
 The release run itself (one ``make signoff`` from a clean checkout, with the
 records renewed first) has not been made yet, so release 1.2 is not signed
 off.
+The later build of ``0495126``, with the solver's rule for saturated bins,
+and its whole runs of the four levels are in the record Saturated
+covariance bins.
 
 Baseline
 --------

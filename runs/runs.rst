@@ -175,3 +175,12 @@ Both levels of both revisions have reached GDS and sign-off.
      - within the router's reserve
      - 0 at both levels
      - lane 156.87 x 146.07 um, top 680.13 x 352.62 um
+   * - Saturated covariance bins, build of ``0495126``
+     - both, base and ``dwell`` ECO
+     - GDS, ECO, own checks, whole sign-off runs of the four levels
+     - lane +30.0 ps, top +29.1 ps, ``dwell`` top +29.0 ps; flat +20.0 ps
+     - 0
+     - lane +6.4 ps, top +2.5 ps, ``dwell`` top +2.4 ps at FF; flat +4.3 ps
+     - one edge at 11 of 11 tracks at the top, 0 over
+     - 0 at both levels
+     - lane 156.87 x 146.07 um, top 680.13 x 352.62 um

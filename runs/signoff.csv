@@ -16,20 +16,20 @@ chest,timed_endpoints,21276
 chest,wire_length_um,930506
 chest_dwell,bench_beam_layer_cycles,20480
 chest_dwell,bench_solve_cycles,78
-chest_dwell,cell_area_um2,5321.58
-chest_dwell,core_area_um2,139870
-chest_dwell,die_area_um2,249559
-chest_dwell,eco_cells,104
+chest_dwell,cell_area_um2,5090.05
+chest_dwell,core_area_um2,135706
+chest_dwell,die_area_um2,242063
+chest_dwell,eco_cells,129
 chest_dwell,excepted_endpoints,16
 chest_dwell,exceptions,6
-chest_dwell,hold_slack_ns,0.002025
+chest_dwell,hold_slack_ns,0.00245
 chest_dwell,max_delays_ns,0.909
 chest_dwell,period_ns,0.909
-chest_dwell,power_mw,469.987
-chest_dwell,setup_slack_ns,0.036177
-chest_dwell,synth_cells,26215
-chest_dwell,timed_endpoints,21176
-chest_dwell,wire_length_um,912047
+chest_dwell,power_mw,11.3058
+chest_dwell,setup_slack_ns,0.029038
+chest_dwell,synth_cells,25429
+chest_dwell,timed_endpoints,21276
+chest_dwell,wire_length_um,934885
 chest_lane,bench_beam_layer_cycles,20480
 chest_lane,bench_solve_cycles,78
 chest_lane,cell_area_um2,8675.74

@@ -1,0 +1,260 @@
+Saturated covariance bins
+=========================
+
+Each part of a covariance bin saturates on its own (Channel estimator
+specification, Covariance).
+A clean one-path channel at 83 PRBs put r(0) of 31 of its 32 subbands at
+4194303 while r(1) and r(2) stayed below the rail, and the solver kept the
+nearly singular matrix: its pivots passed the threshold and the taps of a
+pilot position came out at the 16-bit limit.
+This record covers the rule that mends it, the tests, the layout built on
+the changed solver with the ``dwell`` ECO carried on it, and the sign-off
+runs of the four levels.
+
+Fault and rule
+--------------
+
+The channel is descriptor ``0x2DCB53`` (83 PRBs, three DMRS symbols at slot
+positions 2, 7 and 11) with one path of amplitude A, a delay of 0.365 /
+4096 of a symbol and 0.022 turn a symbol of Doppler, and no noise.
+Subband 5 at A = 19,436 read r(0) = (4194303, 0), r(1) = (4150272, -4669)
+and r(2) = (3873584, -8696), with pivots 66,558, 3,376 and 1,283 against a
+threshold of 255.
+
+The solver now writes the interpolation taps for a subband with any part of
+any bin at either end of the 23-bit range (Channel estimator
+specification, Solve).
+The front end flags the subband as its bins arrive, and the flag joins the
+empty and pivot tests in the register that already held them, so no cycle
+moves.
+Subbands without such a bin are solved as before, and every locked case
+file but the expected estimates of lanes 1 and 3 of ``mixed`` came out of
+the mended model unchanged.
+
+.. list-table:: NMSE over the 10,956 data resource elements, reference model
+   :header-rows: 1
+
+   * - A
+     - lags at the rail
+     - before
+     - after
+   * - 12,000 to 16,000
+     - none
+     - -35.4 dB
+     - -35.4 dB
+   * - 19,000
+     - r(0)
+     - -37.0 dB
+     - -50.8 dB
+   * - 19,400
+     - r(0)
+     - -29.5 dB
+     - -50.8 dB
+   * - 19,436
+     - r(0)
+     - -4.5 dB
+     - -50.8 dB
+   * - 19,800
+     - r(0), r(1)
+     - -4.7 dB
+     - -50.8 dB
+   * - 21,000 to 32,000
+     - r(0), r(1), r(2)
+     - -44.6 dB
+     - -50.8 dB
+
+Tests
+-----
+
+``test_clean_channel_at_every_pilot_level`` runs that channel at ten levels
+from 12,000 to 32,767 and four more shapes (106 PRBs with one and two DMRS
+symbols, 50 and 40 PRBs) at levels where r(0), or r(0) and r(1), reach the
+rail, and asks for -30 dB NMSE at most.
+On the model before the change it failed at 11 of its 18 levels (-3.4 to
+-29.5 dB); after it, the levels below the rail give -35.4 dB and the others
+-48.2 to -53.1 dB.
+``test_saturated_bins`` takes every subset of lags with a part at either
+rail, at 1 to 20 pilots and at 3, 4 and 5 taps, and bins one LSB inside the
+range; the model before the change still solved 93 of 240 railed cases at
+3 taps.
+Four solver unit jobs with railed and inside bins were added; the solver
+RTL before the change failed the 3, 4 and 5-tap benches with 144, 88 and 92
+errors, and the changed RTL passes all three.
+
+The rule was reviewed by working cases through the model (Design review,
+B1 to B3).
+Two faults that the review showed are left: the floor of the product shift
+gives the same near-singular solve at -40 to -48 dBFS with no bin at the
+rail, below the accuracy figures' level range, and at 0 dB SNR near full
+scale the rule gives up a solve that was well conditioned.
+A solved subband of a clean channel below the rail stays worse than the
+interpolation taps would be (-35.4 against -51.3 dB at 83 PRBs), since the
+loading of r(0) / 64 assumes noise; no test asks for more.
+
+Build on the changed solver
+---------------------------
+
+The design was built again from an empty build folder at 6 threads, and
+the lane came out as before (its sign-off figures equal those of the build
+of ``a9aadbf``), since the solver sits at the top.
+The first builds of the top and of the ``dwell`` ECO on it stopped five
+times in the project's own steps, each at a cause of its own:
+
+.. list-table::
+   :header-rows: 1
+
+   * - what stopped
+     - cause
+     - fix
+   * - the ECO added 277 cells at the top, limit 150
+     - synthesis of the ``dwell`` RTL encoded the multiply unit's 17
+       operand registers otherwise than the base's, and the patch copied
+       128 gates of that logic
+     - the patch keeps the base's logic in units whose RTL the ``dwell``
+       patch leaves (``46649c8``); 48 gates again
+   * - the ECO's timing check: hold -14.3 ps at FF in ``shift`` mode, the
+       base -18.0 ps, on ``s_axil_rdata`` to its port
+     - in ``shift`` mode the AXI4-Lite outputs count from the ``clk``
+       registers' mean arrival, which the flow's own mode never timed, and
+       the middle register tree came out 19 ps late at FF
+     - the flow mode holds those outputs to that reference too
+       (``116b944``)
+   * - own clock check +25.2 ps on the first build, 1,507 hold buffers at
+       the top (limit 1,005) on the second
+     - the spine stage put one buffer on the middle tree although it
+       needed -6.0 / +0.3 ps, which left it +21.5 / +8.7 ps late; the
+       balance stage can only slow a tree
+     - a tree at its target keeps no spine (``99dbed5``); 782 hold
+       buffers, worst register -11.7 ps
+   * - the route gate stopped on one gcell edge
+     - the gate took an edge's tracks as the adjusted capacity over 0.75,
+       while the router rounds that capacity down: 11 of 11 tracks read
+       as 10.7
+     - the gate takes the largest track count that rounds to the
+       capacity (``99dbed5``); detailed routing left no violation
+   * - the ECO's timing check: setup -12.7 ps at SS to
+       ``lane_present[12]``
+     - the ECO session set no dont-use list, and its slew repair put a
+       hold delay cell (136 ps) on lane 4's presence path; its hold repair
+       on the global route's estimate had left 132.7 ps of hold margin
+     - the flow's barred cells are barred in the ECO, and its hold repair
+       runs on extracted wires (``3fe8940``)
+
+The ECO then adds 129 cells at the top (48 gates, 64 repair and 17 hold
+buffers, 17 gates swept) and 4 in the lane, and its timing check passes at
+both corners in both modes (setup +19.9 ps at SS, hold +4.3 ps at FF).
+Because the ECO keeps the base's logic in the solver, the ``dwell`` top's
+layout is compared with the base's synthesized netlist and the patch
+(``make netlist-eco-top``), and the equivalence checker proves the ECO
+netlist equal to the patched RTL with the base's synthesis stages as its
+guide; with the stages of the ``dwell`` synthesis it found no relation
+between the registers in 20 minutes and stopped undecided.
+
+Clock check
+-----------
+
+With no spine on the middle tree, the balance stage put every register tree
+within 3.2 ps of its target, and the own clock check's worst single
+register moved from +25.2 ps (the first build of the change) to the early
+side:
+
+.. code-block:: text
+
+   clock balance: clkdist_leaf_centre tree: 618.0 / 429.5 ps before, 622.9 / 431.1 ps after, target 622.0 / 430.0 ps, cells _L _SL
+   FAIL  top slow: registers at the lanes within 10 ps of lane pin plus insertion: worst -10.3 ps at u_axil_regs.sat_flags[3]$_DFF_P_/CLK (u_lane3)
+   FAIL  top fast: registers at the lanes within 10 ps of lane pin plus insertion: worst -11.7 ps at u_axil_regs.ready_q[5]$_DFF_P_/CLK (u_lane5)
+   PASS  top fast: 1722 port registers centred on lane pin plus insertion: mean offset +1.2 ps (within 10)
+
+The miss stays in ``signoff/pending`` after this fourth attempt; the spread
+of single registers within their trees and the 6 ps between the lane pins
+leave no room in the 10 ps.
+
+Retimed registers of the ``dwell`` top
+--------------------------------------
+
+The ``dwell`` top's configuration listed every register of the solver and
+the phase fit as retimed. Run once without the entry (``--only rtl,equiv``,
+447 s and 95 s), the comparison with the RTL reported 247 register bits of
+30 registers, and the comparison with the ``dwell`` synthesis the 17
+operand registers that the ECO keeps in the base's encoding:
+
+.. code-block:: text
+
+   fail registers: 247 of 4237 registers' next states differ from the RTL: u_phase_fit.lane[0], u_phase_fit.lane[1], u_phase_fit.lane[2], u_phase_fit.pos[0], u_phase_fit.pos[10] and 242 more
+   fail macros: 3 of 2136 macro inputs differ from the RTL: u_lane6/slv_grant, u_lane5/slv_grant, u_lane0/slv_grant
+   fail registers: 17 of 4273 registers' next states differ from the synthesised netlist: u_solver.u_core.u_multiply.op_c_re[0], ...
+
+The 30 registers are the base's kind, and the solver's pilot count
+(``nprb``, ``last_count``) and gain registers, which this synthesis also
+encodes otherwise.
+The entry now names exactly those 30 registers, as the RTL's registers
+without bit indices: a first entry that named each bit
+(``u_phase_fit.lane[[]0]`` and so on) matched no register of the RTL and
+stopped the comparison.
+The layout is compared with the base's synthesized netlist and the patch,
+which took the 17 operand registers out of the second list, so none of
+them needs the entry.
+With both, ``equiv`` passed 6 of 6 items (72 s) and ``rtl`` 7 of 7
+(883 s).
+
+Sign-off runs
+-------------
+
+Each level's whole run with ``--record`` ran on the build of ``0495126``,
+one at a time, 8 or 10 threads; the lanes' figures equal those of the build
+of ``a9aadbf``.
+
+.. code-block:: text
+
+   SIGNOFF PASS chest_lane: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS chest_lane_dwell: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS chest: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+   SIGNOFF FAIL chest_dwell (not signed off): 29 passed; failed: levels; not applicable: antenna, rebuilt, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - lane
+     - top
+     - ``dwell`` top
+   * - setup at SS, hold at FF
+     - +30.0 / +6.4 ps
+     - +29.1 / +2.5 ps
+     - +29.0 / +2.4 ps
+   * - power, top with lanes
+     - 29.2 mW
+     - 244.7 mW
+     - 11.3 mW, the top's own (below)
+   * - static drop, worse rail
+     - 0.58%
+     - 0.91% (VDD)
+     - 0.91% (VDD), without the lanes' currents
+   * - ECO cells added or moved
+     -
+     -
+     - 129 (129 added, 0 moved)
+
+The ``dwell`` top's run passed every check but ``levels``:
+
+.. code-block:: text
+
+   FAIL  levels       0 of 1 items passed, 0 s
+           fail chest_lane: no run of its own has judged this GDS; see 'signoff help levels'
+
+The ``dwell`` lane's ECO had been run again after the ``dwell`` lane's own
+run, when its hold repair moved after the detailed route; it added no
+cell, and its DEF compares equal with the one that run judged, but the GDS
+was written again as a new file.
+So no lane run had judged the file that the top names, and the top's run
+counted the top's own power only (11.3 mW) and its drop without the lanes'
+currents; the record that it wrote (``runs/signoff.csv``) holds those
+figures.
+
+The own checks of ``make signoff`` ran beside them on the same build:
+the equivalence of the routed top and of both ECO netlists with their RTL,
+the scan shift of every chain and the four-state reset simulation, the
+layout checks and flat timing of both revisions, and the drop split.
+All passed but the own clock check at the top (above).
+A dry run of CI on a fresh clone of ``0495126`` with an empty home folder
+ended ``ci: 30 passed, 0 failed`` in 809 s.

@@ -20,90 +20,88 @@ with its RTL, model and tests as patches in `eco/dwell`
 
 ![Routed top: eight lanes in two rows, the top logic along the south edge, M7 wires to the north lanes](doc/images/top_routed.png)
 
-The routed top of release 1.1 (the release run's build of commit
-`5a7d6c9`), drawn from its GDS by `make picture-routed` (the lane:
+The routed top of the build of commit `0495126`, drawn from its GDS by
+`make picture-routed` (the lane:
 [doc/images/lane_routed.png](doc/images/lane_routed.png)).
 
 ## Targets and results
 
-Every figure comes from the release 1.1 run (`make signoff` of commit
-`5a7d6c9`, [Release 1.1 run](runs/release_1_1.rst)): its whole
-`--release` runs of the four levels, its own checks and its flat timing.
-"Flat" figures come from the project's own flat timing of the whole chip
-with every lane copy's parasitics. The memories have typical-only views, so
-paths through them are estimates.
+Every figure comes from the build of commit `0495126` (the flow from an
+empty build folder at 6 threads, then `make handoff`), its whole sign-off
+runs of the four levels with `--record`, run one at a time, and the own
+checks and flat timing on it ([Saturated covariance bins](runs/saturated_bins.rst)).
+No `make signoff` from a clean checkout and no `--release` run was made of
+these sources. "Flat" figures come from the project's own flat timing of
+the whole chip with every lane copy's parasitics. The memories have
+typical-only views, so paths through them and their power are estimates.
 
 | target | limit | `base` | `dwell` | where from | status |
 |---|---|---|---|---|---|
-| core clock, setup at SS with OCV | 909 ps | lane +27.2 ps, top +36.1 ps; flat +18.6 ps | lane +27.2 ps, top +36.2 ps; flat +18.5 ps | whole runs, flat timing | met |
+| core clock, setup at SS with OCV | 909 ps | lane +30.0 ps, top +29.1 ps; flat +20.0 ps | lane +30.0 ps, top +29.0 ps; flat +19.9 ps | whole runs, flat timing | met |
 | AXI4-Lite clock | 1,818 ps, synchronous | no failing path in the top's slack check | as `base` | whole runs | met |
-| scan shift clock | 10 ns | flat `shift` setup +698.6 ps | +698.6 ps | flat timing | met |
-| hold at SS and FF | 8 ps uncertainty | lane +6.4 ps, top +2.2 ps; flat FF +5.6 ps (`func`), +5.9 ps (`shift`) | lane +6.4 ps, top +2.0 ps; flat FF +5.9 / +5.9 ps | whole runs, flat timing | met |
+| scan shift clock | 10 ns | flat `shift` setup +731.7 ps | +731.7 ps | flat timing | met |
+| hold at SS and FF | 8 ps uncertainty | lane +6.4 ps, top +2.5 ps; flat FF +4.3 ps (`func`), +4.5 ps (`shift`) | lane +6.4 ps, top +2.4 ps; flat FF +4.3 ps (`func`), +4.4 ps (`shift`) | whole runs, flat timing | met |
 | port budgets | 360 / 410 in, 340 out, 900 AXI | slack checks pass at both levels | as `base` | whole runs | met |
-| slew, capacitance | Liberty and 320 ps | pass; top worst 0.245 ns | pass; top worst 0.280 ns | whole runs | met |
-| lane utilization | 52% | 52.36% | 52.36% | own check | met |
-| outline | 24,490 um2 lane, 250,000 um2 top | 24,358 and 249,559 um2 | frozen at the base's | whole runs (`die_area_um2`, `frozen`) | met |
+| slew, capacitance | Liberty and 320 ps | pass; top worst 0.228 ns | pass; top worst 0.226 ns | whole runs | met |
+| lane utilization | 52% | 51.68% | 51.68% | own check | met |
+| outline | 24,000 um2 lane, 245,000 um2 top (release 1.2 goals) | 23,573 and 242,063 um2 | frozen at the base's | whole runs (`die_area_um2`, `frozen`) | met |
 | channels between lanes | at most 12 um | 11.93 um | frozen | floorplan | met |
-| pin edges and order | south and west, interleaved estimates | floorplan check 35 of 35 at the top, 27 of 27 in the lane | frozen (`pins`, `pin_order`) | placement checks, `frozen` | met |
-| SLVT share | at most 32% of cells | lane 15.66%, top 19.65%, chip 15.97% | lane 15.66%, top 19.67%, chip 15.97% | own check | met |
-| static IR drop | 3% per rail (lane 1.0%, top 2.0%) | lane 0.67% / 0.70%; top 1.85% / 1.68% (VDD / VSS, lanes' power counted) | lane 0.67% / 0.70%; top 1.86% / 1.68% | whole runs | met |
-| lane port registers | within 10 ps of their mean (own check) | 6.3 ps at SS, 4.4 ps at FF | 6.3 / 4.4 ps | own clock check | met |
-| lane clock pins matched | 10 ps (own check) | 3.9 ps at SS, 4.1 ps at FF | 4.0 / 4.5 ps | own clock check | met |
-| top registers at the lanes' insertion delay | within 10 ps (own check) | port registers' mean +0.2 / -0.6 ps; single registers up to +6.9 / -7.5 ps | +0.1 / -0.8 ps; +7.0 / -8.1 ps | own clock check | met |
-| ECO size | 300 cells added or moved in the lane, 150 at the top | | lane 5 added, 0 moved; top 106 added, 0 moved (48 swept) | ECO stage; `goals` of the `dwell` runs | met |
+| pin edges and order | south and west, interleaved estimates | placement checks pass at both levels | frozen (`pins`, `pin_order`) | placement checks, `frozen` | met |
+| SLVT share | at most 32% of cells | lane 20.48%, top 24.00%, chip 20.76% | lane 20.47%, top 23.96%, chip 20.75% | own check | met |
+| static IR drop | 3% per rail (lane 1.0%, top 2.0%) | lane 0.58%; top 0.91% (worse rail, lanes' power counted) | lane 0.58%; top 0.91% (VDD, lanes' power not counted) | whole runs | met at the top's own load |
+| lane port registers | within 10 ps of their mean (own check) | 4.9 ps at SS, 5.9 ps at FF | as `base` | own clock check | met |
+| lane clock pins matched | 10 ps (own check) | 6.0 ps at SS, 5.6 ps at FF | 5.9 ps at SS, 5.6 ps at FF | own clock check | met |
+| top registers at the lanes' insertion delay | within 10 ps (own check) | port registers' mean +1.6 / +1.2 ps; single registers -10.3 ps at SS, -11.7 ps at FF | single registers -10.3 / -11.3 ps | own clock check | not met, in `signoff/pending` |
+| ECO size | 300 cells added or moved in the lane, 150 at the top | | lane 4 added, 0 moved; top 129 added, 0 moved | ECO stage; `goals` of the `dwell` runs | met |
 | ECO frozen | clock tree, macros, pins, outline | | 0 changes to clock tree, pins, pin order, outline and placement at both levels | `frozen` | met |
 | fixed latency | at most 16 cycles | 14 cycles, held by an RTL assertion | as `base` | bench | met in RTL |
-| lane throughput | at most 22,916 cycles a beam-layer | 20,480 (`beam_layer_cycles`) | 20,480, with the five `dwell` runs | sign-off bench | met |
+| lane throughput | at most 22,916 cycles a beam-layer | 20,480 (`beam_layer_cycles`) | 20,480 | sign-off bench | met |
 | solve time | at most 80 cycles | 78 (`solve_cycles`) | 78 | sign-off bench | met |
-| size | about 29,000 cells a lane, 16,000 at the top | 45,033 a lane at `TAPS` = 3 after synthesis, 25,804 at the top | 44,601 a lane, 26,215 at the top | synthesis | over the estimate, with `TAPS` chosen by the rule of the specification |
+| size | about 29,000 cells a lane, 16,000 at the top | 44,710 a lane at `TAPS` = 3 after synthesis, 25,381 at the top | 44,829 a lane; the top's netlist before layout (the base's and the patch) 25,429 | synthesis | over the estimate, with `TAPS` chosen by the rule of the specification |
 | macros | 8 x (4 + `TAPS`) | 56 | 56 | RTL | as planned for `TAPS` = 3 |
-| coverage | 90% of lines and branches | lane 99.3% and 97.7%, top 99.2% and 98.3% | lane 99.3% and 97.7%, top 99.2% and 98.5% | whole runs | met, in CI |
-| mutants | 85% of 30, 70% of 20 in control | lane 96.7% and 85%, top 96.7% and 100% | lane 96.7% and 85%, top 100% and 100% | whole runs | met, in CI |
-| power | | lane 57.3 mW, top with lanes 470.0 mW | lane 57.3 mW, top with lanes 470.0 mW | whole runs | recorded |
+| coverage | 90% of lines and branches | lane 99.3% and 97.7%, top 99.2% and 98.5% | lane 99.3% and 97.7%, top 99.2% and 98.5% | whole runs | met, in CI |
+| mutants | 85% of 30, 70% of 20 in control | lane 100% and 85%, top 93.3% and 100% | lane 100% and 85%, top 93.3% and 100% | whole runs | met, in CI |
+| power | release 1.2 goals: lane 51.5 mW, chip 425 mW | lane 29.2 mW, chip 244.7 mW (top 11.3 mW and eight lanes at 29.2 mW) | lane 29.2 mW; the top's own 11.3 mW (lanes not counted) | whole runs | met |
+| hold buffers | release 1.2 limits: lane 1,848, top 1,005 | lane 1,171, top 782 | | `make cell-report` | met |
 
 ## Status
 
 Release 1.1 is signed off: its `make signoff` of commit `5a7d6c9`, from a
 clean checkout and an empty build folder, ended `sign-off: every level and
-check passed`, each level's whole run with `--release` in SIGNOFF PASS
-([Release 1.1 run](runs/release_1_1.rst)). The targets table above is that
-run's.
+check passed` ([Release 1.1 run](runs/release_1_1.rst)).
 
-Release 1.2 (power and area recovery) is built on `main` but not signed
-off: no `make signoff` of it has run yet
-([Release 1.2](runs/release_1_2.rst)). Each memory's clock now runs only in
-cycles that access it, hold is repaired on extracted wires after routing,
-the scan chains are ordered by clock leaf, and the outline is derived
-again at 52%. Partial sign-off runs of the build of `a9aadbf` gave:
+`main` is not signed off. It carries release 1.2's power and area recovery
+([Release 1.2](runs/release_1_2.rst)) and the solver's rule for saturated
+covariance bins: a subband with a part of any bin at either end of its
+range now takes the interpolation taps, which took a clean channel at
+-4.5 dBFS from -4.5 dB to -50.8 dB NMSE
+([Saturated covariance bins](runs/saturated_bins.rst)). On the build of
+`0495126` the whole runs of the lane, the top and the `dwell` lane ended
+in SIGNOFF PASS (28, 29 and 29 checks), and every own check passed but
+one. What stays open:
 
-| figure | goal | release 1.1 | release 1.2 build of `a9aadbf` |
-|---|---|---|---|
-| lane power at the locked workload | at most 51.5 mW | 57.3 mW | 29.2 mW (`power`) |
-| chip power, top with lanes | at most 425 mW | 470.0 mW | 244.5 mW: the top's own 11.0 mW (`power`, run without a whole lane run) and eight lanes at 29.2 mW |
-| hold buffers | a quarter of release 1.1 | lane 7,394, top 4,020 | lane 1,171, top 749 (`make cell-report`) |
-| lane die | smaller, at 52% | 24,358 um2 | 23,573 um2, utilization 51.68% |
-| top die | smaller | 249,559 um2 | 242,063 um2 |
-| setup at SS, hold at FF | met | lane +27.2 / +6.4 ps, top +36.1 / +2.2 ps | lane +30.0 / +6.4 ps, top +32.2 / +1.5 ps (`slack`) |
-| static drop, worse rail | lane 1.0%, top 2.0% | lane 0.70%, top 1.85% | lane 0.58%, top 0.90% with the lanes' power (`ir`) |
+- The `dwell` top's whole run passed 29 checks and failed `levels`: the
+  `dwell` lane's GDS had been written again (the same layout, its DEF
+  compares equal) after the `dwell` lane's own run, so no lane run had
+  judged that file, and the run counted the top's own power only (11.3 mW)
+  and its drop without the lanes' currents.
 
-What stays open:
-
-- Release 1.2 needs one `make signoff` from a clean checkout. On the build
-  of `a9aadbf` the whole runs of the lane (SIGNOFF PASS, 29 checks) and of
-  the `dwell` lane (30 checks) passed, each with its renewed record, and
-  the top's record is renewed; no whole run of either top has run yet.
-- The `dwell` top misses hold at FF by 3.6 ps on the ECO's new path from
-  lane 2's dwell bits into the fit's presence mask (its record run on the
-  build of `a9aadbf`, listed in `signoff/pending`): the base no longer
-  leaves 15 ps of hold margin there, and the ECO script repairs no hold.
-- The own clock check at the top fails at the fast corner on release 1.2:
-  single registers up to +11.8 ps from their lane's pin plus insertion
-  against 10 ps (+8.3 ps at the slow corner passes), listed in
-  `signoff/pending` after three attempts (Release 1.2, Top clock check).
+- The own clock check at the top fails: single top registers lie up to
+  -10.3 ps (SS) and -11.7 ps (FF) from their lane's pin plus insertion,
+  against 10 ps, while the pins and the port registers' mean pass. Four
+  attempts are in the run records and the miss stands in
+  `signoff/pending`.
+- No `make signoff` from a clean checkout and no `--release` run has been
+  made of these sources.
 - Left from the review of the clock structure (Design review, K2, K6 and
   K7): the middle register tree parts from every lane at the centre, trees
   of more than four cells are balanced one step at a time, and the top
   still repairs setup on the global router's clock estimate.
+- The rule for saturated bins leaves two cases that its review showed
+  (Design review, B2 and B3): below the accuracy figures' level range the
+  product floor gives the same near-singular solve with no bin at the
+  rail, and at 0 dB SNR near full scale a well-conditioned solve is given
+  up for the interpolation taps.
 - The 106-PRB edge level test stays an expected failure (0.946 at the last
   subcarrier), since 106 PRBs keep the old signal covariance rule. Two-pilot
   subbands below 0 dB and subbands of 5 to 15 pilots at 10 to 20 dB lose
@@ -112,9 +110,10 @@ What stays open:
   (Integration notes, Dwell revision). The `dwell` sign-off does not rest on
   it.
 
-Closed on `main` since release 1.1: the lane's latency assertion no longer
-looks back across a core reset (Verification, Reset runs), and a build
-folder copied to another path keeps its stages.
+The `dwell` ECO keeps the base's logic in the units whose RTL its patch
+leaves, repairs the hold of its changed paths on extracted wires, and its
+layout is compared with the base's synthesized netlist and the patch
+(`make netlist-eco-top`); [eco/README.rst](eco/README.rst) describes it.
 
 ## Releases
 
@@ -122,7 +121,7 @@ folder copied to another path keeps its stages.
 |---|---|---|---|
 | 1.0 | `ef5eae3` (sources of `f2e5dea`) | every level of both revisions in SIGNOFF PASS, but `make signoff` ended `not passed` on the own clock check at the top, so not signed off | [Release 1.0 run](runs/release.rst) |
 | 1.1 | `5a7d6c9` (design sources of `9e11285`) | signed off | [Release 1.1 run](runs/release_1_1.rst) |
-| 1.2 | in progress on `main` (build of `a9aadbf`) | partial runs only, not signed off | [Release 1.2](runs/release_1_2.rst) |
+| 1.2 | on `main` (build of `0495126`) | lane, top and `dwell` lane in SIGNOFF PASS, the `dwell` top failed `levels` only; not signed off: that, the own clock check at the top, and no `make signoff` from a clean checkout | [Release 1.2](runs/release_1_2.rst), [Saturated covariance bins](runs/saturated_bins.rst) |
 
 ## Tools
 
