@@ -250,6 +250,9 @@ So no lane run had judged the file that the top names, and the top's run
 counted the top's own power only (11.3 mW) and its drop without the lanes'
 currents; the record that it wrote (``runs/signoff.csv``) holds those
 figures.
+A second whole run of the ``dwell`` lane, on the GDS that the top names,
+then ended ``SIGNOFF PASS chest_lane_dwell: 29 passed``; the ``dwell`` top's
+whole run on it has not been made.
 
 The own checks of ``make signoff`` ran beside them on the same build:
 the equivalence of the routed top and of both ECO netlists with their RTL,

@@ -85,8 +85,9 @@ one. What stays open:
   compares equal) after the `dwell` lane's own run, so no lane run had
   judged that file, and the run counted the top's own power only (11.3 mW)
   and its drop without the lanes' currents. The miss stands in
-  `signoff/pending`; a whole run of the `dwell` lane on that file and then
-  of the `dwell` top closes it.
+  `signoff/pending`. A whole run of the `dwell` lane on that file then
+  ended in SIGNOFF PASS (29 checks), and a whole run of the `dwell` top on
+  it is left to do.
 
 - The own clock check at the top fails: single top registers lie up to
   -10.3 ps (SS) and -11.7 ps (FF) from their lane's pin plus insertion,
