@@ -149,7 +149,8 @@ At the locked sustained workload the block draws 244.7 mW on the build of
 commit ``0495126`` (470.0 mW in release 1.1): the top's own cells 11.3 mW
 and each lane 29.2 mW, of which 19.4 mW are its memories (the
 specification's 17.0 mW and 2.4 mW from their Liberty), by the sign-off's
-power checks of the top and the lane on that build. The memories' power
+power checks of the top and the lane on that build. The ``dwell`` revision
+draws the same 244.7 mW in its top's run. The memories' power
 rests on their typical-only models and the specification's assumption, so
 these figures are estimates.
 

@@ -210,6 +210,7 @@ of ``a9aadbf``.
    SIGNOFF PASS chest_lane_dwell: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
    SIGNOFF PASS chest: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
    SIGNOFF FAIL chest_dwell (not signed off): 29 passed; failed: levels; not applicable: antenna, rebuilt, faults, record
+   SIGNOFF PASS chest_dwell: 30 passed; not applicable: antenna, rebuilt, faults, record
 
 .. list-table::
    :header-rows: 1
@@ -225,17 +226,17 @@ of ``a9aadbf``.
    * - power, top with lanes
      - 29.2 mW
      - 244.7 mW
-     - 11.3 mW, the top's own (below)
+     - 244.7 mW (second run)
    * - static drop, worse rail
      - 0.58%
      - 0.91% (VDD)
-     - 0.91% (VDD), without the lanes' currents
+     - 0.92% (VDD; second run)
    * - ECO cells added or moved
      -
      -
      - 129 (129 added, 0 moved)
 
-The ``dwell`` top's run passed every check but ``levels``:
+The ``dwell`` top's first run passed every check but ``levels``:
 
 .. code-block:: text
 
@@ -251,8 +252,18 @@ counted the top's own power only (11.3 mW) and its drop without the lanes'
 currents; the record that it wrote (``runs/signoff.csv``) holds those
 figures.
 A second whole run of the ``dwell`` lane, on the GDS that the top names,
-then ended ``SIGNOFF PASS chest_lane_dwell: 29 passed``; the ``dwell`` top's
-whole run on it has not been made.
+then ended ``SIGNOFF PASS chest_lane_dwell: 29 passed`` (its report gives
+that file's SHA-256 as ``0372df1d...``, the same as the file in the build).
+The ``dwell`` top's second whole run on it (commit ``7fe3978``, which only
+drops the pending row of the first run's miss, 10 threads, 92 minutes)
+ended ``SIGNOFF PASS chest_dwell: 30 passed``, with ``levels`` passing
+(``build/signoff/chest_lane_dwell/report.json says PASS``).
+It counted each lane with its run's 29.18 mW, so the ``dwell`` block draws
+244.7 mW, the same as ``base``, and the drop is 0.92% on VDD (at the east
+register tree's branch buffer) and 0.88% on VSS, against 2.0%.
+Setup, hold, ECO size and the frozen checks gave the figures of the first
+run (+29.0 ps, +2.4 ps, 129 cells added, 0 changes).
+Its record in ``runs/signoff.csv`` replaces the first run's.
 
 The own checks of ``make signoff`` ran beside them on the same build:
 the equivalence of the routed top and of both ECO netlists with their RTL,

@@ -25,7 +25,7 @@ chest_dwell,exceptions,6
 chest_dwell,hold_slack_ns,0.00245
 chest_dwell,max_delays_ns,0.909
 chest_dwell,period_ns,0.909
-chest_dwell,power_mw,11.3058
+chest_dwell,power_mw,244.714
 chest_dwell,setup_slack_ns,0.029038
 chest_dwell,synth_cells,25429
 chest_dwell,timed_endpoints,21276

@@ -29,7 +29,8 @@ The routed top of the build of commit `0495126`, drawn from its GDS by
 Every figure comes from the build of commit `0495126` (the flow from an
 empty build folder at 6 threads, then `make handoff`), its whole sign-off
 runs of the four levels with `--record`, run one at a time, and the own
-checks and flat timing on it ([Saturated covariance bins](runs/saturated_bins.rst)).
+checks and flat timing on it ([Saturated covariance bins](runs/saturated_bins.rst)); the
+`dwell` top's figures come from its second whole run, at commit `7fe3978`.
 No `make signoff` from a clean checkout and no `--release` run was made of
 these sources. "Flat" figures come from the project's own flat timing of
 the whole chip with every lane copy's parasitics. The memories have
@@ -48,7 +49,7 @@ typical-only views, so paths through them and their power are estimates.
 | channels between lanes | at most 12 um | 11.93 um | frozen | floorplan | met |
 | pin edges and order | south and west, interleaved estimates | placement checks pass at both levels | frozen (`pins`, `pin_order`) | placement checks, `frozen` | met |
 | SLVT share | at most 32% of cells | lane 20.48%, top 24.00%, chip 20.76% | lane 20.47%, top 23.96%, chip 20.75% | own check | met |
-| static IR drop | 3% per rail (lane 1.0%, top 2.0%) | lane 0.58%; top 0.91% (worse rail, lanes' power counted) | lane 0.58%; top 0.91% (VDD, lanes' power not counted) | whole runs | met at the top's own load |
+| static IR drop | 3% per rail (lane 1.0%, top 2.0%) | lane 0.58%; top 0.91% (worse rail, lanes' power counted) | lane 0.58%; top 0.92% (VDD, lanes' power counted) | whole runs | met |
 | lane port registers | within 10 ps of their mean (own check) | 4.9 ps at SS, 5.9 ps at FF | as `base` | own clock check | met |
 | lane clock pins matched | 10 ps (own check) | 6.0 ps at SS, 5.6 ps at FF | 5.9 ps at SS, 5.6 ps at FF | own clock check | met |
 | top registers at the lanes' insertion delay | within 10 ps (own check) | port registers' mean +1.6 / +1.2 ps; single registers -10.3 ps at SS, -11.7 ps at FF | single registers -10.3 / -11.3 ps | own clock check | not met, in `signoff/pending` |
@@ -61,7 +62,7 @@ typical-only views, so paths through them and their power are estimates.
 | macros | 8 x (4 + `TAPS`) | 56 | 56 | RTL | as planned for `TAPS` = 3 |
 | coverage | 90% of lines and branches | lane 99.3% and 97.7%, top 99.2% and 98.5% | lane 99.3% and 97.7%, top 99.2% and 98.5% | whole runs | met, in CI |
 | mutants | 85% of 30, 70% of 20 in control | lane 100% and 85%, top 93.3% and 100% | lane 100% and 85%, top 93.3% and 100% | whole runs | met, in CI |
-| power | release 1.2 goals: lane 51.5 mW, chip 425 mW | lane 29.2 mW, chip 244.7 mW (top 11.3 mW and eight lanes at 29.2 mW) | lane 29.2 mW; the top's own 11.3 mW (lanes not counted) | whole runs | met |
+| power | release 1.2 goals: lane 51.5 mW, chip 425 mW | lane 29.2 mW, chip 244.7 mW (top 11.3 mW and eight lanes at 29.2 mW) | lane 29.2 mW, chip 244.7 mW | whole runs | met |
 | hold buffers | release 1.2 limits: lane 1,848, top 1,005 | lane 1,171, top 782 | | `make cell-report` | met |
 
 ## Status
@@ -76,18 +77,10 @@ covariance bins: a subband with a part of any bin at either end of its
 range now takes the interpolation taps, which took a clean channel at
 -4.5 dBFS from -4.5 dB to -50.8 dB NMSE
 ([Saturated covariance bins](runs/saturated_bins.rst)). On the build of
-`0495126` the whole runs of the lane, the top and the `dwell` lane ended
-in SIGNOFF PASS (28, 29 and 29 checks), and every own check passed but
-one. What stays open:
-
-- The `dwell` top's whole run passed 29 checks and failed `levels`: the
-  `dwell` lane's GDS had been written again (the same layout, its DEF
-  compares equal) after the `dwell` lane's own run, so no lane run had
-  judged that file, and the run counted the top's own power only (11.3 mW)
-  and its drop without the lanes' currents. The miss stands in
-  `signoff/pending`. A whole run of the `dwell` lane on that file then
-  ended in SIGNOFF PASS (29 checks), and a whole run of the `dwell` top on
-  it is left to do.
+`0495126` the whole runs of all four levels ended in SIGNOFF PASS: the
+lane (28 checks), the top (29), the `dwell` lane (29, in a second run on
+the GDS that the `dwell` top names) and the `dwell` top (30, at `7fe3978`).
+Every own check passed but one. What stays open:
 
 - The own clock check at the top fails: single top registers lie up to
   -10.3 ps (SS) and -11.7 ps (FF) from their lane's pin plus insertion,
@@ -124,7 +117,7 @@ layout is compared with the base's synthesized netlist and the patch
 |---|---|---|---|
 | 1.0 | `ef5eae3` (sources of `f2e5dea`) | every level of both revisions in SIGNOFF PASS, but `make signoff` ended `not passed` on the own clock check at the top, so not signed off | [Release 1.0 run](runs/release.rst) |
 | 1.1 | `5a7d6c9` (design sources of `9e11285`) | signed off | [Release 1.1 run](runs/release_1_1.rst) |
-| 1.2 | on `main` (build of `0495126`) | lane, top and `dwell` lane in SIGNOFF PASS, the `dwell` top failed `levels` only; not signed off: that, the own clock check at the top, and no `make signoff` from a clean checkout | [Release 1.2](runs/release_1_2.rst), [Saturated covariance bins](runs/saturated_bins.rst) |
+| 1.2 | on `main` (build of `0495126`) | all four levels in SIGNOFF PASS; not signed off: the own clock check at the top fails, and no `make signoff` from a clean checkout | [Release 1.2](runs/release_1_2.rst), [Saturated covariance bins](runs/saturated_bins.rst) |
 
 ## Tools
 
