@@ -169,6 +169,61 @@ The miss stays in ``signoff/pending`` after this fourth attempt; the spread
 of single registers within their trees and the 6 ps between the lane pins
 leave no room in the 10 ps.
 
+Where the spread comes from was read afterwards on the routed top of the
+same build, register by register with the leaf buffer that drives it:
+
+.. list-table:: Register trees of the build of ``0495126``, clock arrival at SS / FF, ps
+   :header-rows: 1
+
+   * - tree
+     - registers
+     - leaf buffers
+     - spread after the tree builder (estimate)
+     - spread routed and extracted
+   * - middle
+     - 3,977
+     - 91
+     - 4.7 / 5.3
+     - 13.3 / 10.8
+   * - west
+     - 184
+     - 11
+     - 9.0 / 9.9
+     - 10.2 / 9.2
+   * - east
+     - 32
+     - 7
+     - 12.3 / 12.1
+     - 9.4 / 9.3
+
+In the middle tree the routed leaf stage grows with the leaf's fanout (27
+to 52 registers; the correlation of a leaf's mean arrival with its count is
+0.43), which the tree builder's estimate does not show.
+The west and east trees each spread over about 150 um of the strip, and
+the half beside the tree's spine comes 7 to 10 ps earlier than the half at
+the far end of the wire from it; the earliest registers of the check
+(``sat_flags[3]``, ``ready_q[5]``) sit in the west tree's near half.
+Before the balance stage the lane pins lay 13.3 / 11.3 ps apart, the north
+lanes 4 and 5 latest, and the router's detours add to that: the branch to
+lane 3 is 165.6 um of wire against 144.2 um to lane 2 beside it.
+The balance stage's threshold-voltage steps then leave 6.0 / 5.6 ps.
+
+Two trial builds ran from the build's placement at 4 threads in a scratch
+folder (not kept):
+
+- The tree builder's clusters limited to 40 registers within 30 um took the
+  middle tree's routed spread to 7.8 / 6.5 ps and the east tree's to
+  1.2 / 1.9 ps, but the detailed router ran 78 um of lane 1's branch on M4
+  below the strip's M6 wires, 13 um lower than in the build and 26 um
+  longer in all (20.5 ps later at SS), and after the balance stage the pins
+  lay 7.2 / 14.1 ps apart.
+- Length limits on the distribution's nets, on top of that, made the
+  distribution about 100 ps slower (lane pins 509 to 551 ps at SS before
+  the balance stage, against 402 to 432 ps).
+
+A fix must therefore both even out the leaf stage and keep the branches to
+the lane pins free of detours; neither is in the flow yet.
+
 Retimed registers of the ``dwell`` top
 --------------------------------------
 

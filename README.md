@@ -85,7 +85,10 @@ Every own check passed but one. What stays open:
 - The own clock check at the top fails: single top registers lie up to
   -10.3 ps (SS) and -11.7 ps (FF) from their lane's pin plus insertion,
   against 10 ps, while the pins and the port registers' mean pass. Four
-  attempts are in the run records and the miss stands in
+  attempts are in the run records, and so are the causes read since on
+  the routed top: the register trees' leaf stage spreads on routed wires
+  far more than on the tree builder's estimate, and the router's detours
+  on the branches widen the pins' spread. The miss stands in
   `signoff/pending`.
 - No `make signoff` from a clean checkout and no `--release` run has been
   made of these sources.
