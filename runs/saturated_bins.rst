@@ -208,8 +208,8 @@ lanes 4 and 5 latest, and the router's detours add to that: the branch to
 lane 3 is 165.6 um of wire against 144.2 um to lane 2 beside it.
 The balance stage's threshold-voltage steps then leave 6.0 / 5.6 ps.
 
-Two trial builds ran from the build's placement at 4 threads in a scratch
-folder (not kept):
+Trial builds ran from the build's placement at 4 threads in a scratch
+folder (none kept):
 
 - The tree builder's clusters limited to 40 registers within 30 um took the
   middle tree's routed spread to 7.8 / 6.5 ps and the east tree's to
@@ -221,8 +221,37 @@ folder (not kept):
   distribution about 100 ps slower (lane pins 509 to 551 ps at SS before
   the balance stage, against 402 to 432 ps).
 
-A fix must therefore both even out the leaf stage and keep the branches to
-the lane pins free of detours; neither is in the flow yet.
+The global route's guides of the distribution's nets hold stretches of M2
+to M5 in the build and in the trial alike (lane 1's branch: 28 um of M4
+and 57 um of M2 in the build, 56 um of M4 in the trial), although the flow
+gives clock nets M6 and M7, so the detailed router is free to take them.
+The first trial, run again, gave the same lane pin arrivals.
+
+A third trial held the distribution's nets to M6 and M7 by the place and
+route tool's own per-net layer setting, with the clusters of the first
+trial.
+The lane pins then lay 13.9 / 12.2 ps apart before the balance stage and
+6.0 / 5.7 ps after it, the middle tree spread 9.4 / 8.2 ps, and the own
+clock check, run on the trial's database, passed at SS and missed by
+0.2 ps at FF:
+
+.. code-block:: text
+
+   PASS  top slow: registers at the lanes within 10 ps of lane pin plus insertion: worst +7.7 ps at lane_cov[298]$_DFF_P_/CLK (u_lane6)
+   FAIL  top fast: registers at the lanes within 10 ps of lane pin plus insertion: worst +10.2 ps at lane_cov[130]$_DFF_P_/CLK (u_lane2)
+   clock balance: clkdist_leaf_centre tree: 619.5 / 432.1 ps before, 624.8 / 433.7 ps after, target 623.9 / 429.6 ps, cells _L _SL
+
+The rest of the miss is the middle tree's mean, 4.1 ps late at FF: its two
+cells' threshold-voltage choices cannot move the fast corner without
+moving the slow one 2.5 times as far, and the lane pins' common arrival is
+chosen before the trees', without regard to what the trees can reach.
+A fix therefore has three parts: leaf clusters of bounded size and
+diameter, the distribution's nets held to M6 and M7, and the lane pins'
+arrival chosen together with the register trees' reachable means.
+None of them is in the flow yet, and each changes the top's layout, so the
+top's and the ``dwell`` top's whole runs must follow it.
+Only the clock arrivals were read on the trials; their timing, power and
+routing were not checked.
 
 Retimed registers of the ``dwell`` top
 --------------------------------------
