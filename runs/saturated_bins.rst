@@ -245,11 +245,30 @@ The rest of the miss is the middle tree's mean, 4.1 ps late at FF: its two
 cells' threshold-voltage choices cannot move the fast corner without
 moving the slow one 2.5 times as far, and the lane pins' common arrival is
 chosen before the trees', without regard to what the trees can reach.
-A fix therefore has three parts: leaf clusters of bounded size and
-diameter, the distribution's nets held to M6 and M7, and the lane pins'
-arrival chosen together with the register trees' reachable means.
-None of them is in the flow yet, and each changes the top's layout, so the
-top's and the ``dwell`` top's whole runs must follow it.
+
+A fourth trial, from the third one's detailed route, changed only the
+balance stage: it scores each candidate arrival of the lane pins by the
+worst pin's error plus the error that the middle tree's best mix of
+threshold voltages leaves against the register target that the pins set.
+It chose pins 4.0 ps from their arrival with the middle tree 2.6 ps from
+its target, and the own clock check passed at both corners, at FF by
+0.1 ps:
+
+.. code-block:: text
+
+   clock balance: lane pins chosen with the middle tree: worst pin 4.0 ps, tree 2.6 ps
+   PASS  top slow: registers at the lanes within 10 ps of lane pin plus insertion: worst -8.4 ps at u_est_out.est_valid[1]$_DFF_P_/CLK (u_lane1)
+   PASS  top fast: registers at the lanes within 10 ps of lane pin plus insertion: worst +9.9 ps at lane_cov[130]$_DFF_P_/CLK (u_lane2)
+   PASS  top fast: 8 lane clock pins within 6.2 ps, u_lane2 298.4 ps to u_lane1 304.6 ps (at most 10)
+
+The fix is therefore in three parts: leaf clusters of at most 40
+registers within 30 um, the distribution's point-to-point nets held to M6
+and M7 before global routing, and the lane pins' arrival chosen together
+with the middle tree's reachable mean.
+With 0.1 ps left at FF on a trial at 4 threads, the flow's 6-thread build
+may come out either side of the limit.
+None of the parts is in the flow yet, and each changes the top's layout,
+so the top's and the ``dwell`` top's whole runs must follow it.
 Only the clock arrivals were read on the trials; their timing, power and
 routing were not checked.
 

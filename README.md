@@ -88,8 +88,9 @@ Every own check passed but one. What stays open:
   attempts are in the run records, and so are the causes read since on
   the routed top: the register trees' leaf stage spreads on routed wires
   far more than on the tree builder's estimate, and the router's detours
-  on the branches widen the pins' spread. A trial with fixes for both
-  passed at SS and missed by 0.2 ps at FF; none is in the flow yet. The
+  on the branches widen the pins' spread. Trial builds of a fix in
+  three parts passed at both corners, at FF by 0.1 ps; none is in the flow
+  yet. The
   miss stands in `signoff/pending`.
 - No `make signoff` from a clean checkout and no `--release` run has been
   made of these sources.
