@@ -7,8 +7,10 @@ EQUIV_EXE ?= eqcheck
 SYNTH_SCRIPT = tools/synth.tcl
 SYNTH = $(SYNTH_EXE) $(SYNTH_SCRIPT)
 
-# the place-and-route tool runs the stock flow's scripts and the hooks
-ORFS_TOOL_VARS = OPENROAD_EXE=$(PNR_EXE)
+# the place-and-route tool runs the stock flow's scripts and the hooks;
+# PNR_HOOKS defines the procedures that stand for its own commands
+PNR_HOOKS = $(CURDIR)/tools/pnr_hooks.tcl
+ORFS_TOOL_VARS = OPENROAD_EXE=$(PNR_EXE) PNR_HOOKS=$(PNR_HOOKS)
 
 # equivalence of a netlist with its RTL, by a reference and a job file
 EQUIV = python3 tools/equiv.py
