@@ -284,7 +284,7 @@ cts-top: place-top
 route-top: cts-top
 	$(STAGE) --stamp $(TOP)/stamps/route \
 	  $(addprefix --input ,$(TOP_RESULTS)/4_cts.odb $(TOP_RESULTS)/4_cts.sdc $(TOP_LAYOUT_FILES) \
-	    flow/scripts/route_gate.py flow/scripts/top_grt_prepare.tcl) \
+	    flow/scripts/route_gate.py flow/scripts/top_grt_prepare.tcl $(PNR_HOOKS)) \
 	  --setting '$(ROUTE_ADJUSTMENT) $(TOP_ROUTE_SETUP_FLOOR) $(TOP_ROUTE_HOLD_FLOOR)' -- \
 	  sh -c "$(TOP_LAYOUT_ORFS) do-5_1_grt && \
 	    python3 flow/scripts/route_gate.py --metrics $(TOP_LOGS)/5_1_grt.json \

@@ -12,7 +12,12 @@ export POST_CTS_TCL = $(PROJECT_DIR)/flow/scripts/top_cts_repair.tcl
 export LAYOUT_SDC_FILE = $(SDC_FILE)
 export CTS_MEMORY_MASTERS =
 export SKIP_CTS_REPAIR_TIMING = 1
-export CTS_ARGS = -buf_list {BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL} -no_inverters -no_insertion_delay -max_skew 6
+# The register trees' leaf clusters are held to 40 registers within 30 um:
+# with the builder's default clusters, of up to 52 registers, the middle
+# tree's leaf stage spread 13.3 / 10.8 ps on extracted wires against the
+# builder's estimate of 4.7 / 5.3 ps (run record Saturated covariance bins,
+# Clock check).
+export CTS_ARGS = -buf_list {BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL} -no_inverters -no_insertion_delay -max_skew 6 -sink_clustering_enable -sink_clustering_size 40 -sink_clustering_max_diameter 30
 # Hold is repaired without margin on the placement estimate after the tree,
 # and again on extracted wires after detailed routing, with the margin that
 # covers what the flow's extraction misses against sign-off.

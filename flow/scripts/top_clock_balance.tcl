@@ -131,7 +131,7 @@ proc balance::tree_pins {net} {
 }
 
 # lane pins: the leaf and the branch buffer of each
-proc balance::lanes {} {
+proc balance::lanes {{tree_options {}} {insertion {0 0}}} {
   set block [ord::get_db_block]
   set lanes [dict create]
   foreach pin [lsort [lmap pin [get_pins u_lane*/clk] {get_full_name $pin}]] {
@@ -150,30 +150,49 @@ proc balance::lanes {} {
   }
 
   # one arrival for all pins, taken from the options, nearest for the worst
+  # pin plus what the middle tree can reach of the register target it sets
   set best {}
   dict for {pin entry} $lanes {
     foreach option [dict get $entry options] {
       set target [lindex $option 1]
       set worst 0.0
       set picks {}
+      set sum_slow 0.0
+      set sum_fast 0.0
       dict for {other other_entry} $lanes {
         set pick {}
         foreach candidate [dict get $other_entry options] {
           lassign $candidate choice arrival
           set error [expr {max(abs([lindex $arrival 0] - [lindex $target 0]), abs([lindex $arrival 1] - [lindex $target 1]))}]
           if {![llength $pick] || $error < [lindex $pick 0]} {
-            set pick [list $error $choice]
+            set pick [list $error $choice $arrival]
           }
         }
         set worst [expr {max($worst, [lindex $pick 0])}]
         lappend picks $other [lindex $pick 1]
+        set sum_slow [expr {$sum_slow + [lindex $pick 2 0]}]
+        set sum_fast [expr {$sum_fast + [lindex $pick 2 1]}]
       }
-      if {![llength $best] || $worst < [lindex $best 0]} {
-        set best [list $worst $target $picks]
+      set count [dict size $lanes]
+      set register_slow [expr {$sum_slow / $count + [lindex $insertion 0]}]
+      set register_fast [expr {$sum_fast / $count + [lindex $insertion 1]}]
+      set tree_error 0.0
+      if {[llength $tree_options]} {
+        set tree_error 1e9
+        foreach tree_option $tree_options {
+          lassign [lindex $tree_option 1] slow fast
+          set tree_error [expr {min($tree_error, max(abs($slow - $register_slow), abs($fast - $register_fast)))}]
+        }
+      }
+      set score [expr {$worst + $tree_error}]
+      if {![llength $best] || $score < [lindex $best 0]} {
+        set best [list $score $target $picks $worst $tree_error]
       }
     }
   }
-  lassign $best worst target picks
+  balance::say [format "lane pins chosen with the middle tree: worst pin %.1f ps, tree %.1f ps" \
+    [lindex $best 3] [lindex $best 4]]
+  lassign $best score target picks
   foreach {pin choice} $picks {
     balance::set_flavours [dict get $lanes $pin cells] $choice
     balance::say [format "%s: leaf and branch %s, %s ps" $pin [join $choice " "] \
@@ -254,6 +273,29 @@ proc balance::tree {leaf_name target} {
     $leaf_name {*}$start {*}$now {*}$target [join [balance::current $cells] " "]]
 }
 
+# a short tree's mean arrival for every mix of its cells' threshold voltages
+proc balance::tree_options {leaf_name} {
+  set block [ord::get_db_block]
+  set leaf [$block findInst $leaf_name]
+  set branch [balance::driver_of [$leaf findITerm A]]
+  set cells [list $branch $leaf]
+  set net [[$leaf getFirstOutput] getNet]
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal] && [string match ${leaf_name}_net_spine_* [[$iterm getInst] getName]]} {
+      return {}
+    }
+  }
+  set pins [balance::tree_pins $net]
+  set original [balance::current $cells]
+  set options {}
+  foreach choice [balance::choices [llength $cells]] {
+    balance::set_flavours $cells $choice
+    lappend options [list $choice [balance::mean_arrivals $pins]]
+  }
+  balance::set_flavours $cells $original
+  return $options
+}
+
 proc balance::run {insertion} {
   balance::extract
   balance::say [format "lane insertion %.1f / %.1f ps at the slow / fast corner" {*}$insertion]
@@ -261,7 +303,7 @@ proc balance::run {insertion} {
   foreach pin $pins {
     balance::say [format "routed: %s %s ps" $pin [join [lmap value [balance::arrivals $pin] {format %.1f $value}] " / "]]
   }
-  balance::lanes
+  balance::lanes [balance::tree_options clkdist_leaf_centre] $insertion
   set mean [balance::mean_arrivals $pins]
   set target [lmap pin $mean add $insertion {expr {$pin + $add}}]
   balance::say [format "lane pins' mean %.1f / %.1f ps, register target %.1f / %.1f ps" {*}$mean {*}$target]

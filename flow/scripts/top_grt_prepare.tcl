@@ -19,3 +19,20 @@ proc ::repair_timing_helper {args} {
 # detours that the branches to the north lanes, in the free row channel, did
 # not take.
 set_routing_layers -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+
+# The distribution's nets, from the root to the lane pins and the register
+# trees' leaves (the clkdist_ nets of one driver and at most two loads), are
+# held to M6 and M7 in both routers: with the clock layers alone, the global
+# route's guides still held M2 to M5 stretches of them, and the detailed
+# router ran 78 um of lane 1's branch on M4, 20.5 ps late (run record
+# Saturated covariance bins, Clock check).
+source $::env(PNR_HOOKS)
+set distribution_nets {}
+foreach net [[ord::get_db_block] getNets] {
+  if {[string match clkdist_* [$net getName]] && [llength [$net getITerms]] <= 3} {
+    lappend distribution_nets [$net getName]
+  }
+}
+hold_net_layers $distribution_nets $::env(MIN_CLK_ROUTING_LAYER) $::env(MAX_ROUTING_LAYER)
+puts "global route: [llength $distribution_nets] distribution nets held to\
+  $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)"
