@@ -296,6 +296,125 @@ proc balance::tree_options {leaf_name} {
   return $options
 }
 
+# registers of the core clock that a lane's data pins reach or are reached
+# from, without the test and reset pins, as the own clock check takes them
+proc balance::lane_registers {lane_name registers} {
+  set inputs {}
+  set outputs {}
+  foreach pin [get_pins -of_objects [get_cells $lane_name]] {
+    set pin_name [lindex [split [get_full_name $pin] /] end]
+    set skip [expr {$pin_name eq "clk"}]
+    foreach pattern {scan_en test_mode scan_in* scan_out* rst_n axil_rst_n} {
+      if {[string match $pattern $pin_name]} {
+        set skip 1
+      }
+    }
+    if {$skip} {
+      continue
+    }
+    if {[get_property $pin direction] eq "input"} {
+      lappend inputs $pin
+    } else {
+      lappend outputs $pin
+    }
+  }
+  set found {}
+  if {[llength $outputs]} {
+    foreach pin [get_fanout -from $outputs -endpoints_only -flat] {
+      foreach clock_pin [get_pins -of_objects [get_cells -of_objects $pin]] {
+        set name [get_full_name $clock_pin]
+        if {[dict exists $registers $name]} {
+          lappend found $name
+        }
+      }
+    }
+  }
+  if {[llength $inputs]} {
+    foreach pin [get_fanin -to $inputs -startpoints_only -flat] {
+      set name [get_full_name $pin]
+      if {[dict exists $registers $name]} {
+        lappend found $name
+      }
+    }
+  }
+  return [lsort -unique $found]
+}
+
+# Each lane pin is moved last, with the register trees in place, to the
+# arrival that puts its own registers' earliest and latest nearest to pin
+# plus insertion at both corners, while all pins stay within 8 ps of each
+# other: the trees' mean at their target still left single registers of the
+# latest lane 10.4 ps early at the fast corner.
+proc balance::trim {insertion} {
+  set block [ord::get_db_block]
+  set registers [dict create]
+  foreach pin [all_registers -clock clk -edge_triggered -clock_pins] {
+    set cell [get_cells -of_objects $pin]
+    if {[get_property $cell ref_name] eq "chest_lane"} {
+      continue
+    }
+    if {[get_property [get_lib_cells -of_objects $cell] is_memory]} {
+      continue
+    }
+    dict set registers [get_full_name $pin] {}
+  }
+  set arrivals [dict create]
+  set pins [lsort [lmap pin [get_pins u_lane*/clk] {get_full_name $pin}]]
+  set pin_arrivals [dict create]
+  foreach pin $pins {
+    dict set pin_arrivals $pin [balance::arrivals $pin]
+  }
+  foreach pin $pins {
+    lassign [split $pin /] lane clock_pin
+    set span {1e9 -1e9 1e9 -1e9}
+    foreach register [balance::lane_registers $lane $registers] {
+      if {![dict exists $arrivals $register]} {
+        dict set arrivals $register [balance::arrivals $register]
+      }
+      lassign [dict get $arrivals $register] slow fast
+      lassign $span slow_low slow_high fast_low fast_high
+      set span [list [expr {min($slow_low, $slow)}] [expr {max($slow_high, $slow)}] \
+        [expr {min($fast_low, $fast)}] [expr {max($fast_high, $fast)}]]
+    }
+    if {[lindex $span 0] > [lindex $span 1]} {
+      error "clock balance: no register talks to $lane"
+    }
+    set leaf [balance::driver_of [[$block findInst $lane] findITerm $clock_pin]]
+    set branch [balance::driver_of [$leaf findITerm A]]
+    set cells [list $leaf $branch]
+    set original [balance::current $cells]
+    set best {}
+    foreach choice [balance::choices 2] {
+      balance::set_flavours $cells $choice
+      set arrival [balance::arrivals $pin]
+      lassign $span slow_low slow_high fast_low fast_high
+      set slow_target [expr {[lindex $arrival 0] + [lindex $insertion 0]}]
+      set fast_target [expr {[lindex $arrival 1] + [lindex $insertion 1]}]
+      set worst [expr {max(abs($slow_low - $slow_target), abs($slow_high - $slow_target), \
+        abs($fast_low - $fast_target), abs($fast_high - $fast_target))}]
+      set others [dict remove $pin_arrivals $pin]
+      set spread 0.0
+      foreach corner {0 1} {
+        set values [lmap value [dict values $others] {lindex $value $corner}]
+        lappend values [lindex $arrival $corner]
+        set spread [expr {max($spread, [tcl::mathfunc::max {*}$values] - [tcl::mathfunc::min {*}$values])}]
+      }
+      if {$choice eq $original} {
+        set start $worst
+      }
+      if {$spread <= 8.0 && (![llength $best] || $worst < [lindex $best 0] - 0.1 || \
+          ($choice eq $original && $worst <= [lindex $best 0] + 0.1))} {
+        set best [list $worst $choice $arrival]
+      }
+    }
+    lassign $best worst choice arrival
+    balance::set_flavours $cells $choice
+    dict set pin_arrivals $pin $arrival
+    balance::say [format "trim %s: leaf and branch %s, %.1f / %.1f ps, worst register %.1f ps (%.1f ps before)" \
+      $pin [join $choice " "] {*}$arrival $worst $start]
+  }
+}
+
 proc balance::run {insertion} {
   balance::extract
   balance::say [format "lane insertion %.1f / %.1f ps at the slow / fast corner" {*}$insertion]
@@ -310,4 +429,5 @@ proc balance::run {insertion} {
   foreach leaf {clkdist_leaf_west clkdist_leaf_centre clkdist_leaf_east clkdist_leaf_axil} {
     balance::tree $leaf $target
   }
+  balance::trim $insertion
 }

@@ -7,11 +7,27 @@ proc ::repair_design_helper {} {
 }
 
 # The global routes put the distribution's arrivals 100 to 170 ps later
-# than its extracted wires, so hold is not repaired on them. Hold is
-# repaired after the tree on the placement estimate, which tracks the
-# extracted clock, and after routing on extracted wires.
+# than its extracted wires, and the register trees and lane pins are evened
+# out only after routing, so hold is not repaired on them. Hold is repaired
+# after the tree on the placement estimate, which tracks the extracted clock,
+# and after routing on extracted wires. The setup repair here also repairs
+# hold where it finds ends that miss: with the tree's leaf clusters held to
+# 40 registers it put 922 hold buffers on the paths from the lanes and the
+# input ports (1,593 at the top in all, against 782 before), and routing
+# then needed 2 more. The hold uncertainty is therefore lowered to -60 ps,
+# below the worst hold slack on the global routes (-36 ps), for the setup
+# repair alone, and set back from the constraints after it.
 proc ::repair_timing_helper {args} {
+  set sdc [open $::env(LAYOUT_SDC_FILE)]
+  set text [read $sdc]
+  close $sdc
+  if {![regexp {set_clock_uncertainty -hold (\S+) \[all_clocks\]} $text -> hold_uncertainty]} {
+    error "global route: no hold uncertainty in $::env(LAYOUT_SDC_FILE)"
+  }
+  set_clock_uncertainty -hold -60 [all_clocks]
   repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns $::env(TNS_END_PERCENT) -verbose
+  set_clock_uncertainty -hold $hold_uncertainty [all_clocks]
+  puts "global route: hold uncertainty $hold_uncertainty restored"
 }
 
 # Clock wires run on M6 and M7, the layers of the distribution's rule: on M4
