@@ -449,9 +449,13 @@ cycle that the table gives.
    * - ``STATUS`` lane busy, clear
      - last estimate of a beam-layer at the port, when the lane holds no other
      - t + 1
-   * - ``STATUS`` lane ready
-     - change of the lane's ready condition (Channel estimator specification, Cycle timing)
+   * - ``STATUS`` lane ready, set
+     - the lane's ready condition (Channel estimator specification, Cycle
+       timing) starts to hold
      - t + 2
+   * - ``STATUS`` lane ready, clear
+     - descriptor of the lane taken at the port
+     - t + 5
    * - ``STATUS`` solver busy, set
      - ``slv_grant`` at a lane pin
      - t + 1
