@@ -1,19 +1,19 @@
 name,figure,value
 chest,bench_beam_layer_cycles,20480
 chest,bench_solve_cycles,78
-chest,cell_area_um2,5080.37
+chest,cell_area_um2,5041.85
 chest,core_area_um2,135706
 chest,die_area_um2,242063
 chest,excepted_endpoints,16
 chest,exceptions,6
-chest,hold_slack_ns,0.002475
+chest,hold_slack_ns,0.001693
 chest,max_delays_ns,0.909
 chest,period_ns,0.909
-chest,power_mw,244.712
-chest,setup_slack_ns,0.02907
+chest,power_mw,244.981
+chest,setup_slack_ns,0.029817
 chest,synth_cells,25381
 chest,timed_endpoints,21276
-chest,wire_length_um,930506
+chest,wire_length_um,930801
 chest_dwell,bench_beam_layer_cycles,20480
 chest_dwell,bench_solve_cycles,78
 chest_dwell,cell_area_um2,5090.05
