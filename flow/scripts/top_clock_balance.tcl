@@ -415,6 +415,108 @@ proc balance::trim {insertion} {
   }
 }
 
+# registers below a clock cell, through the buffers of its tree
+proc balance::registers_below {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[string match BUF* [[$inst getMaster] getName]]} {
+      lappend pins {*}[balance::registers_below [[$inst getFirstOutput] getNet]]
+    } else {
+      lappend pins [$inst getName]/[[$iterm getMTerm] getName]
+    }
+  }
+  return $pins
+}
+
+# the worst offset of a set of registers at both corners, each against the
+# targets of the lanes it talks to
+proc balance::worst_of {names targets} {
+  set worst 0.0
+  foreach name $names {
+    lassign [balance::arrivals $name] slow fast
+    foreach target [dict get $targets $name] {
+      set worst [expr {max($worst, abs($slow - [lindex $target 0]), abs($fast - [lindex $target 1]))}]
+    }
+  }
+  return $worst
+}
+
+# Last, each clock buffer that drives a register more than 8 ps from its
+# lane's pin plus insertion takes the threshold voltage that brings the
+# worst of its registers nearest, each against the lanes it talks to: the
+# pins' trim leaves a lane's registers spread over 7 to 8 ps, so a single
+# early register of the fast corner is moved on its own leaf, where a step
+# makes it later at both corners, and the step's larger slow-corner delay
+# falls on registers that were early there too.
+proc balance::leaves {insertion} {
+  set block [ord::get_db_block]
+  set registers [dict create]
+  foreach pin [all_registers -clock clk -edge_triggered -clock_pins] {
+    set cell [get_cells -of_objects $pin]
+    if {[get_property $cell ref_name] eq "chest_lane"} {
+      continue
+    }
+    if {[get_property [get_lib_cells -of_objects $cell] is_memory]} {
+      continue
+    }
+    dict set registers [get_full_name $pin] {}
+  }
+  # the targets of each register, one for each lane it talks to
+  set targets [dict create]
+  set lane_drivers {}
+  foreach pin [lsort [lmap pin [get_pins u_lane*/clk] {get_full_name $pin}]] {
+    lassign [split $pin /] lane clock_pin
+    lappend lane_drivers [[balance::driver_of [[$block findInst $lane] findITerm $clock_pin]] getName]
+    set target [lmap value [balance::arrivals $pin] add $insertion {expr {$value + $add}}]
+    foreach register [balance::lane_registers $lane $registers] {
+      dict lappend targets $register $target
+    }
+  }
+  # the database's names of the registers' clock pins lack the timer's
+  # escapes, so both are kept
+  set drivers [dict create]
+  set timer_names [dict create]
+  dict for {register target} $targets {
+    set iterm [sta::sta_to_db_pin [get_pins $register]]
+    dict set timer_names "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" $register
+    set driver [balance::driver_of $iterm]
+    dict set drivers [$driver getName] $driver
+  }
+  foreach name [lsort [dict keys $drivers]] {
+    if {$name in $lane_drivers} {
+      continue
+    }
+    set driver [dict get $drivers $name]
+    set below [lmap register [balance::registers_below [[$driver getFirstOutput] getNet]] {
+      expr {[dict exists $timer_names $register] ? [dict get $timer_names $register] : [continue]}
+    }]
+    set start [balance::worst_of $below $targets]
+    if {$start <= 8.0} {
+      continue
+    }
+    set original [balance::current [list $driver]]
+    set best [list $start $original]
+    foreach flavour {_SL _L _R} {
+      if {$flavour eq $original} {
+        continue
+      }
+      balance::set_flavours [list $driver] [list $flavour]
+      set worst [balance::worst_of $below $targets]
+      if {$worst < [lindex $best 0] - 0.1} {
+        set best [list $worst $flavour]
+      }
+    }
+    lassign $best worst flavour
+    balance::set_flavours [list $driver] [list $flavour]
+    balance::say [format "leaf %s (%d registers at the lanes): %s, worst register %.1f ps (%.1f ps before)" \
+      $name [llength $below] $flavour $worst $start]
+  }
+}
+
 proc balance::run {insertion} {
   balance::extract
   balance::say [format "lane insertion %.1f / %.1f ps at the slow / fast corner" {*}$insertion]
@@ -430,4 +532,5 @@ proc balance::run {insertion} {
     balance::tree $leaf $target
   }
   balance::trim $insertion
+  balance::leaves $insertion
 }
