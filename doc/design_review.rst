@@ -494,7 +494,11 @@ B1 to B3 from the review of the rule for saturated covariance bins.
        and flat setup is +18.6 ps against +14.5 ps in release 1.0.
        Release 1.2 repairs no hold on the global routes at the top, and
        repairs hold on extracted wires after routing (row P3). Setup is
-       still repaired on the global routes (row P3).
+       still repaired on the global routes (row P3). That setup repair
+       also repaired hold where it found ends that miss, 922 buffers with
+       the leaf clusters of 40 registers; since ``d77e351`` it runs with
+       the hold uncertainty lowered below the worst hold slack there
+       (run record Saturated covariance bins, Clock check).
      - Flat timing, and the hold buffer count in the run record.
    * - K8
      - low

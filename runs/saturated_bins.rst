@@ -265,12 +265,143 @@ The fix is therefore in three parts: leaf clusters of at most 40
 registers within 30 um, the distribution's point-to-point nets held to M6
 and M7 before global routing, and the lane pins' arrival chosen together
 with the middle tree's reachable mean.
-With 0.1 ps left at FF on a trial at 4 threads, the flow's 6-thread build
-may come out either side of the limit.
-None of the parts is in the flow yet, and each changes the top's layout,
-so the top's and the ``dwell`` top's whole runs must follow it.
 Only the clock arrivals were read on the trials; their timing, power and
 routing were not checked.
+
+The three parts in the flow
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The three parts went into the flow as ``e1cc96c``: the clusters in
+``CTS_ARGS``, the layer range through the hook ``hold_net_layers`` (the
+place and route tool's own per-net setting, under ``tools/``) on the 58
+distribution nets, and the lane pins' choice in the balance stage.
+Built at 6 threads from the placement of ``0495126`` (``make handoff``),
+the top came out as the 4-thread trial had (worst pin 4.0 ps, middle tree
+2.6 ps), and the own clock check passed at both corners: pins within
+6.1 / 6.2 ps, worst register -8.4 ps at SS and +9.9 ps at FF, port
+registers' mean +1.0 / +2.8 ps.
+The own layout checks then stopped on the top's hold buffers:
+
+.. code-block:: text
+
+   FAIL hold buffers: 1593, more than 1005
+
+670 came from the repair after the tree, as before, 1 from routing, and
+922 from the setup repair on the global routes, which also repairs hold
+where it finds ends that miss: three passes of 154, 1 and 767 buffers, the
+last on 287 ends.
+Traced back on the routed top, 614 of the 1,593 sit behind lane outputs
+and about 420 behind input ports, the paths whose clocks the balance stage
+evens out only after routing.
+An earlier trial build of the top with the tree builder's default clusters
+(a scratch folder, not kept) had repaired 97 there, in one pass.
+Scratch runs of the global route stage from the same tree, at 4 or 6
+threads:
+
+.. list-table:: Hold buffers of the setup repair on the global routes
+   :header-rows: 1
+
+   * - change to the setup repair or the stage
+     - hold buffers
+   * - none (the build of ``e1cc96c``)
+     - 922
+   * - ``-hold_margin -40``
+     - 922
+   * - ``-skip_last_gasp``
+     - 922
+   * - ``-skip_vt_swap``
+     - 918
+   * - ``-few_cells``
+     - 896
+   * - ``-skip_cell_moves``
+     - 922
+   * - without the distribution's layer range
+     - 1,166
+
+So the clusters, not the layer range, bring the extra repair, and no
+option of the setup repair stops it.
+The stage now lowers the hold uncertainty to -60 ps, below the worst hold
+slack on the global routes (-36 ps), for the setup repair alone, and sets
+it back from the constraints after it (``d77e351``); hold stays repaired
+after the tree on the placement estimate and after routing on extracted
+wires, as the stage intended.
+The same commit adds a last step to the balance stage: with the register
+trees in place, each lane pin takes the mix that puts its own registers'
+earliest and latest nearest to pin plus insertion at both corners, with
+all pins within 8 ps.
+
+The build of ``d77e351`` (6 threads, from the tree of ``e1cc96c``) holds
+672 hold buffers at the top (670 after the tree, 2 after routing; 782 on
+the build of ``0495126``), and the flow's final report gives setup +22.2 ps.
+Its clock check passes but for one figure:
+
+.. code-block:: text
+
+   clock balance: lane pins chosen with the middle tree: worst pin 4.0 ps, tree 2.0 ps
+   clock balance: trim u_lane1/clk: leaf and branch _SL _L, 423.1 / 300.4 ps, worst register 10.4 ps (10.4 ps before)
+   clock balance: trim u_lane4/clk: leaf and branch _L _SL, 422.4 / 298.4 ps, worst register 8.5 ps (9.5 ps before)
+   PASS  top slow: registers at the lanes within 10 ps of lane pin plus insertion: worst +8.1 ps at lane_cov[207]$_DFF_P_/CLK (u_lane4)
+   FAIL  top fast: registers at the lanes within 10 ps of lane pin plus insertion: worst -10.4 ps at u_axil_regs.ready_q[1]$_DFF_P_/CLK (u_lane1)
+
+Lane 1's registers span +0.1 to +7.1 ps at SS and -10.4 to -2.3 ps at FF
+from its pin plus insertion. Its pin would have to come earlier at FF by
+0.4 ps and by no more than 2.9 ps at SS, and every mix of its two cells
+moves the slow corner about 2.5 times as far as the fast one; the register
+trees' mixes have the same ratio, while the wires that they make up scale
+about 1.2 times.
+The trial's pass at FF, by 0.1 ps, came from a layout whose global route
+had placed 922 more cells; no part of the fix was found to steer it.
+The miss stood in ``signoff/pending`` (``45e2594``).
+On that build the top's whole run (``signoff run signoff/chest.toml -j 10
+--record`` at ``45e2594``) ended ``SIGNOFF PASS chest: 29 passed``, with
+setup +29.8 ps, hold +1.7 ps at FF, 244.98 mW for the block and a drop of
+0.93% on VDD; its record rows are commit ``763c1aa``.
+The ``dwell`` top's whole run was under way when the machine was shut
+down, and its verdict was lost with the build folder.
+
+Early leaves moved last
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Lane 1's registers that came early at FF hang on three leaf buffers of the
+west tree (``clkbuf_leaf_10``, ``11`` and ``12`` of
+``clkdist_leaf_west_net``), and those registers sit at the early end of
+the lane's span at SS too (at most +2.7 ps, as the step's result shows), so a
+step of threshold voltage on their own leaf moves both corners the right
+way; the lane pin's cells, which every register of the lane hangs on,
+cannot.
+Commit ``291fced`` ends the balance stage with that step: each clock
+buffer that drives a register more than 8 ps from its lane's pin plus
+insertion takes the threshold voltage that brings the worst of its
+registers nearest, each register against every lane that it talks to.
+The machine had been replaced, so the design was built again from an
+empty build folder at 6 threads (``make NUM_CORES=6 handoff``, 00:12 to
+00:31 UTC, 27 December 2026) on the sources of ``291fced``.
+Up to the new step the balance stage printed the same lines as on the
+build of ``d77e351``; then:
+
+.. code-block:: text
+
+   clock balance: leaf clkbuf_leaf_10_clkdist_leaf_west_net (10 registers at the lanes): _L, worst register 8.2 ps (10.4 ps before)
+   clock balance: leaf clkbuf_leaf_11_clkdist_leaf_west_net (7 registers at the lanes): _L, worst register 8.3 ps (10.4 ps before)
+   clock balance: leaf clkbuf_leaf_12_clkdist_leaf_west_net (9 registers at the lanes): _L, worst register 6.3 ps (8.2 ps before)
+   clock balance: leaf clkbuf_leaf_60_clkdist_leaf_centre_net (15 registers at the lanes): _SL, worst register 8.0 ps (8.0 ps before)
+   clock balance: leaf clkbuf_leaf_90_clkdist_leaf_centre_net (8 registers at the lanes): _SL, worst register 8.0 ps (8.0 ps before)
+   hold on extracted wires: 3 buffers added, 673 in all
+
+The own clock check (``make check-clock-top``) then passed at both
+corners, and so did the ``dwell`` top's, whose ECO starts from this
+routed top:
+
+.. code-block:: text
+
+   PASS  top slow: registers at the lanes within 10 ps of lane pin plus insertion: worst +8.1 ps at lane_cov[207]$_DFF_P_/CLK (u_lane4)
+   PASS  top fast: registers at the lanes within 10 ps of lane pin plus insertion: worst -8.4 ps at u_est_out.est_valid[1]$_DFF_P_/CLK (u_lane1)
+   PASS  top slow: 8 lane clock pins within 5.3 ps, u_lane4 422.5 ps to u_lane5 427.8 ps (at most 10)
+   PASS  top fast: 8 lane clock pins within 6.1 ps, u_lane2 294.4 ps to u_lane1 300.5 ps (at most 10)
+   dwell top: worst register +7.9 ps at SS, -8.2 ps at FF; pins within 4.6 / 6.1 ps
+
+The pending row was dropped with the step.
+The sign-off of these sources is in `Release 1.2 run`.
 
 Retimed registers of the ``dwell`` top
 --------------------------------------
