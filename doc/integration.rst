@@ -8,9 +8,10 @@ takes its supply from an M8 and M9 mesh over the whole die.
 Outline and pins
 ----------------
 
-The figures below are those of the build of commit ``0495126``, from the
-floorplan that the flow derives from the lane's area; the outline of
-release 1.1 was 692.87 x 360.18 um.
+The figures below are those of release 1.2 (the release run's build of
+commit ``f8fb03a``, whose outline is that of the build of ``0495126``),
+from the floorplan that the flow derives from the lane's area; the outline
+of release 1.1 was 692.87 x 360.18 um.
 
 .. list-table::
    :header-rows: 1
@@ -102,9 +103,9 @@ The chip's bumps must be at least as dense, or the block's share of the
 drop must be analysed again with the chip's own map.
 
 The block's clock insertion delay, from each clock pin to the mean clock
-arrival at a group of registers, is given below for the build of commit
-``0495126``, with release 1.1's in parentheses (the release run's build of
-commit ``5a7d6c9``).
+arrival at a group of registers, is given below for release 1.2 (the
+release run's build of commit ``f8fb03a``), with release 1.1's in
+parentheses (the release run's build of commit ``5a7d6c9``).
 "With derate" is the late arrival with the 5% OCV of the sign-off
 constraints, the figure that timing across the pins sees; "without" is the
 same arrival with the derates taken off.
@@ -123,34 +124,34 @@ flat timing, with every lane's own parasitics.
      - fast, without
    * - top ``clk`` registers (4,193)
      - 623.0 (621.7) ps
-     - 593.4 (592.1) ps
-     - 431.0 (426.5) ps
-     - 410.5 (406.2) ps
+     - 593.3 (592.1) ps
+     - 426.9 (426.5) ps
+     - 406.6 (406.2) ps
    * - top ``axil_clk`` registers (80)
-     - 622.3 (623.5) ps
-     - 592.7 (593.8) ps
-     - 429.4 (429.1) ps
-     - 408.9 (408.7) ps
+     - 627.3 (623.5) ps
+     - 597.4 (593.8) ps
+     - 424.5 (429.1) ps
+     - 404.3 (408.7) ps
    * - lane clock pins (eight)
-     - 425.6 (423.0) ps
-     - 405.3 (402.9) ps
-     - 298.2 (294.4) ps
-     - 284.0 (280.4) ps
+     - 424.9 (423.0) ps
+     - 404.7 (402.9) ps
+     - 296.8 (294.4) ps
+     - 282.7 (280.4) ps
    * - registers of the eight lanes, mean of each lane
-     - 631.3 to 637.6 (627.7 to 632.0) ps
+     - 630.5 to 636.1 (627.7 to 632.0) ps
      - not measured
-     - 429.7 to 435.1 (425.4 to 430.6) ps
+     - 428.2 to 435.1 (425.4 to 430.6) ps
      - not measured
 
 The chip's clock tree should reach the two clock pins with the same skew
 that it keeps between its own register groups.
 
-At the locked sustained workload the block draws 244.7 mW on the build of
-commit ``0495126`` (470.0 mW in release 1.1): the top's own cells 11.3 mW
-and each lane 29.2 mW, of which 19.4 mW are its memories (the
-specification's 17.0 mW and 2.4 mW from their Liberty), by the sign-off's
-power checks of the top and the lane on that build. The ``dwell`` revision
-draws the same 244.7 mW in its top's run. The memories' power
+At the locked sustained workload the block draws 245.0 mW in release 1.2
+(470.0 mW in release 1.1): the top's own cells 11.6 mW and each lane
+29.2 mW, of which 19.4 mW are its memories (the specification's 17.0 mW
+and 2.4 mW from their Liberty), by the sign-off's power checks of the top
+and the lane in the release run. The ``dwell`` revision draws 245.0 mW
+in its top's run. The memories' power
 rests on their typical-only models and the specification's assumption, so
 these figures are estimates.
 

@@ -5,12 +5,11 @@ Release 1.2 takes back the cells and power that the layout of release 1.1
 spent without need, with every target of the requirements kept.
 This record covers the baseline, the trial builds that decided each change,
 and the build of the committed sources with its partial sign-off runs.
-The release run itself (one ``make signoff`` from a clean checkout, with the
-records renewed first) has not been made yet, so release 1.2 is not signed
-off.
 The later build of ``0495126``, with the solver's rule for saturated bins,
 and its whole runs of the four levels are in the record Saturated
-covariance bins.
+covariance bins, with the top's clock work that followed.
+The release run, one ``make signoff`` of commit ``f8fb03a`` from a clean
+checkout with the record renewed first, is in `Release 1.2 run`.
 
 Baseline
 --------

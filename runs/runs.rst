@@ -184,3 +184,27 @@ Both levels of both revisions have reached GDS and sign-off.
      - one edge at 11 of 11 tracks at the top, 0 over
      - 0 at both levels
      - lane 156.87 x 146.07 um, top 680.13 x 352.62 um
+   * - Saturated covariance bins, top clock build of ``d77e351``
+     - top, base and ``dwell`` ECO, on the lanes of ``0495126``
+     - GDS, ECO, own checks (the top clock check missed by 0.4 ps at
+       FF), whole sign-off run of the top (SIGNOFF PASS, 29 checks); the
+       ``dwell`` top's run was cut off by the machine's shutdown
+     - top +29.8 ps; flat +22.2 ps
+     - 0
+     - top +1.7 ps at FF; flat +3.8 ps
+     - 493 edges over the adjusted capacity, 0 over the whole tracks
+     - 0 at both levels
+     - as ``0495126``
+   * - Release 1.2 run, ``make signoff`` of ``f8fb03a`` (design sources
+       of ``291fced``) from a clean checkout
+     - both, base and ``dwell`` ECO
+     - GDS, ECO, hand-off views, whole ``--release`` runs of the four
+       levels, own checks, drop split: SIGNOFF PASS at every level (29, 30, 30, 31 checks), every own check
+       passed
+     - lane +30.0 ps, top +29.8 ps, ``dwell`` top +30.1 ps; flat +22.2 ps
+     - 0
+     - lane +6.4 ps, top +1.8 ps, ``dwell`` top +1.7 ps at FF; flat +3.5 ps
+     - lane 7, top 493 edges over the adjusted capacity, 0 over the whole
+       tracks
+     - 0 at both levels
+     - lane 156.87 x 146.07 um, top 680.13 x 352.62 um

@@ -20,40 +20,39 @@ with its RTL, model and tests as patches in `eco/dwell`
 
 ![Routed top: eight lanes in two rows, the top logic along the south edge, M7 wires to the north lanes](doc/images/top_routed.png)
 
-The routed top of the build of commit `0495126`, drawn from its GDS by
-`make picture-routed` (the lane:
+The routed top of the release 1.2 run (commit `f8fb03a`), drawn from its
+GDS by `make picture-routed` (the lane:
 [doc/images/lane_routed.png](doc/images/lane_routed.png)).
 
 ## Targets and results
 
-Every figure comes from the build of commit `0495126` (the flow from an
-empty build folder at 6 threads, then `make handoff`), its whole sign-off
-runs of the four levels with `--record`, run one at a time, and the own
-checks and flat timing on it ([Saturated covariance bins](runs/saturated_bins.rst)); the
-`dwell` top's figures come from its second whole run, at commit `7fe3978`.
-No `make signoff` from a clean checkout and no `--release` run was made of
-these sources. "Flat" figures come from the project's own flat timing of
-the whole chip with every lane copy's parasitics. The memories have
-typical-only views, so paths through them and their power are estimates.
+Every figure below comes from the release 1.2 run: one `make signoff` of
+commit `f8fb03a` in a fresh clone with an empty build folder, built at 6
+threads, with `--release` on the four whole runs, the own checks beside
+them and the drop split after them
+([Release 1.2 run](runs/release_1_2_run.rst)).
+"Flat" figures come from the project's own flat timing of the whole chip
+with every lane copy's parasitics. The memories have typical-only views,
+so paths through them and their power are estimates.
 
 | target | limit | `base` | `dwell` | where from | status |
 |---|---|---|---|---|---|
-| core clock, setup at SS with OCV | 909 ps | lane +30.0 ps, top +29.1 ps; flat +20.0 ps | lane +30.0 ps, top +29.0 ps; flat +19.9 ps | whole runs, flat timing | met |
+| core clock, setup at SS with OCV | 909 ps | lane +30.0 ps, top +29.8 ps; flat +22.2 ps | lane +30.0 ps, top +30.1 ps; flat +22.6 ps | whole runs, flat timing | met |
 | AXI4-Lite clock | 1,818 ps, synchronous | no failing path in the top's slack check | as `base` | whole runs | met |
-| scan shift clock | 10 ns | flat `shift` setup +731.7 ps | +731.7 ps | flat timing | met |
-| hold at SS and FF | 8 ps uncertainty | lane +6.4 ps, top +2.5 ps; flat FF +4.3 ps (`func`), +4.5 ps (`shift`) | lane +6.4 ps, top +2.4 ps; flat FF +4.3 ps (`func`), +4.4 ps (`shift`) | whole runs, flat timing | met |
+| scan shift clock | 10 ns | flat `shift` setup +733.6 ps | +733.6 ps | flat timing | met |
+| hold at SS and FF | 8 ps uncertainty | lane +6.4 ps, top +1.8 ps; flat FF +3.5 ps (`func`), +3.5 ps (`shift`) | lane +6.4 ps, top +1.7 ps; flat FF +3.8 ps (`func`), +3.7 ps (`shift`) | whole runs, flat timing | met |
 | port budgets | 360 / 410 in, 340 out, 900 AXI | slack checks pass at both levels | as `base` | whole runs | met |
-| slew, capacitance | Liberty and 320 ps | pass; top worst 0.228 ns | pass; top worst 0.226 ns | whole runs | met |
+| slew, capacitance | Liberty and 320 ps | pass; lane worst 0.264 ns, top 0.285 ns | pass; lane worst 0.264 ns, top 0.285 ns | whole runs | met |
 | lane utilization | 52% | 51.68% | 51.68% | own check | met |
 | outline | 24,000 um2 lane, 245,000 um2 top (release 1.2 goals) | 23,573 and 242,063 um2 | frozen at the base's | whole runs (`die_area_um2`, `frozen`) | met |
 | channels between lanes | at most 12 um | 11.93 um | frozen | floorplan | met |
 | pin edges and order | south and west, interleaved estimates | placement checks pass at both levels | frozen (`pins`, `pin_order`) | placement checks, `frozen` | met |
-| SLVT share | at most 32% of cells | lane 20.48%, top 24.00%, chip 20.76% | lane 20.47%, top 23.96%, chip 20.75% | own check | met |
-| static IR drop | 3% per rail (lane 1.0%, top 2.0%) | lane 0.58%; top 0.91% (worse rail, lanes' power counted) | lane 0.58%; top 0.92% (VDD, lanes' power counted) | whole runs | met |
+| SLVT share | at most 32% of cells | lane 20.48%, top 24.14%, chip 20.77% | lane 20.47%, top 24.09%, chip 20.76% | own check | met |
+| static IR drop | 3% per rail (lane 1.0%, top 2.0%) | lane 0.58% (VSS); top 0.93% (VDD, lanes' power counted) | lane 0.58% (VSS); top 0.93% (VDD, lanes' power counted) | whole runs | met |
 | lane port registers | within 10 ps of their mean (own check) | 4.9 ps at SS, 5.9 ps at FF | as `base` | own clock check | met |
-| lane clock pins matched | 10 ps (own check) | 6.0 ps at SS, 5.6 ps at FF | 5.9 ps at SS, 5.6 ps at FF | own clock check | met |
-| top registers at the lanes' insertion delay | within 10 ps (own check) | port registers' mean +1.6 / +1.2 ps; single registers -10.3 ps at SS, -11.7 ps at FF | single registers -10.3 / -11.3 ps | own clock check | not met, in `signoff/pending` |
-| ECO size | 300 cells added or moved in the lane, 150 at the top | | lane 4 added, 0 moved; top 129 added, 0 moved | ECO stage; `goals` of the `dwell` runs | met |
+| lane clock pins matched | 10 ps (own check) | 5.3 ps at SS, 6.1 ps at FF | 4.6 ps at SS, 6.1 ps at FF | own clock check | met |
+| top registers at the lanes' insertion delay | within 10 ps (own check) | port registers' mean +2.1 / -1.4 ps; single registers +8.1 ps at SS, -8.4 ps at FF | port registers' mean +1.8 / -1.6 ps; single registers +7.9 / -8.2 ps | own clock check | met |
+| ECO size | 300 cells added or moved in the lane, 150 at the top | | lane 4 added, 0 moved; top 133 added, 0 moved | ECO stage; `goals` of the `dwell` runs | met |
 | ECO frozen | clock tree, macros, pins, outline | | 0 changes to clock tree, pins, pin order, outline and placement at both levels | `frozen` | met |
 | fixed latency | at most 16 cycles | 14 cycles, held by an RTL assertion | as `base` | bench | met in RTL |
 | lane throughput | at most 22,916 cycles a beam-layer | 20,480 (`beam_layer_cycles`) | 20,480 | sign-off bench | met |
@@ -62,38 +61,22 @@ typical-only views, so paths through them and their power are estimates.
 | macros | 8 x (4 + `TAPS`) | 56 | 56 | RTL | as planned for `TAPS` = 3 |
 | coverage | 90% of lines and branches | lane 99.3% and 97.7%, top 99.2% and 98.5% | lane 99.3% and 97.7%, top 99.2% and 98.5% | whole runs | met, in CI |
 | mutants | 85% of 30, 70% of 20 in control | lane 100% and 85%, top 93.3% and 100% | lane 100% and 85%, top 93.3% and 100% | whole runs | met, in CI |
-| power | release 1.2 goals: lane 51.5 mW, chip 425 mW | lane 29.2 mW, chip 244.7 mW (top 11.3 mW and eight lanes at 29.2 mW) | lane 29.2 mW, chip 244.7 mW | whole runs | met |
-| hold buffers | release 1.2 limits: lane 1,848, top 1,005 | lane 1,171, top 782 | | `make cell-report` | met |
+| power | release 1.2 goals: lane 51.5 mW, chip 425 mW | lane 29.2 mW, chip 245.0 mW | lane 29.2 mW, chip 245.0 mW | whole runs | met |
+| hold buffers | release 1.2 limits: lane 1,848, top 1,005 | lane 1,171, top 673 | | own layout checks | met |
 
 ## Status
 
-Release 1.1 is signed off: its `make signoff` of commit `5a7d6c9`, from a
+Release 1.2 is signed off: its `make signoff` of commit `f8fb03a`, from a
 clean checkout and an empty build folder, ended `sign-off: every level and
-check passed` ([Release 1.1 run](runs/release_1_1.rst)).
+check passed`, each of the four whole runs with `--release`
+([Release 1.2 run](runs/release_1_2_run.rst)).
+It carries the power and area recovery of [Release 1.2](runs/release_1_2.rst),
+the solver's rule for saturated covariance bins, which took a clean
+channel at -4.5 dBFS from -4.5 dB to -50.8 dB NMSE, and a top clock tree
+on which the own clock check passes at both corners
+([Saturated covariance bins](runs/saturated_bins.rst)).
+What stays open:
 
-`main` is not signed off. It carries release 1.2's power and area recovery
-([Release 1.2](runs/release_1_2.rst)) and the solver's rule for saturated
-covariance bins: a subband with a part of any bin at either end of its
-range now takes the interpolation taps, which took a clean channel at
--4.5 dBFS from -4.5 dB to -50.8 dB NMSE
-([Saturated covariance bins](runs/saturated_bins.rst)). On the build of
-`0495126` the whole runs of all four levels ended in SIGNOFF PASS: the
-lane (28 checks), the top (29), the `dwell` lane (29, in a second run on
-the GDS that the `dwell` top names) and the `dwell` top (30, at `7fe3978`).
-Every own check passed but one. What stays open:
-
-- The own clock check at the top fails: single top registers lie up to
-  -10.3 ps (SS) and -11.7 ps (FF) from their lane's pin plus insertion,
-  against 10 ps, while the pins and the port registers' mean pass. Four
-  attempts are in the run records, and so are the causes read since on
-  the routed top: the register trees' leaf stage spreads on routed wires
-  far more than on the tree builder's estimate, and the router's detours
-  on the branches widen the pins' spread. Trial builds of a fix in
-  three parts passed at both corners, at FF by 0.1 ps; none is in the flow
-  yet. The
-  miss stands in `signoff/pending`.
-- No `make signoff` from a clean checkout and no `--release` run has been
-  made of these sources.
 - Left from the review of the clock structure (Design review, K2, K6 and
   K7): the middle register tree parts from every lane at the centre, trees
   of more than four cells are balanced one step at a time, and the top
@@ -122,7 +105,7 @@ layout is compared with the base's synthesized netlist and the patch
 |---|---|---|---|
 | 1.0 | `ef5eae3` (sources of `f2e5dea`) | every level of both revisions in SIGNOFF PASS, but `make signoff` ended `not passed` on the own clock check at the top, so not signed off | [Release 1.0 run](runs/release.rst) |
 | 1.1 | `5a7d6c9` (design sources of `9e11285`) | signed off | [Release 1.1 run](runs/release_1_1.rst) |
-| 1.2 | on `main` (build of `0495126`) | all four levels in SIGNOFF PASS; not signed off: the own clock check at the top fails, and no `make signoff` from a clean checkout | [Release 1.2](runs/release_1_2.rst), [Saturated covariance bins](runs/saturated_bins.rst) |
+| 1.2 | `f8fb03a` (design sources of `291fced`) | signed off | [Release 1.2 run](runs/release_1_2_run.rst), [Release 1.2](runs/release_1_2.rst), [Saturated covariance bins](runs/saturated_bins.rst) |
 
 ## Tools
 
