@@ -512,8 +512,12 @@ Its response, like any response still waiting at that edge, stands in the
 next ``axil_clk`` cycle only and is lost unless it is taken there.
 After ``rst_n`` the lanes clear their covariance banks (32 cycles) before
 ``dsc_ready`` rises.
-During ``rst_n`` alone the AXI4-Lite slave keeps working and reads the
-status registers at their reset values.
+During ``rst_n`` alone the AXI4-Lite slave keeps working, and the status
+registers hold their reset values from cycle c + 2 of an assertion in
+cycle c.
+They take the reset from the top's registered reset copy, one cycle after
+the ready outputs, so a read that returns the values of cycle c or c + 1
+shows the events from before the reset.
 During ``axil_rst_n`` alone ``SOLVER_CFG`` returns to its reset value, and the
 core, which keeps working, uses that value from its next subband solve.
 
